@@ -1,0 +1,374 @@
+Helike-SC interface
+===================
+
+This note specifies what is seen at the ports of ``helike_sc``: the signals,
+the transfers, the configuration packets, the state registers, and the
+outcome wherever two requests meet on one resource. The arithmetic and the
+expansion of the state into a program are in the plan (doc/plan.rst).
+
+Ports
+-----
+
+Every valid/ready port follows the usual rule: a transfer happens in a cycle
+in which valid and ready are both high. A ready that the block drives comes
+from a flop. A ready that the block receives goes straight to the load enable
+of its output register, so two abutted instances agree on every transfer.
+All ports are synchronous to ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - west, middle
+     - the one clock
+   * - ``rst_n``
+     - in
+     - 1
+     - west, middle
+     - synchronous reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - west, middle
+     - scan shift enable
+   * - ``cfg_id``
+     - in
+     - 3
+     - west, middle
+     - instance number, a static strap
+   * - ``pix_valid``, ``pix_ready``
+     - in, out
+     - 1, 1
+     - west
+     - pixel input handshake
+   * - ``pix_first``
+     - in
+     - 1
+     - west
+     - beat 0 of a group
+   * - ``pix_last``
+     - in
+     - 1
+     - west
+     - beat 7 of a group
+   * - ``pix_mask``
+     - in
+     - 8
+     - west
+     - coverage of pixels 0 to 7, taken with the ``pix_first`` beat
+   * - ``pix_data``
+     - in
+     - 256
+     - west
+     - attribute ``k`` of all pixels in beat ``k``, pixel ``p`` in
+       ``[32p+31:32p]``
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1, 1
+     - east
+     - result handshake
+   * - ``res_last``
+     - out
+     - 1
+     - east
+     - last beat of a group
+   * - ``res_kill``
+     - out
+     - 8
+     - east
+     - pixel not covered or failed the alpha test
+   * - ``res_data``
+     - out
+     - 256
+     - east
+     - pixel ``p`` in ``[32p+31:32p]``; pixels 0 to 3 on the south half
+   * - ``cfg_in_valid``, ``cfg_in_ready``
+     - in, out
+     - 1, 1
+     - south
+     - configuration chain in
+   * - ``cfg_in_first``, ``cfg_in_data``
+     - in
+     - 1, 32
+     - south
+     - start of packet, word
+   * - ``cfg_out_valid``, ``cfg_out_ready``
+     - out, in
+     - 1, 1
+     - north
+     - configuration chain out, each bit at the x of its ``cfg_in_`` twin
+   * - ``cfg_out_first``, ``cfg_out_data``
+     - out
+     - 1, 32
+     - north
+     - start of packet, word
+   * - ``scan_in``
+     - in
+     - 16
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - north
+     - scan chain outputs, ``scan_out[k]`` at the x of ``scan_in[k]``
+
+``cfg_in_valid``, ``cfg_in_first`` and ``cfg_in_data`` go straight into flops,
+and ``cfg_out_valid``, ``cfg_out_first``, ``cfg_out_data`` and
+``cfg_in_ready`` come straight from flops. The scan outputs are tied low in
+the RTL and driven by the chains that the flow stitches.
+
+Pixel input
+-----------
+
+A group is eight beats, attributes 0 to 7 in order. The first beat carries
+``pix_first`` and the coverage mask, the eighth carries ``pix_last``.
+
+- A beat with ``pix_first`` starts a group. If a group was partly received, it
+  is dropped and its slot is reused.
+- A beat without ``pix_first`` that arrives outside a group is accepted and
+  dropped. This is how the port finds the next group boundary after a reset.
+- A group ends with the beat that carries ``pix_last``. Beats after the eighth
+  and before ``pix_last`` are dropped. A group that ends early is run with the
+  attributes it did not receive left as whatever the buffer held, so its
+  results are not specified; later groups are unaffected.
+- ``pix_ready`` is high when a group slot is free or a group is being
+  received, the sequencer has a program, no packet is waiting to be applied
+  at a group boundary, and the logic is out of reset.
+
+Result output
+-------------
+
+Groups leave in the order in which their first beats were accepted.
+``res_kill`` and ``res_last`` are valid with every beat. A killed pixel has
+zero data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - format (state)
+     - beats
+     - pixel ``p`` in ``res_data[32p+31:32p]``
+   * - 0 RGBA8 UNORM
+     - 1
+     - a [31:24], b [23:16], g [15:8], r [7:0]
+   * - 1 RGBA16F
+     - 2
+     - beat 0: g [31:16], r [15:0]; beat 1: a [31:16], b [15:0]
+   * - 2 R11G11B10F
+     - 1
+     - b [31:22], g [21:11], r [10:0]
+   * - 3
+     - 1
+     - as RGBA8 UNORM
+
+Configuration packets
+---------------------
+
+A packet is exactly five words: a header with ``cfg_in_first`` set, then four
+data words.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:29
+     - ``target``
+     - instance number compared with ``cfg_id``
+   * - 28
+     - ``broadcast``
+     - every instance applies the packet
+   * - 27:24
+     - ``kind``
+     - 1 state group, 2 constant, others are forwarded only
+   * - 21:16
+     - ``index``
+     - state group (0 to 3) or constant number (0 to 63)
+   * - 23:22, 15:0
+     -
+     - zero, ignored
+
+A state packet writes state registers ``4 * index`` to ``4 * index + 3``. A
+constant packet writes the four components of constant ``index`` (rows
+``4 * index`` to ``4 * index + 3`` of the constant memory, x first).
+
+Framing and forwarding
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Words pass through a two-entry skid buffer and a forwarding register to
+  ``cfg_out_``. Every word of a packet is forwarded unchanged.
+- After reset the decoder is out of frame. It drops, and does not forward,
+  every word until one with ``cfg_in_first``. Words after the fifth of a
+  packet and before the next start are dropped and not forwarded either.
+- A start before the fifth word cuts the packet short. The words gathered are
+  discarded and nothing is applied.
+- A packet addressed to this instance (``target`` equal to ``cfg_id``, or
+  ``broadcast``) is gathered in flops and applied only after its fifth word
+  has arrived. The fifth word is forwarded only after the packet has been
+  applied, so a packet's last word leaves the north end of the array only
+  when every instance on the way has applied it.
+- Applying waits until the core is idle: no group resident or being received,
+  nothing in the pipeline, no staging entry in use and the result register
+  empty. While an applied packet waits, ``pix_ready`` falls at the next group
+  boundary (never between ``pix_first`` and ``pix_last``) and stays low until
+  the new program has been expanded.
+- A state packet is applied in one cycle; a constant packet writes four rows
+  in four cycles. The sequencer then expands the new state before
+  ``pix_ready`` rises again.
+
+State registers
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - group
+     - reset
+     - fields
+   * - 0 ``STAGE0``
+     - 0
+     - 0x0011_0011
+     - see below
+   * - 1 ``STAGE1``
+     - 0
+     - 0
+     - see below
+   * - 2 ``CONTROL``
+     - 0
+     - 0x0700_3210
+     - see below
+   * - 3 ``ALPHA_REF``
+     - 0
+     - 0
+     - FP32 alpha reference
+   * - 4 ``FOG_SCALE``
+     - 1
+     - 0
+     - FP32
+   * - 5 ``FOG_OFFSET``
+     - 1
+     - 0
+     - FP32
+   * - 6 ``FOG_COLOR``
+     - 1
+     - 0
+     - RGBA8 UNORM, r in [7:0], g [15:8], b [23:16]; alpha unused
+   * - 7 to 15
+     - 1 to 3
+     - 0
+     - reserved; written values are ignored
+
+.. list-table:: STAGE0 and STAGE1
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 2:0
+     - color op (0 DISABLE, 1 REPLACE, 2 MODULATE, 3 ADD, 4 ADDSIGNED,
+       5 INTERPOLATE, 6 DOT3, 7 as DISABLE)
+   * - 5:4
+     - color arg1 (0 TEXTURE, 1 DIFFUSE, 2 CURRENT, 3 CONSTANT)
+   * - 7:6
+     - color arg2
+   * - 9:8
+     - color factor, the alpha of (0 TEXTURE, 1 DIFFUSE, 2 CURRENT,
+       3 CONSTANT), INTERPOLATE only
+   * - 18:16
+     - alpha op
+   * - 21:20
+     - alpha arg1
+   * - 23:22
+     - alpha arg2
+   * - 25:24
+     - alpha factor
+   * - 31:26
+     - constant number ``k`` of the stage
+
+The reset value of ``STAGE0`` is REPLACE(DIFFUSE) for color and alpha.
+
+.. list-table:: CONTROL
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 2:0, 3
+     - TEXTURE0 attribute, format (0 RGBA8 UNORM, 1 FP16)
+   * - 6:4, 7
+     - DIFFUSE attribute, format
+   * - 10:8, 11
+     - TEXTURE1 attribute, format
+   * - 14:12, 15
+     - fog coordinate attribute, format
+   * - 17:16
+     - output format (0 RGBA8 UNORM, 1 RGBA16F, 2 R11G11B10F, 3 as 0)
+   * - 20
+     - fog enable
+   * - 26:24
+     - alpha function (0 NEVER, 1 LESS, 2 EQUAL, 3 LESSEQUAL, 4 GREATER,
+       5 NOTEQUAL, 6 GREATEREQUAL, 7 ALWAYS)
+
+The reset value of ``CONTROL`` places TEXTURE0, DIFFUSE, TEXTURE1 and the fog
+coordinate at attributes 0, 1, 2 and 3, all RGBA8, with RGBA8 output, fog off
+and the alpha test ALWAYS.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - state packet while groups are resident or in flight
+     - held until the core is idle; groups accepted before it run on the old
+       state, groups accepted after ``pix_ready`` rises again on the new one
+   * - state packet while a group is partly received
+     - ``pix_ready`` stays high until ``pix_last``, so the group completes
+       and runs on the old state
+   * - constant write against a constant read
+     - cannot meet, since constants are written only when the core is idle
+   * - register bank read against a write-back
+     - cannot meet, by the slot rule (plan, section "Pipeline")
+   * - output staging full
+     - an export waits; entries are granted in arrival order, so the oldest
+       group always gets the next free one
+   * - result port stalled (``res_ready`` low)
+     - groups finish into staging and then wait; issue continues until every
+       resident group waits for an entry
+   * - two packets addressed to one instance back to back
+     - applied in order; the second waits in the skid buffer while the first
+       is applied
+   * - new ``pix_first`` inside a group
+     - the partial group is dropped and the new one starts in its slot
+
+Reset
+-----
+
+The block has one clock domain and one reset. While reset is low and for
+three cycles after it rises, ``pix_ready`` and ``cfg_in_ready`` are low and
+``res_valid`` and ``cfg_out_valid`` are low. Resident groups, staged results,
+words in the skid buffer and a partly gathered packet are lost. The state
+registers return to their reset values and the constant memory keeps its
+contents. After reset:
+
+- ``cfg_in_ready`` rises in the first cycle after the internal reset ends. The
+  decoder is out of frame until a word with ``cfg_in_first``.
+- ``pix_ready`` rises once the sequencer has expanded the reset state. Beats
+  are dropped until one with ``pix_first``.
+- ``res_valid`` and ``cfg_out_valid`` stay low until there is a result or a
+  word to forward.
+
+An instance reset alone in an array drops the packet words it held. Its
+north neighbor's packet in progress is then cut short by the next start that
+it forwards, and is discarded there, so no instance to the north applies a
+packet with a wrong word.

@@ -1,0 +1,372 @@
+Helike-SC plan
+==============
+
+Helike-SC is one fragment shader core of a handheld GPU's array of eight. It
+runs legacy fixed-function combine (two texture stages), linear fog and the
+alpha test on eight FP32 lanes, one lane per pixel of a group of eight. It is
+hardened as one flat block in ASAP7 and closed at 851 ps (1.175 GHz) at SS,
+0.63 V, 100 C. Groups of eight pixels arrive on a 256-bit input port, run a
+program of at most 16 scalar instructions, and leave as packed colors with a
+kill mask on a 256-bit result port. Configuration packets pass through every
+instance on a 32-bit chain from south to north.
+
+The ports, packets and state registers are specified in the interface notes
+(doc/interface.rst). This note gives the units, the instruction set, the
+expansion of the state into a program, the number formats, the pipeline, the
+clock and reset, and the floorplan with its sizes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - configuration decoder
+     - ``helike_cfg``
+     - two-entry skid buffer on ``cfg_in_``, framing, packet gather, apply
+       when idle, forwarding register on ``cfg_out_``
+   * - sequencer
+     - ``helike_seq``
+     - expands the state into at most 16 instructions with slots, registers
+       and dependencies; the only control-heavy unit
+   * - scheduler
+     - ``helike_sched``
+     - 16 group slots, program counters, scoreboards, round-robin issue,
+       output staging grant
+   * - input buffer
+     - ``helike_ib``
+     - pixel port, group framing, four ``fakeregfile_128x64`` sliced by byte
+   * - register file
+     - ``helike_rf``
+     - four banks of two ``fakeram_256x128``
+   * - constant memory
+     - ``helike_cst``
+     - one ``fakeram7_256x32``, 64 vec4 constants
+   * - lanes
+     - ``helike_lane`` (8)
+     - operand select and unpack, denormal flush, fused multiply-add,
+       saturate, alpha compare, output conversion
+   * - output
+     - ``helike_out``
+     - staging entries, kill mask, result port
+   * - support
+     - ``helike_reset_pipe``, ``helike_clock_gate``, SRAM wrappers
+     - reset tree, clock gates with a test enable, macro wrappers
+
+The parameter ``LANES`` is 8. The bank timing below needs 8 / ``LANES`` to be
+whole, so 4 is the only other value the architecture allows. Only 8 is
+implemented, and elaboration fails on any other value.
+
+Instruction set
+---------------
+
+Every instruction is one fused multiply-add, executed in all eight lanes at
+once, one pixel per lane::
+
+    r = a * b + c
+
+with an optional saturate of ``r`` to [0, 1]. Min and max are used by the
+saturate and the compare by the alpha test, both in the write-back stage. An
+instruction writes either one register or one output component (an export).
+
+.. list-table:: Instruction fields
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - ``slot``
+     - 2
+     - issue slot; the instruction issues only in a cycle whose count modulo 4
+       equals it, and a register result goes to bank ``slot``
+   * - ``dst_kind``
+     - 2
+     - 0 none, 1 register, 2 output component
+   * - ``dst_reg``
+     - 6
+     - register number; its bank is ``dst_reg[1:0]`` and equals ``slot``
+   * - ``out_comp``
+     - 2
+     - exported component: 0 r, 1 g, 2 b, 3 a
+   * - ``saturate``
+     - 1
+     - clamp the result to [0, 1]
+   * - ``alpha_test``
+     - 1
+     - the export of alpha, compared with the alpha reference
+   * - ``a``, ``b``, ``c``
+     - 3 x 13
+     - operand kind (3), negate (1), index (9)
+   * - ``deps``
+     - 16
+     - the earlier instructions of the program whose register results it
+       reads
+
+.. list-table:: Operand kinds
+   :header-rows: 1
+
+   * - kind
+     - code
+     - index
+     - value
+   * - REG
+     - 0
+     - register number (6)
+     - FP32 from the register's bank
+   * - UNORM8
+     - 1
+     - attribute (3), byte (2)
+     - one byte of an attribute, n / 255
+   * - FP16
+     - 2
+     - attribute (3), low byte (2, 0 or 2)
+     - two bytes of an attribute, FP16 to FP32
+   * - CONST
+     - 3
+     - constant memory row (8)
+     - FP32 word, broadcast
+   * - SHARED
+     - 4
+     - select (4)
+     - value held in flops, broadcast: 0 +0.0, 1 1.0, 2 0.5, 3 2.0,
+       4 fog scale, 5 fog offset, 6 to 8 fog color r, g, b (n / 255);
+       other selects give +0.0
+
+Negate flips the sign after unpack. A program holds at most 16 instructions
+in flops (the instruction store).
+
+Number formats
+--------------
+
+The rules follow the Direct3D 10 and 11 floating-point rules (sections
+"32-bit floating-point rules", "16-bit floating-point rules" and "11-bit and
+10-bit floating-point rules"), with the choices that the references leave
+open settled as below. Results are bit-exact against the reference model.
+
+- Attribute unpack. UNORM8 ``n`` becomes ``n / 255`` rounded to nearest even
+  (never a tie, since the binary expansion repeats the byte). FP16 converts
+  exactly, denormals included. Any NaN becomes 0x7FC00000.
+- Operand flush. After negate, a denormal ``a``, ``b`` or ``c`` becomes zero of
+  its sign.
+- Fused multiply-add. The exact ``a * b + c`` is rounded once, to nearest
+  even. Any NaN input, infinity times zero and infinity minus infinity give
+  0x7FC00000, the only NaN that the core makes. Overflow gives infinity. A
+  result whose magnitude, rounded to 24 bits with an unbounded exponent, is
+  below 2^-126 becomes zero with the sign of the exact result. Exact zero
+  sums follow IEEE: ``x + (-x) = +0``, ``(-0) + (-0) = -0``. Because
+  ``x * 1 + (-0) = x`` for every flushed ``x``, a move is written with
+  ``c = -0``.
+- Saturate. NaN, any value with the sign bit set (including -0) and -inf give
+  +0; values above 1.0 give 1.0. This is ``min(max(x, +0), 1.0)`` with the
+  rule that min and max return the non-NaN operand and ``max(-0, +0) = +0``.
+- Alpha compare. ``result FUNC reference``, with the reference flushed. Any
+  compare with a NaN is false, except NOTEQUAL, which is true. -0 equals +0.
+- UNORM8 pack. NaN gives 0. The value is clamped to [0, 1] and ``x * 255`` is
+  rounded to nearest even.
+- FP16 pack. Round to nearest even, denormals kept, overflow to infinity,
+  NaN to 0x7E00, zeros keep their sign.
+- R11G11B10F pack. Unsigned floats with a 5-bit exponent and 6-bit (r, g) or
+  5-bit (b) mantissa. Round to nearest even, denormals kept, negative values
+  and -0 give 0, overflow and +inf give infinity, NaN gives 0x7E0 or 0x3F0.
+
+Expansion
+---------
+
+After reset and after each state change, the sequencer expands the state
+(doc/interface.rst, state registers) into a program. Results depend only on
+the arithmetic that this section lists. Slots, registers and moves change
+timing, never values.
+
+Effective state
+~~~~~~~~~~~~~~~
+
+- Stage ops are 0 DISABLE, 1 REPLACE, 2 MODULATE, 3 ADD, 4 ADDSIGNED,
+  5 INTERPOLATE, 6 DOT3. Code 7 is read as DISABLE.
+- Stage 0 with color op DISABLE runs as REPLACE(DIFFUSE) for color and alpha,
+  and stage 1 is then skipped.
+- Stage 1 with color op DISABLE is skipped.
+- An alpha op of DISABLE or DOT3 in an enabled stage runs as REPLACE(CURRENT).
+- With color op DOT3, the stage's alpha is the dot product and its alpha op is
+  not used.
+
+Arguments are 0 TEXTURE (TEXTURE0 in stage 0, TEXTURE1 in stage 1), 1 DIFFUSE,
+2 CURRENT (DIFFUSE in stage 0, the result of stage 0 in stage 1) and
+3 CONSTANT (constant ``k`` of the stage, component by component). The
+interpolation factor F is the alpha of TEXTURE, DIFFUSE, CURRENT or CONSTANT.
+An RGBA8 input ``X`` at attribute ``k`` has component ``c`` in byte ``c`` of
+attribute ``k``. An FP16 input has r and g in attribute ``k`` (bytes 0-1 and
+2-3) and b and a in attribute ``k + 1`` (modulo 8). The fog coordinate is
+component r of the fog input.
+
+Templates
+~~~~~~~~~
+
+For one stage, the instructions of r, g and b (color op) come first in that
+order, then a (alpha op). ``A1``, ``A2`` and ``F`` are the arguments of the
+component.
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - instructions for one component
+   * - REPLACE
+     - ``R = A1 * 1 + (-0)``
+   * - MODULATE
+     - ``R = A1 * A2 + (-0)``
+   * - ADD
+     - ``R = A1 * 1 + A2``
+   * - ADDSIGNED
+     - ``x = A1 * 1 + A2``, ``R = x * 1 + (-0.5)``
+   * - INTERPOLATE
+     - ``x = A1 * 1 + (-A2)``, ``R = x * F + A2``
+   * - DOT3 (color only, once)
+     - ``u_r, u_g, u_b = A1.c * 2 + (-1)``, ``v_r, v_g, v_b = A2.c * 2 + (-1)``,
+       ``p = u_r * v_r + (-0)``, ``q = u_g * v_g + p``,
+       ``R = sat(u_b * v_b + q)``; R serves r, g, b and a
+
+Program
+~~~~~~~
+
+The last stage is stage 1 when it runs, else stage 0. The program is, in
+order:
+
+1. Stage 0, then stage 1, with every result in a register, except as below.
+2. Without fog, the last instruction of each component of the last stage is
+   an export of that component instead. With DOT3 in the last stage, R stays
+   in a register and four exports ``E_c = R * 1 + (-0)`` follow (r, g, b, a).
+3. With fog, the last stage's alpha is exported as in item 2 (a DOT3 stage
+   exports it by a move right after the stage). For r, g and b, a last
+   instruction of the form ``A * B + (-0)`` without saturate (REPLACE,
+   MODULATE) takes ``-FC_c`` as its addend and gives ``t_c``. Every other
+   component gets ``t_c = R_c * 1 + (-FC_c)``, appended in r, g, b order. Then
+   ``f = sat(FOG * FOG_SCALE + FOG_OFFSET)`` and the exports
+   ``E_c = t_c * f + FC_c`` for r, g and b. ``FC`` is the fog color.
+4. The alpha export carries the alpha test, with the function of the state
+   (ALWAYS passes).
+
+The standard workload (two modulate stages, linear fog, alpha test, RGBA8)
+gives 12 instructions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - instruction
+     - slot
+     - destination
+   * - 0 to 3
+     - ``s_c = TEXTURE0.c * DIFFUSE.c + (-0)``, c = r, g, b, a
+     - 0, 1, 2, 3
+     - r0, r1, r2, r3
+   * - 4 to 6
+     - ``t_c = TEXTURE1.c * s_c + (-FC_c)``, c = r, g, b
+     - 1, 2, 3
+     - r5, r6, r7
+   * - 7
+     - ``TEXTURE1.a * s_a + (-0)``, alpha test
+     - 0
+     - export a
+   * - 8
+     - ``f = sat(FOG * FOG_SCALE + FOG_OFFSET)``
+     - 0
+     - r4
+   * - 9 to 11
+     - ``E_c = t_c * f + FC_c``, c = r, g, b
+     - 2, 3, 1
+     - export r, g, b
+
+Operand resources and moves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One instruction may read up to three registers in three different banks, one
+row of each input buffer macro, and one constant row. Operands are checked in
+the order a, b, c. An UNORM8 operand of byte ``j`` of attribute ``k`` needs
+macro ``(j + k) mod 4`` at row ``group * 8 + k``; an FP16 operand needs that
+macro and the next one. An operand that needs a macro already taken by an
+earlier operand of the same instruction for another attribute, or a second
+constant row, is loaded first by a move ``m = X * 1 + (-0)`` inserted just
+before the instruction, and read from the register ``m`` (keeping its negate).
+The same byte of the same attribute, or the same constant row, serves two
+operands without a move.
+
+Slots and registers
+~~~~~~~~~~~~~~~~~~~
+
+The slots are chosen in program order, once the program and its moves are
+complete:
+
+- ``S`` is the set of banks of the registers that the instruction reads.
+- For an instruction that writes a register, ``P`` is the set of banks of
+  earlier results that a later instruction reads together with this one.
+- The slot is the first of ``n, n + 1, n + 2, n + 3`` (modulo 4) outside
+  ``S`` and ``P``, where ``n`` is one more than the previous instruction's
+  slot, and 0 for the first instruction.
+- A register result gets register ``4 * w + slot``, where ``w`` counts the
+  earlier register results in the same bank. Registers are never reused
+  within a program.
+
+A state whose program would need more than 16 instructions, or an
+instruction for which no slot is free, is an overflow. Every group then runs
+no instruction and leaves with ``res_kill = 8'hFF`` and zero data, until the
+state changes. The reference model lists the instruction count of every
+legal state (section "Instruction counts").
+
+Instruction counts
+~~~~~~~~~~~~~~~~~~
+
+The table of counts is generated by the reference model and added here.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle
+     - work
+   * - IS
+     - 0
+     - pick a ready group, read the instruction store
+   * - RA
+     - 1
+     - register, attribute and constant addresses into the macros
+   * - RD
+     - 2
+     - macro read (218 ps clock-to-output), captured in flops at the macros
+   * - OP
+     - 3
+     - operand select, unpack, negate, denormal flush
+   * - M1 to M4
+     - 4 to 7
+     - fused multiply-add
+   * - WB
+     - 8
+     - saturate, alpha compare, output conversion
+   * - WR
+     - 9
+     - register write into bank ``slot``, or staging write
+
+A bank is read in cycle 1 and written in cycle 9, so ``d = 8``. The
+instruction that writes back in a cycle was issued 8 cycles before the one
+that reads, in the same slot, and an instruction never reads the bank of its
+own slot, so a cycle's reads and its write-back never share a bank. A
+dependent instruction issues 9 or more cycles after its producer. The
+execution pipeline never stalls; issue waits for the slot, the scoreboard, a
+staging entry (exports only) and a complete group.
+
+Clock, reset and modes
+----------------------
+
+There is one clock, ``clk``, at 851 ps in ``func`` (``scan_en`` = 0) and at
+10 ns in ``shift`` (``scan_en`` = 1). ``rst_n`` is registered at the pin and
+spread by a pipelined tree, so the logic leaves reset three cycles after the
+pin rises. Every control flop has a synchronous reset. The datapath, the
+macros and the instruction store have none. Scan uses muxed scan flops in 16
+chains of equal length, inserted and stitched by the flow. Clock gates carry
+a test enable tied to ``scan_en``, and macro enables are held off while
+``scan_en`` is high.
