@@ -7,16 +7,22 @@
     "rtl/helike_sram_ib.sv",
     "rtl/helike_sram_rf.sv",
     "rtl/helike_sram_cst.sv",
+    "rtl/helike_state.sv",
     "rtl/helike_cfg.sv",
+    "rtl/helike_seq_template.sv",
     "rtl/helike_seq.sv",
     "rtl/helike_sched.sv",
+    "rtl/helike_issue.sv",
     "rtl/helike_ib.sv",
     "rtl/helike_rf.sv",
     "rtl/helike_cst.sv",
+    "rtl/helike_lzc.sv",
     "rtl/helike_unpack_unorm8.sv",
     "rtl/helike_unpack_fp16.sv",
+    "rtl/helike_operand.sv",
     "rtl/helike_fma.sv",
     "rtl/helike_fp_compare.sv",
+    "rtl/helike_pack_ufloat.sv",
     "rtl/helike_pack_unorm8.sv",
     "rtl/helike_pack_fp16.sv",
     "rtl/helike_pack_float11.sv",
@@ -25,21 +31,56 @@
     "rtl/helike_sc.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.851, "target_ns": 0.851}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.851,
+      "target_ns": 0.851
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "helike_tb",
-    "files": ["tb/helike_model_pkg.sv", "tb/helike_tb.sv"],
+    "files": [
+      "tb/helike_model_pkg.sv",
+      "tb/helike_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/helike_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_sustained_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Direct3D 10 floating-point rules", "Direct3D 11 floating-point rules"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Direct3D 10 floating-point rules",
+      "Direct3D 11 floating-point rules"
+    ]
+  }
 }
