@@ -1,0 +1,10 @@
+# TOOL COMMANDS
+SYNTHESIS = gatesyn tools/synth.tcl
+LAYOUT    = laypnr -threads $(THREADS) -no_splash -exit
+PICTURE   = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+SHRINK    = convert -resize x640 -colors 64
+SIGNOFF   = signoff run
+PYTHON    = python3
+REFERENCE = gatesyn ref --top helike_sc --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+            $(foreach macro,fakeregfile_128x64 fakeram_256x128 fakeram7_256x32,--lib $(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+include $(dir $(lastword $(MAKEFILE_LIST)))simulation.mk
