@@ -1,0 +1,94 @@
+include tools/tools.mk
+
+DESIGN  := helike_sc
+BUILD   ?= build
+OUT     := $(BUILD)/$(DESIGN)
+THREADS ?= 8
+
+export PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+export BUILD_DIR := $(abspath $(OUT))
+export THREADS
+
+# The RTL and its order are those of design.json, which sign-off reads too.
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach macro,fakeregfile_128x64 fakeram_256x128 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+.PHONY: synth floorplan place early picture check-floorplan check-floorplan-bad clean FORCE
+synth: $(OUT)/synth.v
+floorplan: $(OUT)/floorplan.odb
+place: $(OUT)/place.odb
+
+# A stage runs again only when the content of one of its inputs changes. Each stamp holds the sums of the
+# inputs and is rewritten only when they differ.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_logged
+	@echo "$(2) > $(OUT)/$(1).log"
+	@$(2) > $(OUT)/$(1).log 2>&1 || { tail -20 $(OUT)/$(1).log; exit 1; }
+endef
+
+# SYNTHESIS
+$(OUT)/rtl.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(OUT)/synth.stamp: $(OUT)/rtl.f FORCE
+	$(call stamp,$(OUT)/rtl.f $(RTL_FILES) tools/synth.tcl constraints/func.sdc)
+
+$(OUT)/synth.v: $(OUT)/synth.stamp
+	$(call run_logged,synth,$(SYNTHESIS) $(OUT)/rtl.f constraints/func.sdc $(OUT))
+	$(call run_logged,reference,$(REFERENCE) --findings $(OUT)/eq/ref.findings -o $(OUT)/eq/ref.v $(RTL_FILES))
+
+# FLOORPLAN, POWER GRID AND SCAN FLOPS
+$(OUT)/floorplan.stamp: $(OUT)/synth.v FORCE
+	$(call stamp,$(OUT)/synth.v flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl constraints/func.sdc)
+
+$(OUT)/floorplan.odb: $(OUT)/floorplan.stamp
+	$(call run_logged,floorplan,$(LAYOUT) flow/floorplan.tcl)
+
+# PLACEMENT AND SCAN CHAINS
+$(OUT)/place.stamp: $(OUT)/floorplan.odb FORCE
+	$(call stamp,$(OUT)/floorplan.odb flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc)
+
+$(OUT)/place.odb: $(OUT)/place.stamp
+	$(call run_logged,place,$(LAYOUT) flow/place.tcl)
+
+$(OUT)/picture.stamp: $(OUT)/place.odb FORCE
+	$(call stamp,$(OUT)/place.def flow/settings.tcl flow/picture.tcl)
+
+$(OUT)/place.png: $(OUT)/picture.stamp
+	$(call run_logged,picture,env STAGE=place IMAGE=$(OUT)/place_full.png $(PICTURE) flow/picture.tcl)
+	@$(SHRINK) $(OUT)/place_full.png $@
+
+picture: $(OUT)/place.png
+
+# CHECKS
+FLOORPLAN_CHECK = $(PYTHON) checks/floorplan_check.py --netlist $(OUT)/synth.v --settings flow/settings.tcl --lef $(LEF_FILES)
+
+check-floorplan: $(OUT)/place.odb
+	$(FLOORPLAN_CHECK) --def $(OUT)/place.def
+
+# The placed DEF with one chain pin moved off the x of its twin must fail the check.
+check-floorplan-bad: $(OUT)/place.odb
+	$(PYTHON) tests/cases/move_pin.py $(OUT)/place.def $(OUT)/place_pin_moved.def 'scan_out[3]' 1.0
+	@if $(FLOORPLAN_CHECK) --def $(OUT)/place_pin_moved.def > $(OUT)/place_pin_moved.txt; then \
+	  cat $(OUT)/place_pin_moved.txt; echo "the check passed a DEF with a moved pin"; exit 1; \
+	else \
+	  grep -E '^(FAIL|ERROR)' $(OUT)/place_pin_moved.txt; grep -q '^FAIL chain_pairs' $(OUT)/place_pin_moved.txt; \
+	fi
+
+# Constraints and taps before routing, on the placed DEF
+early: $(OUT)/place.odb
+	$(SIGNOFF) signoff/$(DESIGN).toml --early $(OUT)/place.def
+
+clean:
+	rm -rf $(OUT)
+
+FORCE:

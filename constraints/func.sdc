@@ -1,0 +1,66 @@
+# CLOCK
+create_clock -name clk -period 851 [get_ports clk]
+
+# The 60 ps skew allowance is carried as setup uncertainty until the tree exists, so that placed slack already pays for it.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_clock_uncertainty -setup 25 [get_clocks clk]
+} else {
+  set_clock_uncertainty -setup [expr {25 + 60}] [get_clocks clk]
+}
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# Functional mode holds the scan enable low. The layout flow sets ::scan_en_free to time it as data instead,
+# so that scan_en gets a buffer tree and the shift paths get hold repair in the same session.
+if {![info exists ::scan_en_free] || !$::scan_en_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM macros have a typical view only, so their delays carry 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64 */fakeram7_256x32}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# PIXEL INPUT
+set pixel_inputs [get_ports {pix_valid pix_first pix_last pix_mask[*] pix_data[*]}]
+set_input_delay {*}$outside -max 380 $pixel_inputs
+set_input_delay {*}$outside -min 0 $pixel_inputs
+set_output_delay {*}$outside -max 380 [get_ports pix_ready]
+set_output_delay {*}$outside -min 0 [get_ports pix_ready]
+
+# RESULT OUTPUT
+set result_outputs [get_ports {res_valid res_last res_kill[*] res_data[*]}]
+set_output_delay {*}$outside -max 425 $result_outputs
+set_output_delay {*}$outside -min 0 $result_outputs
+set_input_delay {*}$outside -max 425 [get_ports res_ready]
+set_input_delay {*}$outside -min 0 [get_ports res_ready]
+
+# CONFIGURATION CHAIN
+set chain_inputs [get_ports {cfg_in_valid cfg_in_first cfg_in_data[*] cfg_out_ready}]
+set chain_outputs [get_ports {cfg_in_ready cfg_out_valid cfg_out_first cfg_out_data[*]}]
+set_input_delay {*}$outside -max 300 $chain_inputs
+set_input_delay {*}$outside -min 0 $chain_inputs
+set_output_delay {*}$outside -max 300 $chain_outputs
+set_output_delay {*}$outside -min 0 $chain_outputs
+
+# SCAN
+set_input_delay {*}$outside -max 300 [get_ports scan_in[*]]
+set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$outside -max 300 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+
+# RESET, TEST AND STRAP
+set static_inputs [get_ports {rst_n scan_en cfg_id[*]}]
+set_input_delay {*}$outside -max 300 $static_inputs
+set_input_delay {*}$outside -min 0 $static_inputs
