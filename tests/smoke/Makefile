@@ -1,4 +1,5 @@
 ROOT := $(abspath ../..)
+include $(ROOT)/tools/tools.mk
 BUILD ?= $(ROOT)/build/smoke
 THREADS ?= 4
 GROUPS ?= 300
@@ -26,8 +27,8 @@ verilator: $(BUILD)/verilator/Vsmoke_tb
 
 simulator:
 	mkdir -p $(BUILD)/simulator
-	cd $(BUILD)/simulator && poppy sim --timescale 1ps/1ps $(SOURCES) --top smoke_tb +test=reset_state +groups=$(GROUPS)
-	cd $(BUILD)/simulator && poppy sim --timescale 1ps/1ps $(SOURCES) --top smoke_tb +test=workload +groups=$(GROUPS)
+	cd $(BUILD)/simulator && $(call simulate,smoke_tb,$(SOURCES)) +test=reset_state +groups=$(GROUPS)
+	cd $(BUILD)/simulator && $(call simulate,smoke_tb,$(SOURCES)) +test=workload +groups=$(GROUPS)
 
 clean:
 	rm -rf $(BUILD)
