@@ -391,7 +391,7 @@ module helike_sc
       .out_comp   (out_comp),
       .result     (lane_result[l]),
       .alpha_pass (lane_alpha_pass[l]),
-      .\packed    (lane_packed[l])
+      .packed_value (lane_packed[l])
     );
   end
 
