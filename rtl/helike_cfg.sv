@@ -276,7 +276,7 @@ module helike_cfg
       cfg_out_first <= 1'b0;
     end else if (forward_enable) begin
       cfg_out_valid <= forward;
-      cfg_out_first <= forward_first;
+      cfg_out_first <= forward & forward_first;
     end
   end
 
