@@ -92,3 +92,47 @@ clean:
 	rm -rf $(OUT)
 
 FORCE:
+
+# TESTS
+# Each test folder keeps its objects under the build folder.
+.PHONY: ci test-model test-lane test-seq test-smoke test-chain test-reset-x test-scan signoff-function check-vt check-vt-bad
+TEST_BUILD := $(abspath $(BUILD))/tests
+
+test-model:
+	$(PYTHON) -m pytest tests/model -q
+
+test-lane:
+	$(MAKE) -C tests/unit/lane BUILD_DIR=$(TEST_BUILD)/lane
+
+test-seq:
+	$(MAKE) -C tests/unit/seq BUILD_DIR=$(TEST_BUILD)/seq THREADS=$(THREADS)
+
+test-smoke:
+	$(MAKE) -C tests/smoke BUILD=$(TEST_BUILD)/smoke THREADS=$(THREADS)
+
+test-chain:
+	$(MAKE) -C tests/chain BUILD=$(TEST_BUILD)/chain THREADS=$(THREADS)
+
+test-reset-x:
+	$(MAKE) -C tests/reset_x all bad BUILD=$(TEST_BUILD)/reset_x THREADS=$(THREADS)
+
+test-scan: $(OUT)/place.odb
+	$(MAKE) -C tests/scan all bad BUILD=$(TEST_BUILD)/scan PLACE_DB=$(abspath $(OUT))/place.odb THREADS=$(THREADS)
+
+# The sign-off command's function checks on the RTL: lock, design rules, every bench run and mutants.
+signoff-function:
+	$(SIGNOFF) signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+check-vt: $(OUT)/place.odb
+	$(PYTHON) checks/vt_share.py $(OUT)/place.def
+
+# A DEF with half its logic cells in SLVT must fail the share check.
+check-vt-bad:
+	@if $(PYTHON) checks/vt_share.py tests/cases/vt_share_over.def; then \
+	  echo "the check passed a DEF over the SLVT limit"; exit 1; \
+	else \
+	  echo "bad input failed as expected"; \
+	fi
+
+ci: test-model test-seq test-lane test-smoke test-chain test-reset-x signoff-function place check-floorplan \
+    check-floorplan-bad check-vt check-vt-bad test-scan early
