@@ -95,7 +95,7 @@ FORCE:
 
 # TESTS
 # Each test folder keeps its objects under the build folder.
-.PHONY: ci test-model test-lane test-seq test-smoke test-chain test-reset-x test-scan signoff-function check-vt check-vt-bad
+.PHONY: stage-report ci test-model test-lane test-seq test-smoke test-chain test-reset-x test-scan signoff-function check-vt check-vt-bad
 TEST_BUILD := $(abspath $(BUILD))/tests
 
 test-model:
@@ -136,3 +136,7 @@ check-vt-bad:
 
 ci: test-model test-seq test-lane test-smoke test-chain test-reset-x signoff-function place check-floorplan \
     check-floorplan-bad check-vt check-vt-bad test-scan early
+
+# Worst setup path of each pipeline stage of a saved database (STAGE=place, cts, route)
+stage-report:
+	env STAGE=$(or $(STAGE),place) $(LAYOUT) flow/stage_slack.tcl

@@ -41,6 +41,56 @@ The next endpoints are in the multiply-add's compression stage
 (``magnitude_m3``, +19 to +22 ps). The RTL needs no change for timing at
 this stage: the target of the round was -43 ps.
 
+The worst path of each pipeline stage, from ``flow/stage_slack.tcl`` on the
+placed database (placement parasitics, ideal clocks, 85 ps setup
+uncertainty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slack (ps)
+     - worst path
+   * - IS (issue selection)
+     - +54.7
+     - ``u_sched.round_robin`` to ``u_sched.reload_pc``
+   * - RA (macro addresses)
+     - +32.7
+     - ``u_sched.issue_pc`` to ``u_rf.u_bank3_b.u_sram/addr_in``
+   * - RD (macro capture)
+     - +81.1
+     - ``scan_en`` to ``u_rf.captured`` (scan enable)
+   * - OP (operand select, unpack)
+     - +30.4
+     - ``u_issue.operand_macro`` to ``g_lane[1].u_lane.b_m1``
+   * - M1 (partial products)
+     - +27.2
+     - ``g_lane[7].u_lane.b_m1`` to ``u_fma.sticky_m2``
+   * - M2 (compression, add)
+     - +19.3
+     - ``u_fma.product_rows_m2`` to ``u_fma.magnitude_m3``
+   * - M3 (normalize)
+     - +56.1
+     - ``u_fma.magnitude_m3`` to ``u_fma.normalized_m4``
+   * - M4 (round)
+     - +55.9
+     - ``u_fma.normalized_m4`` to ``u_fma.result``
+   * - WB (saturate, compare, pack)
+     - +12.0
+     - ``g_lane[1].u_lane.u_fma.result`` to ``packed_value``
+   * - sequencer
+     - +34.2
+     - ``u_seq.step`` to ``u_seq.u_template.first_argument``
+   * - decoder and state
+     - +87.0
+     - ``cfg_out_ready`` to ``u_cfg.skid_count``
+   * - input buffer
+     - +37.0
+     - ``u_sched.issue_pc`` to ``u_ib.u_slice2.u_sram/raddr_in``
+   * - output
+     - +47.2
+     - ``res_ready`` to ``u_out.count``
+
 SLVT cells are 9,752 of 87,723 placed logic cells (11.1%), against the
 limit of 35%.
 
