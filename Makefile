@@ -69,6 +69,61 @@ $(OUT)/place.png: $(OUT)/picture.stamp
 
 picture: $(OUT)/place.png
 
+# CLOCK TREE, ROUTING, ECO AND FINAL DATABASE
+.PHONY: cts route final gds eco check-clock check-clock-bad
+cts: $(OUT)/cts.odb
+route: $(OUT)/route.odb
+eco: $(OUT)/eco.odb
+final: $(OUT)/final.def
+gds: $(OUT)/final.gds
+
+BACK_SETTINGS = flow/settings.tcl flow/settings_back.tcl constraints/func.sdc
+
+$(OUT)/cts.stamp: $(OUT)/place.odb FORCE
+	$(call stamp,$(OUT)/place.odb $(BACK_SETTINGS) flow/cts.tcl)
+
+$(OUT)/cts.odb: $(OUT)/cts.stamp
+	$(call run_logged,cts,$(LAYOUT) flow/cts.tcl)
+
+$(OUT)/route.stamp: $(OUT)/cts.odb FORCE
+	$(call stamp,$(OUT)/cts.odb $(BACK_SETTINGS) flow/route.tcl)
+
+$(OUT)/route.odb: $(OUT)/route.stamp
+	$(call run_logged,route,$(LAYOUT) flow/route.tcl)
+
+# The last violations are repaired on the routed database.
+$(OUT)/eco.stamp: $(OUT)/route.odb FORCE
+	$(call stamp,$(OUT)/route.odb $(BACK_SETTINGS) flow/eco.tcl)
+
+$(OUT)/eco.odb: $(OUT)/eco.stamp
+	$(call run_logged,eco,$(LAYOUT) flow/eco.tcl)
+
+$(OUT)/final.stamp: $(OUT)/eco.odb FORCE
+	$(call stamp,$(OUT)/eco.odb $(BACK_SETTINGS) flow/final.tcl)
+
+$(OUT)/final.def: $(OUT)/final.stamp
+	$(call run_logged,final,$(LAYOUT) flow/final.tcl)
+
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(OUT)/final.gds: $(OUT)/final.def flow/gds.py
+	$(call run_logged,gds,$(STREAM) --def $(OUT)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) \
+	  --gds $(CELL_GDS) --black-box fakeregfile_128x64 fakeram_256x128 fakeram7_256x32 --top $(DESIGN) --out $@)
+
+# CLOCK INSERTION AND SKEW
+CLOCK_CHECK = $(LAYOUT) checks/clock_insertion.tcl
+
+check-clock: $(OUT)/final.def
+	CLOCK_DATABASE=$(OUT)/final.odb $(CLOCK_CHECK)
+
+# No tree meets a skew limit of 0 ps, so the check must fail on the same database.
+check-clock-bad: $(OUT)/final.def
+	@if CLOCK_DATABASE=$(OUT)/final.odb SKEW_LIMIT=0 $(CLOCK_CHECK) > $(OUT)/clock_bad.txt 2>&1; then \
+	  grep -E '^(FIGURE|PASS)' $(OUT)/clock_bad.txt; echo "the clock check passed a skew limit of 0 ps"; exit 1; \
+	else \
+	  grep -E '^(FIGURE|FAIL|ERROR)' $(OUT)/clock_bad.txt; grep -q '^FAIL clock_insertion: skew' $(OUT)/clock_bad.txt; \
+	fi
+
 # CHECKS
 FLOORPLAN_CHECK = $(PYTHON) checks/floorplan_check.py --netlist $(OUT)/synth.v --settings flow/settings.tcl --lef $(LEF_FILES)
 

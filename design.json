@@ -47,6 +47,11 @@
     "top": "helike_tb",
     "files": [
       "tb/helike_model_pkg.sv",
+      "tb/helike_model_check_pkg.sv",
+      "tb/helike_bench_pkg.sv",
+      "tb/helike_pixel_source.sv",
+      "tb/helike_cfg_source.sv",
+      "tb/helike_monitor.sv",
       "tb/helike_tb.sv"
     ],
     "inc": [],
@@ -55,7 +60,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=combine",
+      "+test=alpha",
+      "+test=formats",
+      "+test=stall",
+      "+test=state",
+      "+test=framing",
+      "+test=reset",
+      "+test=overflow",
+      "+test=model"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,149 @@
+source flow/settings.tcl
+source flow/settings_back.tcl
+
+proc fail_to_run {message} {
+  puts "ERROR clock_insertion: $message"
+  exit 2
+}
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+
+# INPUTS
+set database [setting CLOCK_DATABASE ""]
+if {$database eq ""} { fail_to_run "CLOCK_DATABASE names no database" }
+if {![file readable $database]} { fail_to_run "cannot read $database" }
+set insertion_limit [setting INSERTION_LIMIT $insertion_limit]
+set skew_limit [setting SKEW_LIMIT $skew_limit]
+set macro_clock_pins [setting MACRO_CLOCK_PINS $macro_clock_pins]
+foreach value [list $insertion_limit $skew_limit $macro_clock_pins] {
+  if {![string is double -strict $value]} { fail_to_run "limit '$value' is not a number" }
+}
+
+# DESIGN AT SS
+if {[string match *.def $database]} {
+  read_physical_libraries
+  read_def $database
+} else {
+  read_db $database
+}
+read_libraries
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_wire_values
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+
+# Routed wires are extracted, a placed tree is estimated.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+if {$clock_net eq "NULL"} { fail_to_run "the clock port drives no net" }
+if {[$clock_net getWire] ne "NULL"} {
+  set parasitics extracted
+  set spef [file rootname $database]_clock.spef
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+} else {
+  set parasitics estimated
+  estimate_parasitics -placement
+}
+
+# The timer is brought up to date before any pin is asked for its arrival.
+report_worst_slack -max
+
+# Late arrival of the rising edge, with the SDC's derates, in ps.
+proc arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} { return "" }
+  return $value
+}
+
+# FLOPS
+set macro_names {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { dict set macro_names [$inst getName] 1 }
+}
+set flop_times {}
+set flops_off_tree {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[dict exists $macro_names [get_full_name [get_cells -of_objects $pin]]]} continue
+  set time [arrival $pin]
+  if {$time eq ""} {
+    lappend flops_off_tree [get_full_name $pin]
+  } else {
+    lappend flop_times [list $time [get_full_name $pin]]
+  }
+}
+
+# MACRO CLOCK PINS
+# Macro clock pins are found from their Liberty ports, so that a pin left off the tree is still counted.
+set macro_times {}
+set macros_off_tree {}
+foreach inst [$block getInsts] {
+  if {![dict exists $macro_names [$inst getName]]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set port [get_property $pin liberty_port]
+    if {$port eq "" || ![get_property $port is_clock]} continue
+    set time [arrival $pin]
+    if {$time eq ""} {
+      lappend macros_off_tree [get_full_name $pin]
+    } else {
+      lappend macro_times [list $time [get_full_name $pin]]
+    }
+  }
+}
+
+# REPORT
+set failures {}
+puts "CLOCK database $database, clocks $parasitics, SS"
+foreach entry [lsort -real -index 0 $macro_times] {
+  puts [format "CLOCK macro %-36s %7.1f ps" [lindex $entry 1] [lindex $entry 0]]
+}
+foreach pin $macros_off_tree { puts "CLOCK macro $pin has no clock arrival" }
+foreach pin [lrange $flops_off_tree 0 9] { puts "CLOCK flop $pin has no clock arrival" }
+
+set flop_count [llength $flop_times]
+set macro_count [llength $macro_times]
+if {$flop_count == 0} {
+  lappend failures "no flop clock pin has a clock arrival"
+}
+if {[llength $flops_off_tree]} {
+  lappend failures "[llength $flops_off_tree] flop clock pins have no clock arrival"
+}
+if {$macro_count != $macro_clock_pins} {
+  lappend failures "$macro_count macro clock pins on the tree, $macro_clock_pins expected"
+}
+
+set all_times [concat $flop_times $macro_times]
+if {[llength $all_times]} {
+  set sorted [lsort -real -index 0 $all_times]
+  lassign [lindex $sorted 0] earliest earliest_pin
+  lassign [lindex $sorted end] latest latest_pin
+  set skew [expr {$latest - $earliest}]
+  if {$flop_count} {
+    set flop_sorted [lsort -real -index 0 $flop_times]
+    puts [format "CLOCK flops %d, %.1f to %.1f ps" $flop_count [lindex $flop_sorted 0 0] [lindex $flop_sorted end 0]]
+  }
+  if {$macro_count} {
+    set macro_sorted [lsort -real -index 0 $macro_times]
+    puts [format "CLOCK macros %d, %.1f to %.1f ps" $macro_count [lindex $macro_sorted 0 0] [lindex $macro_sorted end 0]]
+  }
+  puts [format "CLOCK earliest %.1f ps at %s" $earliest $earliest_pin]
+  puts [format "CLOCK latest %.1f ps at %s" $latest $latest_pin]
+  puts [format "FIGURE clock_insertion_ps %.1f" $latest]
+  puts [format "FIGURE clock_skew_ps %.1f" $skew]
+  if {$latest > $insertion_limit} {
+    lappend failures [format "insertion delay %.1f ps over %s ps" $latest $insertion_limit]
+  }
+  if {$skew > $skew_limit} {
+    lappend failures [format "skew %.1f ps over %s ps" $skew $skew_limit]
+  }
+}
+
+foreach failure $failures { puts "FAIL clock_insertion: $failure" }
+if {[llength $failures]} { exit 1 }
+puts "PASS clock_insertion: $flop_count flops and $macro_count macro clock pins within $insertion_limit ps and $skew_limit ps of skew"
+exit 0

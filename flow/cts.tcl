@@ -1,0 +1,140 @@
+source flow/settings.tcl
+source flow/settings_back.tcl
+
+read_db $build_dir/place.odb
+read_corner_libraries
+read_sdc constraints/func.sdc
+set_wire_values
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# MACRO CLOCK PINS
+# The tree builder gave the macros a short branch of their own, which clocked them well ahead of the flops.
+# Their clock pins are taken off the clock before the tree is built, and each is hung afterwards on a buffer of
+# its own, driven from the same net as the nearest leaf buffer of the flops' tree.
+set block [ord::get_db_block]
+set root_net [[$block findBTerm clk] getNet]
+set macro_clock_terms {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term [$inst getITerms] {
+    if {[$term getNet] ne $root_net} continue
+    set port [get_property [get_pins [$inst getName]/[[$term getMTerm] getName]] liberty_port]
+    if {[get_property $port is_clock]} {
+      lappend macro_clock_terms $term
+      $term disconnect
+    }
+  }
+}
+if {[llength $macro_clock_terms] != $macro_clock_pins} {
+  error "cts: [llength $macro_clock_terms] macro clock pins on clk, $macro_clock_pins expected"
+}
+
+# CLOCK TREE
+# The skew bound that the tree builder keeps is passed in CTS_ARGS with the builder's own options.
+set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
+
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return [$term getInst] }
+  }
+  return NULL
+}
+
+# Leaves are tree buffers that drive flops and neither a clock gate nor another tree buffer, and that reach
+# the clock port through tree buffers alone.
+set tree_cells [concat $clock_buffers $clock_root_buffer]
+set gate_cells [lsort -unique [lmap cell [get_lib_cells *] {
+  if {![get_property $cell is_clock_gate]} continue
+  get_name $cell
+}]]
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [[$driver getMaster] getName] ni $tree_cells} continue
+  set drives_flops 0
+  set drives_tree 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set master [[$term getInst] getMaster]
+    if {[$master isSequential] && ![$master isBlock]} { set drives_flops 1 }
+    if {[$master getName] in $tree_cells || [$master getName] in $gate_cells} { set drives_tree 1 }
+  }
+  if {!$drives_flops || $drives_tree} continue
+  set upstream [[$driver findITerm A] getNet]
+  set ungated 1
+  while {[llength [$upstream getBTerms]] == 0} {
+    set parent [net_driver $upstream]
+    if {$parent eq "NULL" || [[$parent getMaster] getName] ni $tree_cells} { set ungated 0; break }
+    set upstream [[$parent findITerm A] getNet]
+  }
+  if {$ungated} { lappend leaves $driver }
+}
+if {![llength $leaves]} { error "cts: no ungated leaf buffer found" }
+
+set index 0
+foreach term $macro_clock_terms {
+  lassign [$term getAvgXY] found pin_x pin_y
+  set nearest ""
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} { set nearest $leaf; set best $distance }
+  }
+  set buffer [odb::dbInst_create $block [$nearest getMaster] macro_clkbuf_$index]
+  set net [odb::dbNet_create $block macro_clknet_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $term connect $net
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts "MACRO CLOCK [[$term getInst] getName]/[[$term getMTerm] getName] beside [$nearest getName], [ord::dbu_to_microns $best] um"
+  incr index
+}
+global_connect
+detailed_placement
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+
+# PORT BUDGETS
+# The SDC is read again now that the tree exists, so that port delays count from the mean arrival at the flops
+# and the skew allowance leaves the setup uncertainty.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corner_timing tree
+
+# REPAIR
+repair_clock_nets
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_clock_latency
+report_clock_skew
+report_corner_timing repaired
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+report_checks -path_delay max -corner slow -digits 1 -fields {slew cap fanout}
+report_checks -path_delay min -corner fast -group_path_count 10 -format end
+report_checks -path_delay min -corner fast -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def

@@ -1,0 +1,77 @@
+source flow/settings.tcl
+source flow/settings_back.tcl
+
+read_db $build_dir/route.odb
+read_corner_libraries
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_wire_values
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+
+# TIMING BEFORE
+# The routed stage's own extraction is read, because extracting in this session would drop the router's
+# patches from the database written below.
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/route.spef
+}
+report_corner_timing eco_before
+
+# The routed database is kept as it is when it already holds the margins.
+set setup_slack [worst_slack max]
+set hold_slack [worst_slack min]
+if {$setup_slack >= 0 && $hold_slack >= $eco_hold_margin} {
+  puts [format "ECO not needed: setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
+  file copy -force $build_dir/route.odb $build_dir/eco.odb
+  file copy -force $build_dir/route.def $build_dir/eco.def
+  exit 0
+}
+puts [format "ECO for setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
+
+# REPAIR ON EXTRACTED WIRES
+# Every net of a cell that the repair adds, resizes or moves loses its wires and is routed again.
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "ECO [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+
+# DETAILED ROUTE
+set drc_report $build_dir/eco_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $route_iterations \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+puts "DRC [router_violations $drc_report] router violations"
+
+write_db $build_dir/eco.odb
+write_def $build_dir/eco.def
+
+# TIMING AFTER
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/eco.spef
+}
+report_design_area
+report_corner_timing eco
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+report_checks -path_delay min -corner fast -group_path_count 10 -format end
