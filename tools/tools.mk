@@ -8,3 +8,9 @@ PYTHON    = python3
 REFERENCE = gatesyn ref --top helike_sc --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
             $(foreach macro,fakeregfile_128x64 fakeram_256x128 fakeram7_256x32,--lib $(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 include $(dir $(lastword $(MAKEFILE_LIST)))simulation.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))eqcheck.mk
+
+# CLOCK TREE AND STREAM-OUT
+# The tree builder's own skew bound; without it the builder spends skew on timing.
+export CTS_ARGS = -max_skew 50
+STREAM    = $(or $(PYTHON_EXE),/opt/eda/bin/python3) flow/gds.py
