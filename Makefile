@@ -124,6 +124,11 @@ check-clock-bad: $(OUT)/final.def
 	  grep -E '^(FIGURE|FAIL|ERROR)' $(OUT)/clock_bad.txt; grep -q '^FAIL clock_insertion: skew' $(OUT)/clock_bad.txt; \
 	fi
 
+# EQUIVALENCE OF THE LAST LAYOUT NETLIST WITH THE RTL
+# eqcheck-bad swaps two inputs of one gate in a copy of the netlist and must find the difference.
+.PHONY: eqcheck eqcheck-bad
+eqcheck eqcheck-bad: $(OUT)/synth.v FORCE ; $(call equivalence,$(OUT))
+
 # CHECKS
 FLOORPLAN_CHECK = $(PYTHON) checks/floorplan_check.py --netlist $(OUT)/synth.v --settings flow/settings.tcl --lef $(LEF_FILES)
 
@@ -190,7 +195,7 @@ check-vt-bad:
 	fi
 
 ci: test-model test-seq test-lane test-smoke test-chain test-reset-x signoff-function place check-floorplan \
-    check-floorplan-bad check-vt check-vt-bad test-scan early
+    check-floorplan-bad check-vt check-vt-bad test-scan early gds check-clock check-clock-bad eqcheck
 
 # Worst setup path of each pipeline stage of a saved database (STAGE=place, cts, route)
 stage-report:
