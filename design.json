@@ -69,8 +69,11 @@
       "+test=framing",
       "+test=reset",
       "+test=overflow",
-      "+test=model"
-    ]
+      "+test=model",
+      "+test=combine +seed=2",
+      "+test=stall +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/helike_model.py",
