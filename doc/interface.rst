@@ -189,7 +189,8 @@ data words.
      - every instance applies the packet
    * - 27:24
      - ``kind``
-     - 1 state group, 2 constant, others are forwarded only
+     - 1 state group, 2 constant; other kinds are forwarded at once and
+       never held or applied
    * - 21:16
      - ``index``
      - state group (0 to 3) or constant number (0 to 63)
@@ -199,7 +200,11 @@ data words.
 
 A state packet writes state registers ``4 * index`` to ``4 * index + 3``. A
 constant packet writes the four components of constant ``index`` (rows
-``4 * index`` to ``4 * index + 3`` of the constant memory, x first).
+``4 * index`` to ``4 * index + 3`` of the constant memory, x first). A state
+packet with an index of 1 to 63 that reaches no implemented register writes
+nothing, but is held and applied like any other, so the sequencer expands
+the unchanged state again. Bits that the register tables do not name are
+ignored.
 
 Framing and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -222,8 +227,11 @@ Framing and forwarding
   boundary (never between ``pix_first`` and ``pix_last``) and stays low until
   the new program has been expanded.
 - A state packet is applied in one cycle; a constant packet writes four rows
-  in four cycles. The sequencer then expands the new state before
-  ``pix_ready`` rises again.
+  in four cycles. The sequencer then expands the new state, in at most 240
+  cycles, before ``pix_ready`` rises again.
+- The first four words of a held packet are forwarded while it waits.
+- Packets arriving back to back hold the pixel port off for as long as they
+  keep coming. The driver must leave gaps for pixels.
 
 State registers
 ---------------
@@ -354,17 +362,21 @@ Requests that meet
 Reset
 -----
 
-The block has one clock domain and one reset. While reset is low and for
-three cycles after it rises, ``pix_ready`` and ``cfg_in_ready`` are low and
-``res_valid`` and ``cfg_out_valid`` are low. Resident groups, staged results,
+The block has one clock domain and one reset. ``rst_n`` is registered at the
+pin, so the units enter reset at the second clock edge after it falls, and
+from the third cycle on ``pix_ready``, ``cfg_in_ready``, ``res_valid`` and
+``cfg_out_valid`` are low. The units leave reset at the third edge after
+``rst_n`` rises. Transfers in the cycles before reset reaches the ports
+complete normally. Resident groups, staged results,
 words in the skid buffer and a partly gathered packet are lost. The state
 registers return to their reset values and the constant memory keeps its
-contents. After reset:
+contents, except that a reset during the four cycles of a constant write
+leaves that constant unspecified. After reset:
 
 - ``cfg_in_ready`` rises in the first cycle after the internal reset ends. The
   decoder is out of frame until a word with ``cfg_in_first``.
-- ``pix_ready`` rises once the sequencer has expanded the reset state. Beats
-  are dropped until one with ``pix_first``.
+- ``pix_ready`` rises once the sequencer has expanded the reset state (at
+  most 240 cycles). Beats are dropped until one with ``pix_first``.
 - ``res_valid`` and ``cfg_out_valid`` stay low until there is a result or a
   word to forward.
 

@@ -162,8 +162,10 @@ open settled as below. Results are bit-exact against the reference model.
 - Saturate. NaN, any value with the sign bit set (including -0) and -inf give
   +0; values above 1.0 give 1.0. This is ``min(max(x, +0), 1.0)`` with the
   rule that min and max return the non-NaN operand and ``max(-0, +0) = +0``.
-- Alpha compare. ``result FUNC reference``, with the reference flushed. Any
-  compare with a NaN is false, except NOTEQUAL, which is true. -0 equals +0.
+- Alpha compare. ``result FUNC reference``, with the reference flushed, on
+  the result after saturate. Any compare with a NaN is false, except
+  NOTEQUAL, which is true; ALWAYS passes and NEVER fails whatever the
+  values. -0 equals +0.
 - UNORM8 pack. NaN gives 0. The value is clamped to [0, 1] and ``x * 255`` is
   rounded to nearest even.
 - FP16 pack. Round to nearest even, denormals kept, overflow to infinity,
