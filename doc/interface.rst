@@ -123,7 +123,11 @@ All ports are synchronous to ``clk``.
 ``cfg_in_valid``, ``cfg_in_first`` and ``cfg_in_data`` go straight into flops,
 and ``cfg_out_valid``, ``cfg_out_first``, ``cfg_out_data`` and
 ``cfg_in_ready`` come straight from flops. The scan outputs are tied low in
-the RTL and driven by the chains that the flow stitches.
+the RTL and driven by the chains that the flow stitches. In the laid-out
+block each ``scan_out[k]`` shows the last flop of its chain in every mode.
+That flop holds datapath state with no reset, so ``scan_out`` is unknown
+after reset until the chain is shifted, and a neighbor must read it only in
+shift mode.
 
 Pixel input
 -----------
