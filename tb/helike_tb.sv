@@ -453,6 +453,7 @@ module helike_tb;
     drain();
     fog_cancellation();
     unorm8_sweep();
+    product_cancellation();
     if (with_moves == 0)
       fail("no state of the formats run needed a move");
     $display("formats: %0d states with moves", with_moves);
@@ -539,6 +540,51 @@ module helike_tb;
     send_constant(0, minus_unorm8(252), minus_unorm8(253), minus_unorm8(254), minus_unorm8(255));
     wait_confirmed(target + 1);
     sweep_bytes(0, 252);
+    drain();
+  endtask
+
+  // The addend cancels the product down to j * k, fewer than 11 bits at the
+  // bottom of the 75-bit sum, so the normalize shift exceeds 63 and needs the
+  // low half of the leading-zero tree. Stage 0 gives -k * 2^23, stage 1
+  // subtracts the addend -(2^46 + (j + k) * 2^23) and scales the difference
+  // by 1 + k * 2^-23 before adding the addend back.
+  task automatic product_cancellation();
+    int          k_values [2] = '{1, 37};
+    int          j_values [2][3] = '{'{1, 2, 3}, '{17, 29, 53}};
+    logic [31:0] current [4];
+    logic [31:0] addend [4];
+    logic [31:0] difference;
+    logic [31:0] factor;
+    logic [31:0] exact;
+    attributes_t attributes;
+    int          target;
+    for (int round = 0; round < 2; round++) begin
+      factor = {1'b0, 8'd127, 23'(k_values[round])};
+      for (int c = 0; c < 3; c++) begin
+        difference = {1'b0, 8'd173, 23'(j_values[round][c])};
+        addend[c] = {1'b1, 8'd173, 23'(j_values[round][c] + k_values[round])};
+        current[c] = fma32(difference, F32_ONE, addend[c]);
+        exact = fma32(difference, factor, addend[c]);
+        if (exact[31] || exact[30:23] < 8'd127 || exact[30:23] > 8'd137)
+          fail($sformatf("bench error: cancellation %0d.%0d leaves %08h", round, c, exact));
+      end
+      current[3] = F32_HALF;
+      addend[3] = factor;
+
+      target = monitor.packets_confirmed + 2;
+      send_constant(40, current[0], current[1], current[2], current[3]);
+      send_constant(41, addend[0], addend[1], addend[2], addend[3]);
+      wait_confirmed(target);
+      set_state(stimulus::stage_word(OP_REPLACE, ARG_CONSTANT, 0, 0, OP_REPLACE, ARG_CONSTANT, 0, 0, 40),
+                stimulus::stage_word(OP_INTERPOLATE, ARG_CURRENT, ARG_CONSTANT, ARG_CONSTANT, OP_REPLACE, ARG_CURRENT,
+                                     0, 0, 41),
+                stimulus::control_word(0, 0, 1, 0, 2, 0, 3, 0, 1, 0, FUNC_ALWAYS), F32_ZERO, F32_ZERO, F32_ZERO,
+                32'h0);
+      if (monitor.newest.overflow)
+        fail($sformatf("bench error: the cancellation state is %s", monitor.newest.describe()));
+      stimulus::random_attributes(attributes, 0, 0);
+      pixels.queue.push_group(attributes, 8'hFF);
+    end
     drain();
   endtask
 
