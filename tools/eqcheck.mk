@@ -28,7 +28,7 @@ define equivalence
 	@test -d "$(realpath $(1))/eq/stages" || { echo "no synthesis stages in $(1)/eq/stages"; exit 1; }
 	rm -rf $(eq_work) && mkdir -p $(eq_work)/inputs
 
-	env PLACE_DB=$(eq_database) NETLIST=$(eq_work)/layout.v $(LAYOUT) tests/scan/write_netlist.tcl > $(eq_work)/netlist.log 2>&1 \
+	env LAYOUT_DB=$(eq_database) NETLIST=$(eq_work)/layout.v $(LAYOUT) tests/scan/write_netlist.tcl > $(eq_work)/netlist.log 2>&1 \
 	  || { tail -20 $(eq_work)/netlist.log; exit 1; }
 
 	@# Scan outputs come off both sides, because the RTL ties them low and the chains drive them after stitching.
