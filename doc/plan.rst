@@ -390,3 +390,89 @@ macros and the instruction store have none. Scan uses muxed scan flops in 16
 chains of equal length, inserted and stitched by the flow. Clock gates carry
 a test enable tied to ``scan_en``, and macro enables are held off while
 ``scan_en`` is high.
+
+Floorplan
+---------
+
+The block is one flat level, 1.6 times as tall as it is wide. Its area is the
+standard-cell area plus the macro area with a 2 um halo all round, over the
+starting utilization of 64%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells after synthesis (r01)
+     - 11,563 um2
+   * - 13 macros, bare
+     - 12,711 um2
+   * - 13 macros with 2 um halos
+     - 17,014 um2
+   * - die, (11,563 + 17,014) / 0.64 at 1.6:1
+     - 3094 sites by 990 rows, 167.076 x 267.300 um (44,660 um2)
+
+The outline was frozen with the RTL at these figures (see "RTL freeze").
+
+- The four input buffer macros stand in a row at the west end of a
+  horizontal spine at mid-height, beside the pixel pins, with the constant
+  memory east of them. The decoder, sequencer, scheduler and reset tree
+  are placed in the spine.
+- The register file A macros (lanes 0 to 3) stand in a row in the south
+  half and the B macros (lanes 4 to 7) in the north half, in back-to-back
+  pairs: banks 0 and 2 face west (R0), banks 1 and 3 face east (MY). Each
+  pin edge faces a channel of rows at least 20 um wide for capture flops and
+  hold buffers, since narrower rows beside a macro get no tap cell.
+- The lanes fill the rows round the macro rows, lanes 0 to 3 south and 4 to
+  7 north, and the output staging sits toward the east edge.
+- Pixel pins are on the west edge, centred on the spine. Result pins are on
+  the east edge, pixels 0 to 3 in the south half. Chain inputs are on the
+  south edge and chain outputs on the north edge, each pair at the same x.
+  ``clk``, ``rst_n``, ``scan_en`` and ``cfg_id`` are at the middle of the
+  west edge.
+- Signals use M2 to M7; M8 and M9 carry power only.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 rails under every row feed M5 straps every 5.4 um, M6 every
+10.8 um and M7 every 10.8 um, and an M8 and M9 mesh at 10.8 um whose M9
+straps are the supply pins. M5 straps every 2.16 um cross the macros' M4
+supply bars. The static drop is held to 3% per rail with 1.5 mW in each
+register file macro and 0.8 mW in each other macro. The first grid, with
+M7 at 21.6 um and M8 and M9 at 43.2 um, dropped 8.8% at the input buffer
+macros; the present one drops 2.04% on VDD and 1.66% on VSS (run r02).
+
+Clock and timing budget
+-----------------------
+
+A stage has 851 ps, less 25 ps of setup uncertainty, about 94 ps of clock to
+output of a scan flop with derate, 32 ps of setup, up to 60 ps of skew and
+about 28 ps of clock-path derate. With 5% derate on the rest, about 580 ps
+remain for logic and wire. Until the clock tree is built, the constraints add
+the 60 ps skew allowance to the setup uncertainty (85 ps), so placed slack
+already counts it.
+
+The clock tree is built from the west-edge pin to every flop and to the 17
+macro clock pins (each input buffer macro has a read and a write clock). The
+macro clock pins are taken off the net while the tree is built and then
+hung on leaf buffers of the flops' tree, so that they see the same insertion
+delay as the flops. The insertion delay is at most 380 ps at SS, and the
+skew at most 60 ps; checks/clock_insertion.tcl measures both at every flop
+and macro clock pin. Hold is met at FF with 8 ps of uncertainty.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state that run r02 routed (the RTL of commit
+7d598ee, unchanged since). At the freeze we measured:
+
+- standard cells after synthesis: 80,598 cells, 11,563 um2 (16,882 flops);
+- 13 macros with their 2 um halos: 17,014 um2;
+- outline at 64% and 1.6:1: 167.076 um wide and 267.300 um tall, a die area
+  of 44,660 um2.
+
+``flow/settings.tcl`` holds the outline as 3094 sites by 990 rows, so that
+later netlists no longer move it. From here on, an RTL change needs a reason
+from a report, a review finding or a failing test, and its commit names that
+reason.

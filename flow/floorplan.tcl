@@ -25,6 +25,11 @@ set site_width 0.054
 set row_height 0.270
 set rows [expr {round(sqrt($die_area * $aspect_ratio) / $row_height)}]
 set sites [expr {round(sqrt($die_area / $aspect_ratio) / $site_width)}]
+puts "OUTLINE from the netlist $sites sites by $rows rows"
+if {[info exists frozen_sites]} {
+  set sites $frozen_sites
+  set rows $frozen_rows
+}
 set die_width [expr {$sites * $site_width}]
 set die_height [expr {$rows * $row_height}]
 puts [format "OUTLINE cells %.1f um2, macros with halos %.1f um2, die %.3f x %.3f um" $cell_area $macro_area $die_width $die_height]

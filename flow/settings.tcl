@@ -42,6 +42,11 @@ proc set_wire_values {} {
 # FLOORPLAN
 set target_utilization 0.64
 set aspect_ratio 1.6               ;# height / width
+
+# The outline was frozen with the RTL: 11,563 um2 of synthesized cells and 17,014 um2 of macros with halos at
+# 64% and 1.6:1 give 3094 sites by 990 rows.
+set frozen_sites 3094
+set frozen_rows 990
 set core_margin 0.54               ;# two rows, so that abutted neighbours share no rail
 set macro_halo 2.0
 set spine_height 50.0
