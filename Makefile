@@ -67,7 +67,11 @@ $(OUT)/place.png: $(OUT)/picture.stamp
 	$(call run_logged,picture,env STAGE=place IMAGE=$(OUT)/place_full.png $(PICTURE) flow/picture.tcl)
 	@$(SHRINK) $(OUT)/place_full.png $@
 
-picture: $(OUT)/place.png
+$(OUT)/final.png: $(OUT)/final.def flow/picture.tcl
+	$(call run_logged,picture_final,env STAGE=final IMAGE=$(OUT)/final_full.png $(PICTURE) flow/picture.tcl)
+	@$(SHRINK) $(OUT)/final_full.png $@
+
+picture: $(OUT)/place.png $(OUT)/final.png
 
 # CLOCK TREE, ROUTING, ECO AND FINAL DATABASE
 .PHONY: cts route final gds eco check-clock check-clock-bad
@@ -155,7 +159,7 @@ FORCE:
 
 # TESTS
 # Each test folder keeps its objects under the build folder.
-.PHONY: stage-report ci test-model test-lane test-seq test-smoke test-chain test-reset-x test-scan signoff-function check-vt check-vt-bad
+.PHONY: stage-report ci signoff signoff-layout test-model test-lane test-seq test-smoke test-chain test-reset-x test-scan signoff-function check-vt check-vt-bad
 TEST_BUILD := $(abspath $(BUILD))/tests
 
 test-model:
@@ -176,15 +180,22 @@ test-chain:
 test-reset-x:
 	$(MAKE) -C tests/reset_x all bad BUILD=$(TEST_BUILD)/reset_x THREADS=$(THREADS)
 
-test-scan: $(OUT)/place.odb
-	$(MAKE) -C tests/scan all bad BUILD=$(TEST_BUILD)/scan PLACE_DB=$(abspath $(OUT))/place.odb THREADS=$(THREADS)
+test-scan: $(OUT)/final.def
+	$(MAKE) -C tests/scan all bad BUILD=$(TEST_BUILD)/scan LAYOUT_DB=$(abspath $(OUT))/final.odb THREADS=$(THREADS)
 
-# The sign-off command's function checks on the RTL: lock, design rules, every bench run and mutants.
+# The sign-off command's function checks on the RTL: lock, design rules, every bench run, coverage and mutants.
 signoff-function:
-	$(SIGNOFF) signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-check-vt: $(OUT)/place.odb
-	$(PYTHON) checks/vt_share.py $(OUT)/place.def
+# Legality, supplies, routing and slack of the routed design. A miss that signoff/pending lists leaves the run
+# open, and any other miss fails it. The constraints are judged by the early run on the placed design, since the
+# whole run's constraint audit takes about 40 minutes here.
+signoff-layout: $(OUT)/final.gds
+	$(SIGNOFF) signoff/$(DESIGN).toml --only macros,placement,grid,routing,slack \
+	  --out $(BUILD)/signoff/layout
+
+check-vt: $(OUT)/final.def
+	$(PYTHON) checks/vt_share.py $(OUT)/final.def
 
 # A DEF with half its logic cells in SLVT must fail the share check.
 check-vt-bad:
@@ -195,7 +206,12 @@ check-vt-bad:
 	fi
 
 ci: test-model test-seq test-lane test-smoke test-chain test-reset-x signoff-function place check-floorplan \
-    check-floorplan-bad check-vt check-vt-bad test-scan early gds check-clock check-clock-bad eqcheck
+    check-floorplan-bad early gds check-vt check-vt-bad test-scan check-clock check-clock-bad signoff-layout eqcheck
+
+# Every result from the RTL to GDS, the whole sign-off run and the project's own checks
+signoff: gds check-floorplan check-floorplan-bad check-vt check-vt-bad test-scan test-reset-x check-clock \
+    check-clock-bad eqcheck
+	$(SIGNOFF) signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN)
 
 # Worst setup path of each pipeline stage of a saved database (STAGE=place, cts, route)
 stage-report:

@@ -22,6 +22,8 @@ set setup_slack [worst_slack max]
 set hold_slack [worst_slack min]
 if {$setup_slack >= 0 && $hold_slack >= $eco_hold_margin} {
   puts [format "ECO not needed: setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
+  set violations [router_violations $build_dir/route_drc.rpt]
+  if {$violations > 0} { error "the router left $violations violations in $build_dir/route_drc.rpt" }
   file copy -force $build_dir/route.odb $build_dir/eco.odb
   file copy -force $build_dir/route.def $build_dir/eco.def
   exit 0
@@ -60,10 +62,17 @@ global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.
 set drc_report $build_dir/eco_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $route_iterations \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
-puts "DRC [router_violations $drc_report] router violations"
+set violations [router_violations $drc_report]
+puts "DRC $violations router violations"
 
 write_db $build_dir/eco.odb
 write_def $build_dir/eco.def
+
+# The DEF stays for debugging. The database goes, so that make builds nothing on a dirty route.
+if {$violations > 0} {
+  file delete $build_dir/eco.odb
+  error "the router left $violations violations in $drc_report"
+}
 
 # TIMING AFTER
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
