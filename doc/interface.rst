@@ -230,9 +230,11 @@ Framing and forwarding
   empty. While an applied packet waits, ``pix_ready`` falls at the next group
   boundary (never between ``pix_first`` and ``pix_last``) and stays low until
   the new program has been expanded.
-- A state packet is applied in one cycle; a constant packet writes four rows
-  in four cycles. The sequencer then expands the new state, in at most 240
-  cycles, before ``pix_ready`` rises again.
+- A state packet is applied in one cycle, and the sequencer then expands the
+  new state, in at most 240 cycles, before ``pix_ready`` rises again. A
+  constant packet writes its four rows in four cycles and starts no
+  expansion, since programs read constants at run time, so ``pix_ready`` can
+  rise again once the fourth row is written.
 - The first four words of a held packet are forwarded while it waits.
 - Packets arriving back to back hold the pixel port off for as long as they
   keep coming. The driver must leave gaps for pixels.
