@@ -4,7 +4,8 @@ Runs
 One row per run that decided something. Slacks are at SS (0.63 V, 100 C)
 with 5% derates; before the clock tree the setup uncertainty holds the 60 ps
 skew allowance (85 ps in all). Hold is at FF. Cell counts leave out taps and
-fill.
+fill. ``signoff.csv`` holds the main figures of the last whole sign-off run,
+which the command's record check compares later runs with.
 
 .. list-table::
    :header-rows: 1
@@ -29,3 +30,23 @@ fill.
      - not run
      - die 167.08 x 267.30 um, 80,598 synthesized cells, 87,723 placed
      - r01_place.rst
+   * - r02
+     - ba33f9c
+     - GDS, whole sign-off run (cut off)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 0 router violations
+     - as r01; static drop 8.77% VDD, 8.72% VSS (limit 3%)
+     - r02_first_pass.rst
+   * - r03
+     - 45bddeb
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +21.3 (sign-off), +13.0 (flow)
+     - 0
+     - +10.5 (sign-off), +11.8 (flow)
+     - 4 gcell edges over by one track at global route
+     - 0 router violations, sign-off DRC passed
+     - 96,432 cells, 14,220 um2 of cells, die 44,659 um2
+     - r03_signoff.rst

@@ -7,27 +7,41 @@ hardened as one flat block in ASAP7 at 1.175 GHz (851 ps at SS). Eight
 instances form the GPU's array, abutted north and south, with configuration
 and scan chains passing through each.
 
-![placed layout](runs/r01_place.png)
+![routed layout](runs/r03_final.png)
 
-The design is **not signed off**. It is placed at full size; the clock tree,
-routing and the full sign-off run are still to come.
+The block passes the sign-off command at its targets: the whole `signoff run
+signoff/helike_sc.toml` on the routed design of commit 45bddeb ended in
+**SIGNOFF PASS** (run r03), and the project's own checks pass on the same
+layout. The hand-off views (LEF abstract, Liberty at SS, TT and FF, netlist
+with SPEF) are not built yet, so the block is not ready for chip
+integration.
+
+The RTL is frozen (see "RTL freeze" in doc/plan.rst): 11,563 um2 of cells
+after synthesis and an outline of 167.076 x 267.300 um (44,660 um2). An RTL
+change now needs a reason from a report, a review finding or a failing test,
+named in its commit.
 
 ## Targets and measured results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock at SS, setup | 851 ps, WNS >= 0 | +12.0 ps after placement (with 60 ps skew allowance) | r01 |
-| hold at FF | >= 0 | not run | |
-| insertion delay, skew | <= 380 ps, <= 60 ps | not run | |
-| sustained rate, standard workload | >= 95% of 8 pixels / 12 cycles | 97.8% (smoke test, 200 groups) | smoke test at a64b46b |
-| size | about 85,000 cells | 80,598 synthesized, 87,723 placed | r01 |
-| outline | 1.6:1 at 64% with halos | 167.08 x 267.30 um, 63.99% | r01 |
-| SLVT share | <= 35% of cells | 11.1% | r01 |
-| static IR drop | <= 3% per rail | not run | |
-| port budgets | pix 380, res 425, chains 300 ps | constraints only (early check) | r01 |
-| DRC, LVS | clean | not run | |
+| clock at SS, setup | 851 ps, WNS >= 0 | +21.3 ps, TNS 0 (sign-off, func); shift +9.17 ns | r03 |
+| hold at FF | >= 0 | +10.5 ps, TNS 0 (sign-off, both modes) | r03 |
+| insertion delay, skew | <= 380 ps, <= 60 ps | 313.9 ps, 42.8 ps (16,882 flops, 17 macro pins) | r03 |
+| sustained rate, standard workload | >= 95% of 8 pixels / 12 cycles | 100% (bench workload run) | r03 |
+| size | about 85,000 cells | 80,585 synthesized, 96,432 routed | r03 |
+| outline | 1.6:1 at 64% with halos | 167.08 x 267.30 um, 63.99% | r01, frozen |
+| SLVT share | <= 35% of cells | 8.4% | r03 |
+| static IR drop | <= 3% per rail | 2.04% VDD, 1.66% VSS | r03 |
+| port budgets | pix 380, res 425, chains 300 ps | met (sign-off sdc and slack) | r03 |
+| DRC, LVS | clean | 0 router violations; sign-off DRC and LVS passed | r03 |
+| hand-off views within 10 ps of flat timing | every boundary path, each corner | not built | |
+| two instances stacked | chains meet timing | not run | |
 
-Figures come from commit a64b46b and the run records in runs/.
+Figures come from commit 45bddeb and the run records in runs/. Sign-off's
+DRC ran on a sample of 92 of 459 windows, and every path and power figure
+that touches a macro rests on the macros' typical-only views, so those are
+estimates (runs/r03_signoff.rst).
 
 ## Building and testing
 
@@ -40,8 +54,16 @@ when the content of its inputs changes.
 The test command is `make ci`, which .ci/run calls. It runs the model tests,
 the unit tests of the sequencer and the lane, the smoke and chain
 simulations, the four-state reset run, `signoff run --only
-lock,design,bench,mutants`, the flow to placement, the floorplan, SLVT and
-scan checks, and `signoff run --early` on the placed DEF.
+lock,design,bench,coverage,mutants`, the flow at full size to GDS, the
+floorplan, SLVT, scan flush and clock checks with their bad inputs,
+`signoff run --early` on the placed DEF, `signoff run --only
+macros,placement,grid,routing,slack` on the routed design, and the
+equivalence check of the routed netlist against the RTL. The layout stage
+fails on any router violation, and the sign-off runs fail on any miss that
+signoff/pending does not list. It takes about an hour on eight threads.
+
+`make signoff` rebuilds everything from the RTL to GDS, runs the project's
+own checks and then the whole `signoff run`.
 
 ## Documents
 
@@ -52,4 +74,6 @@ scan checks, and `signoff run --early` on the placed DEF.
 - doc/design_review.rst: the review findings and the test or run covering
   each.
 - doc/counts.rst: the instruction count of every legal state (generated).
+- doc/verification.rst: testbench, coverage, mutants and the project's own
+  checks, with the known weaknesses.
 - runs/: the table of runs and a record of each run that decided something.
