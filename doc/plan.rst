@@ -441,7 +441,7 @@ straps are the supply pins. M5 straps every 2.16 um cross the macros' M4
 supply bars. The static drop is held to 3% per rail with 1.5 mW in each
 register file macro and 0.8 mW in each other macro. The first grid, with
 M7 at 21.6 um and M8 and M9 at 43.2 um, dropped 8.8% at the input buffer
-macros; the present one drops 2.04% on VDD and 1.66% on VSS (run r02).
+macros; the present one drops 2.04% on VDD and 1.66% on VSS (run r03).
 
 Clock and timing budget
 -----------------------
@@ -464,8 +464,8 @@ and macro clock pin. Hold is met at FF with 8 ps of uncertainty.
 RTL freeze
 ----------
 
-The RTL is frozen at the state that run r02 routed (the RTL of commit
-7d598ee, unchanged since). At the freeze we measured:
+The RTL is frozen at the state that runs r02 and r03 routed (the RTL of
+commit 7d598ee, unchanged since). At the freeze we measured:
 
 - standard cells after synthesis: 80,598 cells, 11,563 um2 (16,882 flops);
 - 13 macros with their 2 um halos: 17,014 um2;
