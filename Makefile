@@ -114,6 +114,16 @@ $(OUT)/final.gds: $(OUT)/final.def flow/gds.py
 	$(call run_logged,gds,$(STREAM) --def $(OUT)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) \
 	  --gds $(CELL_GDS) --black-box fakeregfile_128x64 fakeram_256x128 fakeram7_256x32 --top $(DESIGN) --out $@)
 
+# HAND-OFF VIEWS
+# Each corner's Liberty view is written in a session of its own; the SS session also writes the LEF abstract,
+# the netlist, the parasitics and the constraints.
+.PHONY: views
+VIEW_CORNERS := SS TT FF
+views: $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(DESIGN)_$(corner).lib)
+
+$(OUT)/views/$(DESIGN)_%.lib: $(OUT)/final.def flow/views.tcl constraints/views.sdc
+	$(call run_logged,views_$*,env VIEW_CORNER=$* $(LAYOUT) flow/views.tcl)
+
 # CLOCK INSERTION AND SKEW
 CLOCK_CHECK = $(LAYOUT) checks/clock_insertion.tcl
 
@@ -206,10 +216,10 @@ check-vt-bad:
 	fi
 
 ci: test-model test-seq test-lane test-smoke test-chain test-reset-x signoff-function place check-floorplan \
-    check-floorplan-bad early gds check-vt check-vt-bad test-scan check-clock check-clock-bad signoff-layout eqcheck
+    check-floorplan-bad early gds views check-vt check-vt-bad test-scan check-clock check-clock-bad signoff-layout eqcheck
 
 # Every result from the RTL to GDS, the whole sign-off run and the project's own checks
-signoff: gds check-floorplan check-floorplan-bad check-vt check-vt-bad test-scan test-reset-x check-clock \
+signoff: gds views check-floorplan check-floorplan-bad check-vt check-vt-bad test-scan test-reset-x check-clock \
     check-clock-bad eqcheck
 	$(SIGNOFF) signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN)
 

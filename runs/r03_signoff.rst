@@ -136,5 +136,5 @@ What was not checked
 - The macros have typical timing views only, so every path to or from them
   is an estimate, and their power is the specification's 1.5 and 0.8 mW.
 - Antenna rules: the kit has none.
-- The hand-off views (LEF, Liberty at three corners, netlist with SPEF) are
-  not built yet.
+- The hand-off views were not part of this run, and have not been held
+  against flat timing.

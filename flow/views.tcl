@@ -1,0 +1,37 @@
+source flow/settings.tcl
+source flow/settings_back.tcl
+
+# One corner a session: with several loaded, a fast view took the slow corner's clock to output.
+set process $::env(VIEW_CORNER)
+set views_dir $build_dir/views
+file mkdir $views_dir
+
+read_db $build_dir/final.odb
+
+# LIBRARIES OF THE CORNER
+foreach vt $vt_flavours {
+  foreach group {INVBUF SIMPLE AO OA SEQ} {
+    foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*] {
+      if {![string match *250407* $file]} { read_liberty $file }
+    }
+  }
+}
+foreach macro $macro_masters {
+  read_liberty $platform_dir/lib/NLDM/$macro.lib
+}
+
+# TIMING VIEW
+read_sdc constraints/views.sdc
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
+report_checks -path_delay min_max -format end -group_path_count 1 -digits 1
+write_timing_model -library_name ${design}_$process $views_dir/${design}_$process.lib
+
+# ABSTRACT, NETLIST AND PARASITICS
+# The same for every corner, so they are written with the slow view only.
+if {$process eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  write_verilog -remove_cells $filler_cells $views_dir/$design.v
+  file copy -force $build_dir/final.spef $views_dir/$design.spef
+  file copy -force constraints/func.sdc $views_dir/$design.sdc
+}

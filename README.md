@@ -12,9 +12,10 @@ and scan chains passing through each.
 The block passes the sign-off command at its targets: the whole `signoff run
 signoff/helike_sc.toml` on the routed design of commit 45bddeb ended in
 **SIGNOFF PASS** (run r03), and the project's own checks pass on the same
-layout. The hand-off views (LEF abstract, Liberty at SS, TT and FF, netlist
-with SPEF) are not built yet, so the block is not ready for chip
-integration.
+layout. `make views` writes the hand-off views (LEF abstract, Liberty at SS, TT
+and FF, netlist, SPEF and SDC), but they have not yet been held against flat
+timing of the routed block, nor two stacked instances timed, so the block is
+not ready for chip integration.
 
 The RTL is frozen (see "RTL freeze" in doc/plan.rst): 11,563 um2 of cells
 after synthesis and an outline of 167.076 x 267.300 um (44,660 um2). An RTL
@@ -35,7 +36,7 @@ named in its commit.
 | static IR drop | <= 3% per rail | 2.04% VDD, 1.66% VSS | r03 |
 | port budgets | pix 380, res 425, chains 300 ps | met (sign-off sdc and slack) | r03 |
 | DRC, LVS | clean | 0 router violations; sign-off DRC and LVS passed | r03 |
-| hand-off views within 10 ps of flat timing | every boundary path, each corner | not built | |
+| hand-off views within 10 ps of flat timing | every boundary path, each corner | views built, not compared | |
 | two instances stacked | chains meet timing | not run | |
 
 Figures come from commit 45bddeb and the run records in runs/. Sign-off's
