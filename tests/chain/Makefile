@@ -1,7 +1,7 @@
 BUILD ?= ../../build/chain
 SEED ?= 1
 ROOT := $(abspath ../..)
-CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELLS := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 RTL := $(shell python3 -c "import json; print(' '.join('$(ROOT)/' + f for f in json.load(open('$(ROOT)/design.json'))['files']))")
 MODELS := $(wildcard $(ROOT)/models/*.sv)
