@@ -216,13 +216,49 @@ check-vt-bad:
 	fi
 
 ci: test-model test-seq test-lane test-smoke test-chain test-reset-x signoff-function place check-floorplan \
-    check-floorplan-bad early gds views check-vt check-vt-bad test-scan check-clock check-clock-bad signoff-layout eqcheck
+    check-floorplan-bad early gds views check-views check-views-bad check-stack check-stack-bad check-vt check-vt-bad \
+    test-scan check-clock check-clock-bad signoff-layout eqcheck
 
 # Every result from the RTL to GDS, the whole sign-off run and the project's own checks
-signoff: gds views check-floorplan check-floorplan-bad check-vt check-vt-bad test-scan test-reset-x check-clock \
-    check-clock-bad eqcheck
+signoff: gds views check-views check-views-bad check-stack check-stack-bad check-floorplan check-floorplan-bad \
+    check-vt check-vt-bad test-scan test-reset-x check-clock check-clock-bad eqcheck
 	$(SIGNOFF) signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN)
 
 # Worst setup path of each pipeline stage of a saved database (STAGE=place, cts, route)
 stage-report:
 	env STAGE=$(or $(STAGE),place) $(LAYOUT) flow/stage_slack.tcl
+
+# HAND-OFF CHECKS
+# The views against flat timing of the routed block at each corner, and two abutted instances timed flat on
+# the chains.
+.PHONY: check-views check-views-bad check-stack check-stack-bad
+VIEWS_CHECK = $(LAYOUT) checks/views_agreement.tcl
+STACK_CHECK = $(LAYOUT) checks/stacked_chains.tcl
+BAD_VIEW = $(OUT)/views_check/bad/$(DESIGN)_SS.lib
+
+check-views: $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(DESIGN)_$(corner).lib)
+	$(VIEWS_CHECK)
+
+# A copy of the SS view whose late clock to scan_out[3] is 20 ps slower must fail the check at that port.
+check-views-bad: $(OUT)/views/$(DESIGN)_SS.lib
+	@mkdir -p $(dir $(BAD_VIEW))
+	$(PYTHON) tests/cases/shift_view_arc.py $< $(BAD_VIEW) 'scan_out[3]' 20
+	@if VIEW_CORNERS=SS VIEW_MODEL_SS=$(BAD_VIEW) VIEWS_CHECK_DIR=$(dir $(BAD_VIEW)) $(VIEWS_CHECK) \
+	    > $(OUT)/views_bad.txt 2>&1; then \
+	  grep -E '^(CORNER|FIGURE|PASS)' $(OUT)/views_bad.txt; echo "the views check passed a view shifted by 20 ps"; exit 1; \
+	else \
+	  grep -E '^(CORNER|FIGURE|FAIL|ERROR)' $(OUT)/views_bad.txt; \
+	  grep -q '^FAIL views_agreement: SS scan_out\[3\] setup' $(OUT)/views_bad.txt; \
+	fi
+
+check-stack: $(OUT)/final.def
+	$(STACK_CHECK)
+
+# The north instance clocked 150 ps after the south one must fail hold on the chain.
+check-stack-bad: $(OUT)/final.def
+	@if NORTH_CLOCK_DELAY=150 STACK_DIR=$(OUT)/stack_bad $(STACK_CHECK) > $(OUT)/stack_bad.txt 2>&1; then \
+	  grep -E '^(CLOCK|FIGURE|PASS)' $(OUT)/stack_bad.txt; echo "the stack check passed a north clock 150 ps late"; exit 1; \
+	else \
+	  grep -E '^(CLOCK|FIGURE|FAIL|ERROR)' $(OUT)/stack_bad.txt; \
+	  grep -qE '^FAIL stacked_chains: (func|shift) hold' $(OUT)/stack_bad.txt; \
+	fi

@@ -33,5 +33,11 @@ if {$process eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
   write_verilog -remove_cells $filler_cells $views_dir/$design.v
   file copy -force $build_dir/final.spef $views_dir/$design.spef
-  file copy -force constraints/func.sdc $views_dir/$design.sdc
+
+  # The block's functional constraints, written out with every port budget resolved, so that the top can read
+  # them without this project's scripts.
+  set ::clock_tree_built 1
+  set ::scan_en_free 0
+  read_sdc constraints/func.sdc
+  write_sdc -no_timestamp $views_dir/$design.sdc
 }

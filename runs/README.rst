@@ -50,3 +50,13 @@ which the command's record check compares later runs with.
      - 0 router violations, sign-off DRC passed
      - 96,432 cells, 14,220 um2 of cells, die 44,659 um2
      - r03_signoff.rst
+   * - r04
+     - this commit's hand-off checks on r03's layout
+     - views, flat against models, two instances
+     - chains +177.4 (SS)
+     - 0
+     - chains +92.4 (FF)
+     - as r03
+     - as r03
+     - models within 0.59 ps of flat timing at 641 ports
+     - r04_handoff.rst

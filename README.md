@@ -13,9 +13,9 @@ The block passes the sign-off command at its targets: the whole `signoff run
 signoff/helike_sc.toml` on the routed design of commit 45bddeb ended in
 **SIGNOFF PASS** (run r03), and the project's own checks pass on the same
 layout. `make views` writes the hand-off views (LEF abstract, Liberty at SS, TT
-and FF, netlist, SPEF and SDC), but they have not yet been held against flat
-timing of the routed block, nor two stacked instances timed, so the block is
-not ready for chip integration.
+and FF, netlist, SPEF and SDC). The models agree with flat timing of the
+routed block within 0.59 ps on every port at each corner, and two abutted
+instances meet timing on the chains (run r04; doc/integration.rst).
 
 The RTL is frozen (see "RTL freeze" in doc/plan.rst): 11,563 um2 of cells
 after synthesis and an outline of 167.076 x 267.300 um (44,660 um2). An RTL
@@ -36,8 +36,8 @@ named in its commit.
 | static IR drop | <= 3% per rail | 2.04% VDD, 1.66% VSS | r03 |
 | port budgets | pix 380, res 425, chains 300 ps | met (sign-off sdc and slack) | r03 |
 | DRC, LVS | clean | 0 router violations; sign-off DRC and LVS passed | r03 |
-| hand-off views within 10 ps of flat timing | every boundary path, each corner | views built, not compared | |
-| two instances stacked | chains meet timing | not run | |
+| hand-off views against flat timing | within 10 ps, every boundary path, each corner | 0.59 ps at SS, 0.38 TT, 0.35 FF (641 ports) | r04 |
+| two instances stacked | chains meet timing | setup +177.4 ps (SS), hold +92.4 ps (FF) | r04 |
 
 Figures come from commit 45bddeb and the run records in runs/. Sign-off's
 DRC ran on a sample of 92 of 459 windows, and every path and power figure
@@ -57,11 +57,12 @@ the unit tests of the sequencer and the lane, the smoke and chain
 simulations, the four-state reset run, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow at full size to GDS, the
 floorplan, SLVT, scan flush and clock checks with their bad inputs,
-`signoff run --early` on the placed DEF, `signoff run --only
-macros,placement,grid,routing,slack` on the routed design, and the
-equivalence check of the routed netlist against the RTL. The layout stage
-fails on any router violation, and the sign-off runs fail on any miss that
-signoff/pending does not list. It takes about an hour on eight threads.
+`signoff run --early` on the placed DEF, the hand-off views with their two
+checks, `signoff run --only macros,placement,grid,routing,slack` on the
+routed design, and the equivalence check of the routed netlist against the
+RTL. The layout stage fails on any router violation, and the sign-off runs
+fail on any miss that signoff/pending does not list. A clean run took 39
+minutes on eight threads.
 
 `make signoff` rebuilds everything from the RTL to GDS, runs the project's
 own checks and then the whole `signoff run`.
@@ -77,4 +78,5 @@ own checks and then the whole `signoff run`.
 - doc/counts.rst: the instruction count of every legal state (generated).
 - doc/verification.rst: testbench, coverage, mutants and the project's own
   checks, with the known weaknesses.
+- doc/integration.rst: the hand-off views, abutment and power for the chip.
 - runs/: the table of runs and a record of each run that decided something.
