@@ -139,9 +139,9 @@ check-clock-bad: $(OUT)/final.def
 	fi
 
 # EQUIVALENCE OF THE LAST LAYOUT NETLIST WITH THE RTL
-# eqcheck-bad swaps two inputs of one gate in a copy of the netlist and must find the difference.
-.PHONY: eqcheck eqcheck-bad
-eqcheck eqcheck-bad: $(OUT)/synth.v FORCE ; $(call equivalence,$(OUT))
+# equivalence-bad swaps two inputs of one gate in a copy of the netlist and must find the difference.
+.PHONY: equivalence equivalence-bad
+equivalence equivalence-bad: $(OUT)/synth.v FORCE ; $(call equivalence,$(OUT))
 
 # CHECKS
 FLOORPLAN_CHECK = $(PYTHON) checks/floorplan_check.py --netlist $(OUT)/synth.v --settings flow/settings.tcl --lef $(LEF_FILES)
@@ -217,11 +217,11 @@ check-vt-bad:
 
 ci: test-model test-seq test-lane test-smoke test-chain test-reset-x signoff-function place check-floorplan \
     check-floorplan-bad early gds views check-views check-views-bad check-stack check-stack-bad check-vt check-vt-bad \
-    test-scan check-clock check-clock-bad signoff-layout eqcheck
+    test-scan check-clock check-clock-bad signoff-layout equivalence
 
 # Every result from the RTL to GDS, the whole sign-off run and the project's own checks
 signoff: gds views check-views check-views-bad check-stack check-stack-bad check-floorplan check-floorplan-bad \
-    check-vt check-vt-bad test-scan test-reset-x check-clock check-clock-bad eqcheck
+    check-vt check-vt-bad test-scan test-reset-x check-clock check-clock-bad equivalence
 	$(SIGNOFF) signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN)
 
 # Worst setup path of each pipeline stage of a saved database (STAGE=place, cts, route)

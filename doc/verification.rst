@@ -118,6 +118,6 @@ Makefile fails when the bad input passes.
    * - ``check-vt``
      - SLVT share of the routed cells: 8.4% on r03
      - a DEF with half of its logic cells in SLVT
-   * - ``eqcheck``
+   * - ``equivalence``
      - the routed netlist against the RTL, scan outputs removed
      - two inputs of one gate swapped
