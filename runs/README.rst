@@ -51,7 +51,7 @@ which the command's record check compares later runs with.
      - 96,432 cells, 14,220 um2 of cells, die 44,659 um2
      - r03_signoff.rst
    * - r04
-     - this commit's hand-off checks on r03's layout
+     - 60089e0 (r03's layout)
      - views, flat against models, two instances
      - chains +177.4 (SS)
      - 0

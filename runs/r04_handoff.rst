@@ -3,7 +3,7 @@ r04: hand-off views against flat timing, and two abutted instances
 
 On the routed block of r03 we wrote the hand-off views (``make views``) and
 ran the two hand-off checks, ``make check-views`` and ``make check-stack``,
-with their bad inputs, at the commit that added them. Both passed, in 10 s
+with their bad inputs, at commit 60089e0. Both passed, in 10 s
 and 16 s.
 
 Views against flat timing
