@@ -60,3 +60,13 @@ which the command's record check compares later runs with.
      - as r03
      - models within 0.59 ps of flat timing at 641 ports
      - r04_handoff.rst
+   * - r05
+     - eada2cd
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - as r03
+     - 0
+     - as r03
+     - as r03
+     - as r03
+     - as r03
+     - r03_signoff.rst, last section

@@ -138,3 +138,16 @@ What was not checked
 - Antenna rules: the kit has none.
 - The hand-off views were not part of this run, and have not been held
   against flat timing.
+
+Repeat from a clean checkout
+----------------------------
+
+``make signoff`` on a fresh clone at commit eada2cd rebuilt the design from
+the RTL, ran the hand-off views and every own check with its bad input, and
+then the whole sign-off run, in 69 minutes on six threads. It gave the same
+figures as r03, and the record check, which compares them with
+``runs/signoff.csv``, passed:
+
+::
+
+    SIGNOFF PASS helike_sc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

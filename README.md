@@ -61,8 +61,8 @@ floorplan, SLVT, scan flush and clock checks with their bad inputs,
 checks, `signoff run --only macros,placement,grid,routing,slack` on the
 routed design, and the equivalence check of the routed netlist against the
 RTL. The layout stage fails on any router violation, and the sign-off runs
-fail on any miss that signoff/pending does not list. A clean run took 39
-minutes on eight threads.
+fail on any miss that signoff/pending does not list. Clean runs took 39
+minutes on eight threads, and 59 minutes beside a whole sign-off run.
 
 `make signoff` rebuilds everything from the RTL to GDS, runs the project's
 own checks and then the whole `signoff run`.
