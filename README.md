@@ -11,8 +11,8 @@ and scan chains passing through each.
 
 The block passes the sign-off command at its targets: the whole `signoff run
 signoff/helike_sc.toml` on the routed design of commit 45bddeb ended in
-**SIGNOFF PASS** (run r03), and the project's own checks pass on the same
-layout. `make views` writes the hand-off views (LEF abstract, Liberty at SS, TT
+**SIGNOFF PASS** (run r03), the project's own checks pass on the same
+layout, and `make signoff` repeated both from a clean checkout (run r05). `make views` writes the hand-off views (LEF abstract, Liberty at SS, TT
 and FF, netlist, SPEF and SDC). The models agree with flat timing of the
 routed block within 0.59 ps on every port at each corner, and two abutted
 instances meet timing on the chains (run r04; doc/integration.rst).
