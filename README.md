@@ -12,10 +12,12 @@ and scan chains passing through each.
 The block passes the sign-off command at its targets: the whole `signoff run
 signoff/helike_sc.toml` on the routed design of commit 45bddeb ended in
 **SIGNOFF PASS** (run r03), the project's own checks pass on the same
-layout, and `make signoff` repeated both from a clean checkout (run r05). `make views` writes the hand-off views (LEF abstract, Liberty at SS, TT
-and FF, netlist, SPEF and SDC). The models agree with flat timing of the
-routed block within 0.59 ps on every port at each corner, and two abutted
-instances meet timing on the chains (run r04; doc/integration.rst).
+layout, and `make signoff` repeated both from a clean checkout (run r05).
+
+`make views` writes the hand-off views (LEF abstract, Liberty at SS, TT and
+FF, netlist, SPEF and SDC). The models agree with flat timing of the routed
+block within 0.59 ps on every port at each corner, and two abutted instances
+meet timing on the chains (run r04; doc/integration.rst).
 
 The RTL is frozen (see "RTL freeze" in doc/plan.rst): 11,563 um2 of cells
 after synthesis and an outline of 167.076 x 267.300 um (44,660 um2). An RTL
@@ -39,7 +41,8 @@ named in its commit.
 | hand-off views against flat timing | within 10 ps, every boundary path, each corner | 0.59 ps at SS, 0.38 TT, 0.35 FF (641 ports) | r04 |
 | two instances stacked | chains meet timing | setup +177.4 ps (SS), hold +92.4 ps (FF) | r04 |
 
-Figures come from commit 45bddeb and the run records in runs/. Sign-off's
+Figures come from commit 45bddeb (r04 from 60089e0) and the run records in
+runs/. Sign-off's
 DRC ran on a sample of 92 of 459 windows, and every path and power figure
 that touches a macro rests on the macros' typical-only views, so those are
 estimates (runs/r03_signoff.rst).
