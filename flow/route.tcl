@@ -53,6 +53,10 @@ estimate_parasitics -global_routing
 report_corner_timing global_route
 
 # REPAIR
+# SLVT is barred for the repairs of this stage. In release 1.0 the setup repair here re-sized cells across the
+# whole block although setup already held its margin, and turned 8,018 of them to SLVT on paths that kept 65 ps
+# or more once routed. The ECO still has SLVT for whatever extraction shows.
+set_dont_use *_ASAP7_75t_SL
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
