@@ -51,9 +51,8 @@ Supplies and IR drop
 VDD and VSS are pins on the M9 straps of the block's mesh, which run north
 to south every 10.8 um across the whole block (the shapes of
 ``helike_sc.lef``). The chip's grid must join every strap. The block's
-static drop, from those pins to the cells with 1.5 mW in each register file
-macro and 0.8 mW in each other macro (estimates), and the power of the
-workload run, were measured by sign-off (run r08):
+static drop, from those pins to the cells and macros, was measured by
+sign-off at the power of the workload run at TT (run r08):
 
 .. list-table::
    :header-rows: 1
@@ -72,9 +71,41 @@ workload run, were measured by sign-off (run r08):
      - 1.34% (9.4 mV)
 
 The drops add, so the chip's grid must hold its own drop to the M9 pins
-within the share left. Sign-off took the pins as ideal sources, and the
-power figure is the workload run's activity at TT (122.4 mW, macros by
-the estimates above).
+within the share left. Sign-off took the pins as ideal sources.
+
+The drop assumes, for each macro, the power that its Liberty view gives on
+the workload run plus the specification's estimate for the macro (1.5 mW a
+register file macro, 0.8 mW another), added on top. The worst drop sits at
+the input buffer macros, which draw the most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - Liberty, each
+     - estimate, each
+     - assumed, each
+   * - input buffer (fakeregfile_128x64)
+     - 4
+     - 6.46 mW
+     - 0.8 mW
+     - 7.26 mW
+   * - register file (fakeram_256x128)
+     - 8
+     - 3.30 mW
+     - 1.5 mW
+     - 4.80 mW
+   * - constants (fakeram7_256x32)
+     - 1
+     - 3.29 mW
+     - 0.8 mW
+     - 4.09 mW
+
+In all the block draws 122.4 mW on that run (run r08): 55.6 mW of macros
+by their Liberty views, 16.0 mW of macro estimates and 50.9 mW of standard
+cells. A chip grid planned on the estimates alone would take the macros at
+16.0 mW, not 71.6 mW.
 
 Clock
 -----
@@ -234,8 +265,9 @@ What rests on estimates
 - The SRAM macros have a typical view only. Every path and hold check that
   touches a macro uses that view at all three corners, with 10% derates
   each way in place of corner views, so those slacks are estimates.
-- Macro power is the specification's estimate (1.5 mW a register file macro,
-  0.8 mW another), and the IR drop rests on it.
+- Macro power is what the macros' typical Liberty views give on the
+  workload run, plus the specification's estimate for each macro on top, and
+  the IR drop rests on both.
 - Sign-off's DRC ran on a sample of the layout's windows, and markers in the
   rules that stock blocks break too were not judged (runs/ gives the counts).
 - LVS traced the GDS's metal and vias to the cells' pins. ASAP7 has no LVS

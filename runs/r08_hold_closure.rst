@@ -265,7 +265,9 @@ Sign-off
 
 TNS is 0 everywhere. Static IR drop 2.04% on VDD (14.3 mV) and 1.66% on
 VSS (11.6 mV), at the input buffer macro ``u_ib.u_slice0``. Power on the
-workload run at TT 122.4 mW (macros by the specification's estimates). Port
+workload run at TT 122.4 mW: standard cells 50.9 mW, macros 55.6 mW by their
+Liberty views plus 16.0 mW of the specification's estimates, which sign-off
+adds to each macro (and the drop above assumes). Port
 registers lie within 10.2 ps of the mean clock arrival at every corner
 (limit 42.6 ps), and clock slew at the registers is at most 34.2 ps at TT.
 DRC: the deck ran 258 rules on 92 of the 459 windows, and 67,367 markers in
