@@ -205,6 +205,47 @@ clean:
 
 FORCE:
 
+# POWER
+# A power table of a routed database folder, the build's own unless POWER_DB names another, broken down by
+# cell class, unit and threshold voltage with the netlist of the same folder. power-breakdown takes the table
+# of a sign-off run.
+.PHONY: power-breakdown power-breakdown-bad
+POWER_DB ?= $(OUT)
+POWER_REPORT ?= $(BUILD)/signoff/$(DESIGN)/power/instances.tsv
+POWER_OUT = $(BUILD)/power
+POWER_BREAKDOWN = $(PYTHON) flow/power_breakdown.py --netlist $(POWER_DB)/final.v --lef $(LEF_FILES) \
+                  --limits signoff/$(DESIGN).limits.toml
+
+define power_summary
+	$(POWER_BREAKDOWN) $(1) > $(2); status=$$?; cat $(2); exit $$status
+endef
+
+power-breakdown:
+	@mkdir -p $(POWER_OUT)
+	@$(call power_summary,$(POWER_REPORT),$(POWER_OUT)/workload.txt)
+
+# Damaged copies of a power table, and a table that is not there, must each stop the breakdown with its reason.
+POWER_BAD_BASE ?= $(POWER_REPORT)
+
+define power_bad
+	$(PYTHON) tests/cases/power_damage.py $(POWER_BAD_BASE) $(POWER_OUT)/bad/$(1).tsv $(1)
+	@if $(POWER_BREAKDOWN) $(POWER_OUT)/bad/$(1).tsv > $(POWER_OUT)/bad/$(1).txt; then \
+	  echo "the breakdown passed a table damaged by $(1)"; exit 1; fi
+	@grep '^ERROR' $(POWER_OUT)/bad/$(1).txt && grep -q '$(2)' $(POWER_OUT)/bad/$(1).txt
+endef
+
+power-breakdown-bad:
+	@rm -rf $(POWER_OUT)/bad && mkdir -p $(POWER_OUT)/bad
+	@if $(POWER_BREAKDOWN) $(POWER_OUT)/bad/absent.tsv > $(POWER_OUT)/bad/absent.txt; then \
+	  echo "the breakdown passed a table that is not there"; exit 1; fi
+	@grep '^ERROR' $(POWER_OUT)/bad/absent.txt && grep -q 'cannot read power table' $(POWER_OUT)/bad/absent.txt
+	$(call power_bad,truncate,6 expected)
+	$(call power_bad,column,missing column leakage_w)
+	$(call power_bad,value,is not a number)
+	$(call power_bad,cell,cannot be classified)
+	$(call power_bad,total,is not the sum of its parts)
+	@echo "bad inputs failed as expected"
+
 # TESTS
 # Each test folder keeps its objects under the build folder.
 .PHONY: stage-report ci signoff signoff-layout test-model test-lane test-seq test-smoke test-chain test-reset-x test-scan signoff-function check-vt check-vt-bad
