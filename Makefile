@@ -206,13 +206,17 @@ clean:
 FORCE:
 
 # POWER
-# A power table of a routed database folder, the build's own unless POWER_DB names another, broken down by
-# cell class, unit and threshold voltage with the netlist of the same folder. power-breakdown takes the table
-# of a sign-off run.
-.PHONY: power-breakdown power-breakdown-bad
+# Power tables of a routed database folder, the build's own unless POWER_DB names another: the standard-cell
+# leakage at SS, and the whole block at TT over an idle window of a run of its routed netlist. Each table is
+# broken down by cell class, unit and threshold voltage with the netlist of the same folder, and
+# power-breakdown does the same for the table of a sign-off run.
+.PHONY: power-breakdown power-leakage-ss power-idle power-idle-bad power-breakdown-bad
 POWER_DB ?= $(OUT)
+POWER_SPEF_DIR ?= $(HANDOFF)
 POWER_REPORT ?= $(BUILD)/signoff/$(DESIGN)/power/instances.tsv
 POWER_OUT = $(BUILD)/power
+IDLE_BUILD = $(abspath $(BUILD))/tests/idle
+POWER_RUN = $(LAYOUT) flow/power.tcl
 POWER_BREAKDOWN = $(PYTHON) flow/power_breakdown.py --netlist $(POWER_DB)/final.v --lef $(LEF_FILES) \
                   --limits signoff/$(DESIGN).limits.toml
 
@@ -223,6 +227,44 @@ endef
 power-breakdown:
 	@mkdir -p $(POWER_OUT)
 	@$(call power_summary,$(POWER_REPORT),$(POWER_OUT)/workload.txt)
+
+power-leakage-ss:
+	@mkdir -p $(POWER_OUT)
+	env POWER_DATABASE=$(POWER_DB) POWER_CORNER=SS POWER_SPEF=$(POWER_SPEF_DIR)/$(DESIGN)_SS.spef \
+	  POWER_TABLE=$(POWER_OUT)/leakage_ss.tsv $(POWER_RUN) > $(POWER_OUT)/leakage_ss.log 2>&1 \
+	  || { tail -20 $(POWER_OUT)/leakage_ss.log; exit 1; }
+	@grep '^ACTIVITY' $(POWER_OUT)/leakage_ss.log
+	@$(call power_summary,$(POWER_OUT)/leakage_ss.tsv,$(POWER_OUT)/leakage_ss.txt)
+
+# IDLE_START=random runs the block in two states from drawn values instead of four states from unknown.
+IDLE_START ?= unknown
+IDLE_RUN = $(if $(filter random,$(IDLE_START)),random,good)
+IDLE_NAME = idle$(if $(filter random,$(IDLE_START)),_random)
+IDLE_POWER = env POWER_DATABASE=$(POWER_DB) POWER_CORNER=TT POWER_SPEF=$(POWER_SPEF_DIR)/$(DESIGN)_TT.spef \
+             POWER_VCD=$(IDLE_BUILD)/$(IDLE_RUN)/idle.vcd
+
+power-idle:
+	@mkdir -p $(POWER_OUT)
+	$(MAKE) -C tests/idle $(if $(filter random,$(IDLE_START)),random,all) BUILD=$(IDLE_BUILD) \
+	  DATABASE=$(abspath $(POWER_DB)) THREADS=$(THREADS)
+	@echo "power run > $(POWER_OUT)/$(IDLE_NAME).log"
+	@$(IDLE_POWER) POWER_SCOPE=idle_tb/dut POWER_TABLE=$(POWER_OUT)/$(IDLE_NAME).tsv $(POWER_RUN) \
+	  > $(POWER_OUT)/$(IDLE_NAME).log 2>&1; \
+	  status=$$?; grep -E '^(ACTIVITY|FIGURE|PASS|FAIL)' $(POWER_OUT)/$(IDLE_NAME).log; \
+	  test $$status -eq 0 || { tail -20 $(POWER_OUT)/$(IDLE_NAME).log; exit 1; }
+	@$(call power_summary,$(POWER_OUT)/$(IDLE_NAME).tsv,$(POWER_OUT)/$(IDLE_NAME).txt)
+
+# A group sent inside the window must fail the idle run, and the run's activity read one scope too high, where
+# no name matches an instance, must fail the annotation check.
+power-idle-bad:
+	@mkdir -p $(POWER_OUT)
+	$(MAKE) -C tests/idle all bad BUILD=$(IDLE_BUILD) DATABASE=$(abspath $(POWER_DB)) THREADS=$(THREADS)
+	@if $(IDLE_POWER) POWER_SCOPE=idle_tb POWER_TABLE=$(POWER_OUT)/idle_bad_scope.tsv $(POWER_RUN) \
+	    > $(POWER_OUT)/idle_bad_scope.log 2>&1; then \
+	  grep -E '^(FIGURE|PASS)' $(POWER_OUT)/idle_bad_scope.log; echo "the annotation check passed a wrong scope"; exit 1; \
+	else \
+	  grep -E '^(FIGURE|FAIL)' $(POWER_OUT)/idle_bad_scope.log; grep -q '^FAIL power annotation' $(POWER_OUT)/idle_bad_scope.log; \
+	fi
 
 # Damaged copies of a power table, and a table that is not there, must each stop the breakdown with its reason.
 POWER_BAD_BASE ?= $(POWER_REPORT)
