@@ -151,6 +151,7 @@ module helike_sc
   helike_seq u_seq (
     .clk           (clk),
     .reset         (reset[RESET_SEQ]),
+    .scan_en       (scan_en),
     .start         (seq_start),
     .stage0        (stage0),
     .stage1        (stage1),

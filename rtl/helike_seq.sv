@@ -4,6 +4,7 @@ module helike_seq
 (
   input  logic                            clk,
   input  logic                            reset,
+  input  logic                            scan_en,
   input  logic                            start,
   input  logic [31:0]                     stage0,
   input  logic [31:0]                     stage1,
@@ -94,6 +95,18 @@ module helike_seq
   logic [1:0] previous_slot;
   logic [3:0] bank_count [4];
 
+  // CLOCK GATES
+  // Apart from the store, every register here and in the template loads only while an expansion
+  // runs. The gate also opens for reset and start so that their synchronous values load.
+  logic expansion_clk;
+
+  helike_clock_gate u_expansion_gate (
+    .clock       (clk),
+    .enable      (reset | start | (state != DONE)),
+    .test_enable (scan_en),
+    .gated_clock (expansion_clk)
+  );
+
   // EXPANSION DATA
   logic [1:0][3:0][3:0] result_index;
   logic [3:0]           temp_index;
@@ -119,7 +132,7 @@ module helike_seq
   logic         finished;
 
   helike_seq_template u_template (
-    .clk              (clk),
+    .clk              (expansion_clk),
     .capture          (state == DECODE),
     .select           (state == SELECT),
     .advance          (advance),
@@ -199,7 +212,7 @@ module helike_seq
     return result;
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge expansion_clk) begin
     if (state == FETCH) begin
       fetched <= current;
       fetched.a <= renamed(current.a);
@@ -266,7 +279,17 @@ module helike_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  // One gate serves every entry, since the store is written only during an expansion.
+  logic store_clk;
+
+  helike_clock_gate u_store_gate (
+    .clock       (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clock (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
     for (int e = 0; e < PROGRAM_SIZE; e++) begin
       if (write_enable && (write_address == 4'(e))) begin
         program_store[e] <= write_data;
@@ -275,7 +298,7 @@ module helike_seq
   end
 
   // EXPANSION DATA UPDATE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge expansion_clk) begin
     if (state == GENERATE) begin
       pending <= template_instruction;
       pending_temp <= template_temp;
@@ -301,7 +324,7 @@ module helike_seq
   end
 
   // CONTROL
-  always_ff @(posedge clk) begin
+  always_ff @(posedge expansion_clk) begin
     if (reset || start) begin
       state <= DECODE;
       phase <= 3'd0;

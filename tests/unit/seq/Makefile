@@ -5,7 +5,11 @@ STATES ?= 2000
 PROGRAMS ?= $(abspath ../../cases/programs.txt)
 THREADS ?= 4
 
-SOURCES := $(RTL_DIR)/helike_pkg.sv $(RTL_DIR)/helike_seq_template.sv $(RTL_DIR)/helike_seq.sv tb_seq.sv
+# The clock gate instantiates the kit's ICG cell, whose model is read where the kit keeps it.
+CELL_MODELS ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+SOURCES := $(RTL_DIR)/helike_pkg.sv $(RTL_DIR)/helike_clock_gate.sv $(RTL_DIR)/helike_seq_template.sv \
+           $(RTL_DIR)/helike_seq.sv $(CELL_MODELS) tb_seq.sv
 
 .PHONY: all clean
 

@@ -13,6 +13,7 @@ module tb_seq;
   localparam logic [31:0] STANDARD_CONTROL = 32'h0410_3210;
 
   logic                            clk;
+  logic                            dut_clk;
   logic                            reset;
   logic                            start;
   logic [31:0]                     stage0;
@@ -24,8 +25,9 @@ module tb_seq;
   logic                            overflow;
 
   helike_seq dut (
-    .clk           (clk),
+    .clk           (dut_clk),
     .reset         (reset),
+    .scan_en       (1'b0),
     .start         (start),
     .stage0        (stage0),
     .stage1        (stage1),
@@ -38,6 +40,15 @@ module tb_seq;
 
   initial clk = 1'b0;
   always #5 clk = ~clk;
+
+  // The sequencer is clocked one time unit ahead of the bench, so that no stimulus changes at its
+  // clock edge. Verilator performs an initial block's nonblocking assignments at once, and the gated
+  // clocks of the sequencer would otherwise see the new values at the edge that sets them.
+  initial begin
+    dut_clk = 1'b0;
+    #4 dut_clk = 1'b1;
+    forever #5 dut_clk = ~dut_clk;
+  end
 
   // OPERAND BUILDERS
   function automatic operand_t unorm(input int attribute, input int byte_index);
