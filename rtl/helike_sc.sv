@@ -223,6 +223,7 @@ module helike_sc
   ) u_sched (
     .clk               (clk),
     .reset             (reset[RESET_SCHED]),
+    .scan_en           (scan_en),
     .program_store     (program_store),
     .length            (length),
     .arrive_valid      (arrive_valid),

@@ -6,6 +6,7 @@ module helike_sched
 ) (
   input  logic                                 clk,
   input  logic                                 reset,
+  input  logic                                 scan_en,
 
   // PROGRAM
   input  instruction_t [PROGRAM_SIZE-1:0]      program_store,
@@ -181,13 +182,23 @@ module helike_sched
   assign grant_valid = arrival_count != 5'd0 && entry_available;
   assign grant_slot = arrival[arrival_head];
 
-  always_ff @(posedge clk) begin
+  // The queue changes only when a group arrives or takes an entry.
+  logic arrival_clk;
+
+  helike_clock_gate u_arrival_gate (
+    .clock       (clk),
+    .enable      (reset | arrive_valid | grant_valid),
+    .test_enable (scan_en),
+    .gated_clock (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
     if (arrive_valid) begin
       arrival[arrival_tail] <= arrive_slot;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge arrival_clk) begin
     if (reset) begin
       arrival_head <= '0;
       arrival_tail <= '0;
@@ -240,56 +251,100 @@ module helike_sched
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      resident <= '0;
-      pc <= '0;
-      pending <= '0;
-      has_entry <= '0;
-      entry_of <= '0;
-      next_valid <= '0;
-      next_slot <= '0;
-      next_export <= '0;
-      next_deps <= '0;
       ready <= '0;
     end else begin
       ready <= ready_next;
-      for (int g = 0; g < GROUPS; g++) begin
-        if (arrive_valid && arrive_slot == 4'(g)) begin
-          resident[g] <= 1'b1;
-          pc[g] <= '0;
-          has_entry[g] <= 1'b0;
-          next_valid[g] <= length != 5'd0;
-          next_slot[g] <= first_instruction.slot;
-          next_export[g] <= first_instruction.dst_kind == DST_OUT;
-          next_deps[g] <= first_instruction.deps;
+    end
+  end
+
+  // Each slot changes only on its own group's events, so each has its own clock gate. The gate
+  // also opens during reset so that the synchronous reset values load.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_slot
+    logic arrive_here;
+    logic claim_here;
+    logic clear_here;
+    logic slot_clk;
+
+    assign arrive_here = arrive_valid && arrive_slot == 4'(g);
+    assign claim_here = grant_valid && grant_slot == 4'(g);
+    assign clear_here = clear_valid && clear_group == 4'(g);
+
+    helike_clock_gate u_gate (
+      .clock       (clk),
+      .enable      (reset | arrive_here | claim_here | release_pick[g] | grant[g] | issued[g] | clear_here),
+      .test_enable (scan_en),
+      .gated_clock (slot_clk)
+    );
+
+    logic                    resident_q;
+    logic [3:0]              pc_q;
+    logic [PROGRAM_SIZE-1:0] pending_q;
+    logic                    has_entry_q;
+    logic [ENTRY_BITS-1:0]   entry_of_q;
+    logic                    next_valid_q;
+    logic [1:0]              next_slot_q;
+    logic                    next_export_q;
+    logic [PROGRAM_SIZE-1:0] next_deps_q;
+
+    always_ff @(posedge slot_clk) begin
+      if (reset) begin
+        resident_q <= 1'b0;
+        pc_q <= '0;
+        pending_q <= '0;
+        has_entry_q <= 1'b0;
+        entry_of_q <= '0;
+        next_valid_q <= 1'b0;
+        next_slot_q <= '0;
+        next_export_q <= 1'b0;
+        next_deps_q <= '0;
+      end else begin
+        if (arrive_here) begin
+          resident_q <= 1'b1;
+          pc_q <= '0;
+          has_entry_q <= 1'b0;
+          next_valid_q <= length != 5'd0;
+          next_slot_q <= first_instruction.slot;
+          next_export_q <= first_instruction.dst_kind == DST_OUT;
+          next_deps_q <= first_instruction.deps;
         end else if (release_pick[g]) begin
-          resident[g] <= 1'b0;
-          has_entry[g] <= 1'b0;
+          resident_q <= 1'b0;
+          has_entry_q <= 1'b0;
         end else begin
           if (grant[g]) begin
-            pc[g] <= pc[g] + 4'd1;
+            pc_q <= pc_q + 4'd1;
           end
           if (issued[g]) begin
-            next_valid[g] <= 5'(reload_pc) < length && reload_pc != 4'd0;
-            next_slot[g] <= reload_instruction.slot;
-            next_export[g] <= reload_instruction.dst_kind == DST_OUT;
-            next_deps[g] <= reload_instruction.deps;
+            next_valid_q <= 5'(reload_pc) < length && reload_pc != 4'd0;
+            next_slot_q <= reload_instruction.slot;
+            next_export_q <= reload_instruction.dst_kind == DST_OUT;
+            next_deps_q <= reload_instruction.deps;
           end
-          if (grant_valid && grant_slot == 4'(g)) begin
-            has_entry[g] <= 1'b1;
-            entry_of[g] <= entry_tail;
+          if (claim_here) begin
+            has_entry_q <= 1'b1;
+            entry_of_q <= entry_tail;
           end
         end
 
         // Scoreboard set at issue and cleared when the producer reaches stage 7.
         for (int i = 0; i < PROGRAM_SIZE; i++) begin
-          if (grant[g] && pc[g] == 4'(i)) begin
-            pending[g][i] <= 1'b1;
-          end else if (clear_valid && clear_group == 4'(g) && clear_pc == 4'(i)) begin
-            pending[g][i] <= 1'b0;
+          if (grant[g] && pc_q == 4'(i)) begin
+            pending_q[i] <= 1'b1;
+          end else if (clear_here && clear_pc == 4'(i)) begin
+            pending_q[i] <= 1'b0;
           end
         end
       end
     end
+
+    assign resident[g] = resident_q;
+    assign pc[g] = pc_q;
+    assign pending[g] = pending_q;
+    assign has_entry[g] = has_entry_q;
+    assign entry_of[g] = entry_of_q;
+    assign next_valid[g] = next_valid_q;
+    assign next_slot[g] = next_slot_q;
+    assign next_export[g] = next_export_q;
+    assign next_deps[g] = next_deps_q;
   end
 
   // ---------------------------------------------------------------------------
