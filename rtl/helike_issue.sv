@@ -6,6 +6,7 @@ module helike_issue
 ) (
   input  logic                             clk,
   input  logic                             reset,
+  input  logic                             scan_en,
 
   // PROGRAM AND STATE
   input  instruction_t [PROGRAM_SIZE-1:0]  program_store,
@@ -144,7 +145,19 @@ module helike_issue
   assign carry_in.alpha_test = instruction.alpha_test;
   assign carry_in.saturate = instruction.saturate;
 
-  always_ff @(posedge clk) begin
+  // One gate for the whole pipeline, open while any stage holds an instruction. Stages that are not
+  // valid may then keep stale values, which is safe because every reader qualifies a stage by its
+  // valid bit (the write-back and export enables of cycle 9, and clear_valid).
+  logic pipeline_clk;
+
+  helike_clock_gate u_gate (
+    .clock       (clk),
+    .enable      (reset | !pipeline_empty),
+    .test_enable (scan_en),
+    .gated_clock (pipeline_clk)
+  );
+
+  always_ff @(posedge pipeline_clk) begin
     if (reset) begin
       valid <= '0;
     end else begin
@@ -152,7 +165,7 @@ module helike_issue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     carry[2] <= carry_in;
     for (int s = 3; s <= LAST; s++) begin
       carry[s] <= carry[s-1];
@@ -167,7 +180,7 @@ module helike_issue
   logic [2:0][3:0] select_2;
   logic [2:0][31:0] shared_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     for (int x = 0; x < 3; x++) begin
       kind_2[x] <= operands[x].kind;
       bank_2[x] <= operands[x].index[1:0];
@@ -194,7 +207,7 @@ module helike_issue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     operand_kind <= kind_2;
     operand_bank <= bank_2;
     operand_macro <= macro_2;

@@ -271,6 +271,7 @@ module helike_sc
   ) u_issue (
     .clk               (clk),
     .reset             (reset[RESET_SCHED]),
+    .scan_en           (scan_en),
     .program_store     (program_store),
     .fog_scale         (fog_scale),
     .fog_offset        (fog_offset),
