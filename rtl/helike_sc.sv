@@ -151,6 +151,7 @@ module helike_sc
   helike_seq u_seq (
     .clk           (clk),
     .reset         (reset[RESET_SEQ]),
+    .scan_en       (scan_en),
     .start         (seq_start),
     .stage0        (stage0),
     .stage1        (stage1),
@@ -222,6 +223,7 @@ module helike_sc
   ) u_sched (
     .clk               (clk),
     .reset             (reset[RESET_SCHED]),
+    .scan_en           (scan_en),
     .program_store     (program_store),
     .length            (length),
     .arrive_valid      (arrive_valid),
@@ -269,6 +271,7 @@ module helike_sc
   ) u_issue (
     .clk               (clk),
     .reset             (reset[RESET_SCHED]),
+    .scan_en           (scan_en),
     .program_store     (program_store),
     .fog_scale         (fog_scale),
     .fog_offset        (fog_offset),
