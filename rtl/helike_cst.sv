@@ -30,7 +30,26 @@ module helike_cst (
   );
 
   // READ CAPTURE
+  // The macro's read data change only on a read, so the capture is clocked only in the cycle after one.
+  logic read_taken;
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
+    if (reset) begin
+      read_taken <= 1'b0;
+    end else begin
+      read_taken <= read_enable;
+    end
+  end
+
+  helike_clock_gate u_gate (
+    .clock       (clk),
+    .enable      (read_taken),
+    .test_enable (scan_en),
+    .gated_clock (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     read_data <= macro_data;
   end
 

@@ -115,8 +115,34 @@ module helike_rf (
   );
 
   // READ CAPTURE
+  // A macro's read data change only on a read, so each bank's capture is clocked only in the cycle after
+  // its bank was read. It then holds what the ungated register would hold from the bank's first read on.
+  logic [3:0] read_taken;
+
   always_ff @(posedge clk) begin
-    captured <= macro_data;
+    if (reset) begin
+      read_taken <= '0;
+    end else begin
+      read_taken <= read_enable;
+    end
+  end
+
+  // One gate for each bank in each half, since the A and B macros stand in opposite halves.
+  for (genvar k = 0; k < 4; k++) begin : g_bank
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic capture_clk;
+
+      helike_clock_gate u_gate (
+        .clock       (clk),
+        .enable      (read_taken[k]),
+        .test_enable (scan_en),
+        .gated_clock (capture_clk)
+      );
+
+      always_ff @(posedge capture_clk) begin
+        captured[k][h] <= macro_data[k][h];
+      end
+    end
   end
 
   always_comb begin
