@@ -105,20 +105,40 @@ module helike_ib
   always_ff @(posedge clk) begin
     if (reset) begin
       receiving <= 1'b0;
-      receive_slot <= '0;
       beat_count <= '0;
-      busy <= '0;
       next_free <= '0;
       pix_ready <= 1'b0;
     end else begin
       receiving <= receiving_next;
-      if (new_group) begin
-        receive_slot <= next_free;
-      end
       if (start) begin
         beat_count <= 4'd1;
       end else if (write_beat) begin
         beat_count <= beat_count + 4'd1;
+      end
+      next_free <= new_group ? second_free : first_free;
+      pix_ready <= transfer ? ready_after_beat : ready_without_beat;
+    end
+  end
+
+  // SLOT CLOCK
+  // The busy bits and the receive slot change only when a group starts or a slot is freed, and the gate
+  // opens in reset too. The enable takes pix_valid and pix_first from the pins.
+  logic slot_clk;
+
+  helike_clock_gate u_slot_gate (
+    .clock       (clk),
+    .enable      (reset | new_group | free_valid),
+    .test_enable (scan_en),
+    .gated_clock (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    if (reset) begin
+      receive_slot <= '0;
+      busy <= '0;
+    end else begin
+      if (new_group) begin
+        receive_slot <= next_free;
       end
       for (int i = 0; i < GROUPS; i++) begin
         if (new_group && next_free == 4'(i)) begin
@@ -127,8 +147,6 @@ module helike_ib
           busy[i] <= 1'b0;
         end
       end
-      next_free <= new_group ? second_free : first_free;
-      pix_ready <= transfer ? ready_after_beat : ready_without_beat;
     end
   end
 
@@ -160,13 +178,32 @@ module helike_ib
     end
   end
 
-  // The beat is captured at the pins every cycle and used only when write_valid is set.
-  always_ff @(posedge clk) begin
+  // BEAT AND MASK CLOCKS
+  // The beat is captured in every cycle with a transfer, a superset of the written beats, and is used
+  // only when write_valid is set. The enable takes pix_valid from the pin.
+  logic beat_clk;
+  logic mask_clk;
+
+  helike_clock_gate u_beat_gate (
+    .clock       (clk),
+    .enable      (transfer),
+    .test_enable (scan_en),
+    .gated_clock (beat_clk)
+  );
+
+  helike_clock_gate u_mask_gate (
+    .clock       (clk),
+    .enable      (write_valid & write_first),
+    .test_enable (scan_en),
+    .gated_clock (mask_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     beat_data <= pix_data;
     beat_mask <= pix_mask;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mask_clk) begin
     for (int i = 0; i < GROUPS; i++) begin
       if (write_valid && write_first && write_slot == 4'(i)) begin
         group_mask[i] <= beat_mask;
@@ -250,8 +287,31 @@ module helike_ib
   );
 
   // READ CAPTURE
+  // A macro's read data change only on a read, so each slice's capture is clocked only in the cycle after
+  // its slice was read.
+  logic [3:0] read_taken;
+
   always_ff @(posedge clk) begin
-    read_data <= macro_data;
+    if (reset) begin
+      read_taken <= '0;
+    end else begin
+      read_taken <= read_enable;
+    end
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_slice
+    logic capture_clk;
+
+    helike_clock_gate u_gate (
+      .clock       (clk),
+      .enable      (read_taken[m]),
+      .test_enable (scan_en),
+      .gated_clock (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      read_data[m] <= macro_data[m];
+    end
   end
 
   // ---------------------------------------------------------------------------
