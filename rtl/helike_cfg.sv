@@ -4,6 +4,7 @@ module helike_cfg
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         release_next,
   input  logic [2:0]   cfg_id,
 
@@ -62,13 +63,21 @@ module helike_cfg
 
   assign push = cfg_in_valid & cfg_in_ready;
 
-  // The pins go straight into the entries, with the write pointer as load enable.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (push && write_ptr == 1'(i)) begin
-        skid_data[i] <= cfg_in_data;
-        skid_first[i] <= cfg_in_first;
-      end
+  // The pins go straight into the entries, each behind a gate that the write pointer steers. The enable
+  // takes cfg_in_valid from the pin, so it is the latest enable of the unit.
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic entry_clk;
+
+    helike_clock_gate u_gate (
+      .clock       (clk),
+      .enable      (push && write_ptr == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clock (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      skid_data[i] <= cfg_in_data;
+      skid_first[i] <= cfg_in_first;
     end
   end
 
@@ -219,7 +228,18 @@ module helike_cfg
   assign take_word = take_alone | (take_on_forward & forward_enable);
   assign state_next = forward ? state_on_forward : state_alone;
 
-  always_ff @(posedge clk) begin
+  // DECODER CLOCK
+  // Out of frame with the skid buffer empty, no decoder register changes. The gate opens in reset too.
+  logic decoder_clk;
+
+  helike_clock_gate u_decoder_gate (
+    .clock       (clk),
+    .enable      (reset || head_valid || state_q != OUT_OF_FRAME),
+    .test_enable (scan_en),
+    .gated_clock (decoder_clk)
+  );
+
+  always_ff @(posedge decoder_clk) begin
     if (reset) begin
       state_q <= OUT_OF_FRAME;
       word_count <= '0;
@@ -248,9 +268,24 @@ module helike_cfg
   // GATHER FLOPS
   // The head word is written while it waits, so the load enable does not wait for the late
   // cfg_out_ready. The index only moves when the word is taken.
-  always_ff @(posedge clk) begin
-    if (head_valid && !head_first && state_q == IN_PACKET && addressed) begin
-      gathered[word_count[1:0] - 2'd1] <= head_data;
+  logic       gather;
+  logic [1:0] gather_index;
+
+  assign gather = head_valid && !head_first && state_q == IN_PACKET && addressed;
+  assign gather_index = word_count[1:0] - 2'd1;
+
+  for (genvar i = 0; i < 4; i++) begin : g_gather
+    logic word_clk;
+
+    helike_clock_gate u_gate (
+      .clock       (clk),
+      .enable      (gather && gather_index == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clock (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      gathered[i] <= head_data;
     end
   end
 
@@ -270,6 +305,8 @@ module helike_cfg
   // FORWARDING REGISTER
   // ---------------------------------------------------------------------------
 
+  // No gate here. The load enable is high whenever cfg_out_valid is low, so a gate that keeps the data
+  // pins as they are would stay open on an idle chain.
   always_ff @(posedge clk) begin
     if (reset) begin
       cfg_out_valid <= 1'b0;

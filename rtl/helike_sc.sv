@@ -90,6 +90,7 @@ module helike_sc
   helike_cfg u_cfg (
     .clk           (clk),
     .reset         (reset[RESET_CFG]),
+    .scan_en       (scan_en),
     .release_next  (release_next),
     .cfg_id        (cfg_id),
     .cfg_in_valid  (cfg_in_valid),
