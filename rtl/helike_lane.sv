@@ -1,6 +1,8 @@
 // One FP32 lane: operand unpack, fused multiply-add and write-back conversion.
 module helike_lane (
   input  logic         clk,
+  input  logic [8:3]   export_clk,     // open when cycle s holds an export
+  input  logic [7:3]   alpha_clk,      // open when cycle s holds an alpha test
 
   // OPERAND SOURCES
   input  logic [127:0] bank_data,
@@ -37,18 +39,19 @@ module helike_lane (
   output logic [15:0]  packed_value
 );
 
-  localparam int FMA_STAGES = 4;
   localparam logic [1:0] FORMAT_FP16 = 2'd1;
   localparam logic [1:0] FORMAT_FLOAT11 = 2'd2;
   localparam logic [31:0] ONE = 32'h3F80_0000;
 
   typedef struct packed {
-    logic        saturate;
-    logic [2:0]  alpha_func;
-    logic [31:0] alpha_ref;
+    logic [2:0]  func;
+    logic [31:0] reference;
+  } alpha_t;
+
+  typedef struct packed {
     logic [1:0]  out_format;
     logic [1:0]  out_comp;
-  } control_t;
+  } format_t;
 
   // ---------------------------------------------------------------------------
   // OP STAGE
@@ -97,13 +100,11 @@ module helike_lane (
   logic [31:0] a_m1;
   logic [31:0] b_m1;
   logic [31:0] c_m1;
-  control_t    control_m1;
 
   always_ff @(posedge clk) begin
     a_m1 <= a_value;
     b_m1 <= b_value;
     c_m1 <= c_value;
-    control_m1 <= '{saturate, alpha_func, alpha_ref, out_format, out_comp};
   end
 
   // ---------------------------------------------------------------------------
@@ -111,7 +112,6 @@ module helike_lane (
   // ---------------------------------------------------------------------------
 
   logic [31:0] fma_result;
-  control_t    control_pipe [1:FMA_STAGES];
 
   helike_fma u_fma (
     .clk    (clk),
@@ -121,10 +121,36 @@ module helike_lane (
     .result (fma_result)
   );
 
+  // WRITE-BACK CONTROL PIPELINE
+  // Entry s holds the control of the instruction in cycle s. Only an export reads the format and
+  // component, and only an alpha-tested export the alpha reference and function, so those entries are
+  // clocked only when their instruction is of that kind.
+  logic    saturate_pipe [4:8];
+  format_t format_pipe [4:8];
+  alpha_t  alpha_pipe [4:8];
+
   always_ff @(posedge clk) begin
-    control_pipe[1] <= control_m1;
-    for (int i = 2; i <= FMA_STAGES; i++) begin
-      control_pipe[i] <= control_pipe[i-1];
+    saturate_pipe[4] <= saturate;
+    for (int s = 5; s <= 8; s++) begin
+      saturate_pipe[s] <= saturate_pipe[s-1];
+    end
+  end
+
+  always_ff @(posedge export_clk[3]) begin
+    format_pipe[4] <= '{out_format, out_comp};
+  end
+
+  always_ff @(posedge alpha_clk[3]) begin
+    alpha_pipe[4] <= '{alpha_func, alpha_ref};
+  end
+
+  for (genvar s = 5; s <= 8; s++) begin : g_stage
+    always_ff @(posedge export_clk[s-1]) begin
+      format_pipe[s] <= format_pipe[s-1];
+    end
+
+    always_ff @(posedge alpha_clk[s-1]) begin
+      alpha_pipe[s] <= alpha_pipe[s-1];
     end
   end
 
@@ -132,20 +158,24 @@ module helike_lane (
   // WB STAGE
   // ---------------------------------------------------------------------------
 
-  control_t    control_wb;
+  logic        saturate_wb;
+  format_t     format_wb;
+  alpha_t      alpha_wb;
   logic        fma_nan;
   logic        saturate_zero;
   logic        saturate_one;
   logic [31:0] value_wb;
 
-  assign control_wb = control_pipe[FMA_STAGES];
+  assign saturate_wb = saturate_pipe[8];
+  assign format_wb = format_pipe[8];
+  assign alpha_wb = alpha_pipe[8];
 
   // SATURATE
   // NaN and every negative value, -0 included, go to +0. The clamp decision is
   // taken from the FMA result in parallel with the constants it selects.
   assign fma_nan = (fma_result[30:23] == 8'hFF) && (fma_result[22:0] != 23'd0);
-  assign saturate_zero = control_wb.saturate & (fma_nan | fma_result[31]);
-  assign saturate_one = control_wb.saturate & ~fma_nan & ~fma_result[31] & (fma_result[30:0] > ONE[30:0]);
+  assign saturate_zero = saturate_wb & (fma_nan | fma_result[31]);
+  assign saturate_one = saturate_wb & ~fma_nan & ~fma_result[31] & (fma_result[30:0] > ONE[30:0]);
 
   always_comb begin
     if (saturate_zero) begin
@@ -169,8 +199,8 @@ module helike_lane (
 
   helike_fp_compare u_alpha_compare (
     .value     (fma_result),
-    .reference (control_wb.alpha_ref),
-    .func      (control_wb.alpha_func),
+    .reference (alpha_wb.reference),
+    .func      (alpha_wb.func),
     .pass      (pass_wb)
   );
 
@@ -199,10 +229,10 @@ module helike_lane (
   );
 
   always_comb begin
-    if (control_wb.out_format == FORMAT_FP16) begin
+    if (format_wb.out_format == FORMAT_FP16) begin
       packed_wb = fp16_fma;
-    end else if (control_wb.out_format == FORMAT_FLOAT11) begin
-      case (control_wb.out_comp)
+    end else if (format_wb.out_format == FORMAT_FLOAT11) begin
+      case (format_wb.out_comp)
         2'd0,
         2'd1:    packed_wb = 16'(float11_fma);
         2'd2:    packed_wb = 16'(float10_fma);
@@ -214,8 +244,12 @@ module helike_lane (
   end
 
   // WR REGISTERS
+  // The output stage reads the pass bit and the packed value only in the cycle of an export.
   always_ff @(posedge clk) begin
     result <= value_wb;
+  end
+
+  always_ff @(posedge export_clk[8]) begin
     alpha_pass <= pass_wb;
     packed_value <= packed_wb;
   end

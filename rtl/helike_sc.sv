@@ -363,9 +363,56 @@ module helike_sc
     .gated_clock (lane_clk[1])
   );
 
+  // INSTRUCTION KIND BY CYCLE
+  // The kind is read from the store at issue and follows the instruction to cycle 8. The store does not
+  // change while an instruction is in flight, since a program is expanded only when the core is idle.
+  instruction_t     issued;
+  logic [8:2]       export_stage;
+  logic [7:2]       alpha_stage;
+
+  assign issued = program_store[issue_pc];
+
+  always_ff @(posedge clk) begin
+    if (reset[RESET_SCHED]) begin
+      export_stage <= '0;
+      alpha_stage <= '0;
+    end else begin
+      export_stage <= {export_stage[7:2], issue_valid && issued.dst_kind == DST_OUT};
+      alpha_stage <= {alpha_stage[6:2], issue_valid && issued.alpha_test};
+    end
+  end
+
+  // EXPORT AND ALPHA TEST CLOCKS
+  // Each half gate feeds one gate for each cycle and kind. Every enable implies lanes_active, so a
+  // child opens only with its parent.
+  logic [1:0][8:3] export_clk;
+  logic [1:0][7:3] alpha_clk;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    for (genvar s = 3; s <= 8; s++) begin : g_export
+      helike_clock_gate u_gate (
+        .clock       (lane_clk[h]),
+        .enable      (export_stage[s]),
+        .test_enable (scan_en),
+        .gated_clock (export_clk[h][s])
+      );
+    end
+
+    for (genvar s = 3; s <= 7; s++) begin : g_alpha
+      helike_clock_gate u_gate (
+        .clock       (lane_clk[h]),
+        .enable      (alpha_stage[s]),
+        .test_enable (scan_en),
+        .gated_clock (alpha_clk[h][s])
+      );
+    end
+  end
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     helike_lane u_lane (
       .clk        (lane_clk[l / 4]),
+      .export_clk (export_clk[l / 4]),
+      .alpha_clk  (alpha_clk[l / 4]),
       .bank_data  (lane_bank_data[l]),
       .ib_data    ({ib_read_data[3][8*l +: 8], ib_read_data[2][8*l +: 8], ib_read_data[1][8*l +: 8],
                     ib_read_data[0][8*l +: 8]}),
@@ -442,5 +489,17 @@ module helike_sc
       core_idle <= ib_empty & groups_empty & pipeline_empty & out_empty;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // ASSERTIONS
+  // ---------------------------------------------------------------------------
+
+  // The kind bits agree with the write-back control that the issue pipeline carries. The checks wait
+  // for a known reset, since the reset flops power up unknown.
+  assert property (@(posedge clk) disable iff (reset[RESET_SCHED] !== 1'b0)
+    export_valid == $past(export_stage[8]));
+
+  assert property (@(posedge clk) disable iff (reset[RESET_SCHED] !== 1'b0)
+    export_valid && export_alpha_test |-> $past(alpha_stage[7], 2));
 
 endmodule

@@ -103,6 +103,8 @@ int main(int argc, char** argv) {
   size_t next = 0;
 
   lane.clk = 0;
+  lane.export_clk = 0;
+  lane.alpha_clk = 0;
   lane.eval();
   long checked = 0;
   while (checked < static_cast<long>(vectors.size())) {
@@ -113,9 +115,14 @@ int main(int argc, char** argv) {
     } else {
       in_flight.push_back(nullptr);
     }
+    // Every vector is checked as an alpha-tested export, so the kind clocks follow clk.
     lane.clk = 1;
+    lane.export_clk = 0x3f;
+    lane.alpha_clk = 0x1f;
     lane.eval();
     lane.clk = 0;
+    lane.export_clk = 0;
+    lane.alpha_clk = 0;
     lane.eval();
 
     if (in_flight.size() < kLatency) continue;
