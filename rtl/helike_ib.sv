@@ -122,12 +122,13 @@ module helike_ib
 
   // SLOT CLOCK
   // The busy bits and the receive slot change only when a group starts or a slot is freed, and the gate
-  // opens in reset too. The enable takes pix_valid and pix_first from the pins.
+  // opens in reset too. The enable takes pix_valid and pix_first from the pins, so it opens on every
+  // start, leaving out the receiving term of new_group to keep the path from the pins short.
   logic slot_clk;
 
   helike_clock_gate u_slot_gate (
     .clock       (clk),
-    .enable      (reset | new_group | free_valid),
+    .enable      (reset | start | free_valid),
     .test_enable (scan_en),
     .gated_clock (slot_clk)
   );
