@@ -43,56 +43,100 @@ proc net_driver {net} {
   return NULL
 }
 
-# Leaves are tree buffers that drive flops and neither a clock gate nor another tree buffer, and that reach
-# the clock port through tree buffers alone.
+# Each macro's clock pin gets a buffer of its own beside it, joined to the nearest tap. A tap is the input
+# net of a leaf (a tree buffer that drives flops but no other tree buffer), or the clock net of a clock gate,
+# in both cases reached from the clock port through tree buffers alone. A macro's buffer and its wire came
+# out 31 to 48 ps after the tap on the routed block at SS, against about 22 ps for a leaf buffer and its
+# flops, so taps are sought 20 ps ahead of the median leaf input, within 12 ps, and a net takes at most two
+# macros. An earlier macro clock also eases the 50 ps hold at the macro inputs. The gates count because
+# the register file's read captures sit behind gates beside the macros: with leaves alone the nearest tap lay
+# up to 209 um from a macro, which was then clocked at 398 ps against 321 ps at the latest flop.
 set tree_cells [concat $clock_buffers $clock_root_buffer]
 set gate_cells [lsort -unique [lmap cell [get_lib_cells *] {
   if {![get_property $cell is_clock_gate]} continue
   get_name $cell
 }]]
-set leaves {}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc pin_arrival {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+set taps {}
+set leaf_arrivals {}
+set leaf_masters {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [net_driver $net]
   if {$driver eq "NULL" || [[$driver getMaster] getName] ni $tree_cells} continue
-  set drives_flops 0
-  set drives_tree 0
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} continue
-    set master [[$term getInst] getMaster]
-    if {[$master isSequential] && ![$master isBlock]} { set drives_flops 1 }
-    if {[$master getName] in $tree_cells || [$master getName] in $gate_cells} { set drives_tree 1 }
-  }
-  if {!$drives_flops || $drives_tree} continue
-  set upstream [[$driver findITerm A] getNet]
+  set input_net [[$driver findITerm A] getNet]
+  set upstream $input_net
   set ungated 1
   while {[llength [$upstream getBTerms]] == 0} {
     set parent [net_driver $upstream]
     if {$parent eq "NULL" || [[$parent getMaster] getName] ni $tree_cells} { set ungated 0; break }
     set upstream [[$parent findITerm A] getNet]
   }
-  if {$ungated} { lappend leaves $driver }
+  if {!$ungated} continue
+  set drives_flops 0
+  set drives_tree 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set inst [$term getInst]
+    set master [$inst getMaster]
+    if {[$master getName] in $gate_cells} {
+      lappend taps [list $net [pin_arrival $inst CLK] {*}[$inst getLocation]]
+    } elseif {[$master getName] in $tree_cells} {
+      set drives_tree 1
+    } elseif {[$master isSequential] && ![$master isBlock]} {
+      set drives_flops 1
+    }
+  }
+  if {$drives_flops && !$drives_tree} {
+    set arrival [pin_arrival $driver A]
+    lappend taps [list $input_net $arrival {*}[$driver getLocation]]
+    lappend leaf_arrivals $arrival
+    dict incr leaf_masters [[$driver getMaster] getName]
+  }
 }
-if {![llength $leaves]} { error "cts: no ungated leaf buffer found" }
+if {![llength $leaf_arrivals]} { error "cts: no ungated leaf buffer found" }
+set leaf_arrivals [lsort -real $leaf_arrivals]
+set tap_arrival [lindex $leaf_arrivals [expr {[llength $leaf_arrivals] / 2}]]
+set tap_master [[ord::get_db] findMaster [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_masters] 0]]
+set tap_arrival [expr {$tap_arrival - 20.0}]
+set tap_window 12.0               ;# ps
+set taps_per_net 2
+puts "MACRO CLOCK [llength $taps] taps, within $tap_window ps of [format %.1f $tap_arrival] ps, buffer [$tap_master getName]"
 
 set index 0
+set taken {}
 foreach term $macro_clock_terms {
   lassign [$term getAvgXY] found pin_x pin_y
   set nearest ""
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
+  foreach tap $taps {
+    lassign $tap tap_net arrival x y
+    if {abs($arrival - $tap_arrival) > $tap_window} continue
+    if {[dict exists $taken [$tap_net getName]] && [dict get $taken [$tap_net getName]] >= $taps_per_net} continue
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $best} { set nearest $leaf; set best $distance }
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $tap_net
+      set best $distance
+      set nearest_arrival $arrival
+    }
   }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] macro_clkbuf_$index]
+  if {$nearest eq ""} { error "cts: no clock tap for [[$term getInst] getName]" }
+  dict incr taken [$nearest getName]
+  set buffer [odb::dbInst_create $block $tap_master macro_clkbuf_$index]
   set net [odb::dbNet_create $block macro_clknet_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect $nearest
   [$buffer findITerm Y] connect $net
   $term connect $net
   $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
   $buffer setPlacementStatus PLACED
-  puts "MACRO CLOCK [[$term getInst] getName]/[[$term getMTerm] getName] beside [$nearest getName], [ord::dbu_to_microns $best] um"
+  puts "MACRO CLOCK [[$term getInst] getName]/[[$term getMTerm] getName] on [$nearest getName]\
+    ([format %.1f $nearest_arrival] ps), [ord::dbu_to_microns $best] um"
   incr index
 }
 global_connect
