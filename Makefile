@@ -290,7 +290,7 @@ power-breakdown-bad:
 
 # TESTS
 # Each test folder keeps its objects under the build folder.
-.PHONY: stage-report ci signoff signoff-layout test-model test-lane test-seq test-smoke test-chain test-reset-x test-scan signoff-function check-vt check-vt-bad
+.PHONY: stage-report ci signoff signoff-layout test-model test-lane test-seq test-smoke test-chain test-reset-x test-scan signoff-function check-vt check-vt-bad vt-census
 TEST_BUILD := $(abspath $(BUILD))/tests
 
 test-model:
@@ -327,6 +327,11 @@ signoff-layout: $(OUT)/final.gds
 
 check-vt: $(OUT)/final.def
 	$(PYTHON) checks/vt_share.py $(OUT)/final.def
+
+# Threshold flavours after each stage, and what each stage changed
+vt-census: $(OUT)/final.def
+	$(PYTHON) flow/vt_census.py synthesis=$(OUT)/synth.v placement=$(OUT)/place.def tree=$(OUT)/cts.def \
+	  route=$(OUT)/route.def eco=$(OUT)/eco.def final=$(OUT)/final.def
 
 # A DEF with half its logic cells in SLVT must fail the share check.
 check-vt-bad:
