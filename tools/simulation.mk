@@ -9,3 +9,8 @@ simulate_netlist = poppy sim --timescale 1ps/1ps -nospecify --threads $(THREADS)
 # RANDOM START
 # A two-state run of one module from drawn register and memory values, in place of four-state X
 two_state_start = --two-state=random:$(1) --two-state-module $(2)
+
+# ACTIVITY
+# SAIF of the nets of one scope (a dotted path), counted from a time in simulator ticks to the end of the run.
+# Ports of library cells are not written, since the kit's models are cell modules.
+activity = --activity $(1) --activity-scope $(2) --activity-from $(3)
