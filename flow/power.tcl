@@ -1,9 +1,13 @@
 source flow/settings.tcl
+source flow/settings_back.tcl
 
 set corner $::env(POWER_CORNER)
+set stage [expr {[info exists ::env(POWER_STAGE)] ? $::env(POWER_STAGE) : "final"}]
 set table_file $::env(POWER_TABLE)
 set vcd [expr {[info exists ::env(POWER_VCD)] ? $::env(POWER_VCD) : ""}]
+set saif [expr {[info exists ::env(POWER_SAIF)] ? $::env(POWER_SAIF) : ""}]
 set min_annotated_pct 95.0
+if {$vcd ne "" && $saif ne ""} { error "give POWER_VCD or POWER_SAIF, not both" }
 
 # LIBRARIES OF THE CORNER
 # The files that read_libraries takes at SS, here at any corner, and the macros' single view
@@ -20,25 +24,55 @@ foreach macro $macro_masters {
   read_liberty $platform_dir/lib/NLDM/$macro.lib
 }
 
-# ROUTED BLOCK AND PARASITICS
-read_db $::env(POWER_DATABASE)/final.odb
-read_spef $::env(POWER_SPEF)
+# DATABASE AND PARASITICS
+# A routed stage reads its extraction. Earlier stages estimate their wires as the flow does at that stage: from
+# the guides that global route saved in the database, or from the placement with the clock priced on its layer.
+read_db $::env(POWER_DATABASE)/$stage.odb
+switch $stage {
+  route - eco - final {
+    read_spef $::env(POWER_SPEF)
+    puts "PARASITICS $stage: $::env(POWER_SPEF)"
+  }
+  global_route {
+    set guided 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[llength [$net getGuides]] > 0} { incr guided }
+    }
+    if {$guided == 0} { error "$stage.odb holds no global route guides" }
+    set_wire_values
+    estimate_parasitics -global_routing
+    puts "PARASITICS $stage: estimated from the guides of $guided nets"
+  }
+  place - cts {
+    set_wire_values
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+    puts "PARASITICS $stage: estimated from the placement"
+  }
+  default { error "no parasitics for stage $stage" }
+}
 
 # ACTIVITY
 # Leakage needs no workload. Every pin gets no transitions and a duty of one half, so internal and switching
 # power are zero and each state-dependent leakage table is averaged over its input states.
-if {$vcd eq ""} {
+set activity [expr {$vcd ne "" ? $vcd : $saif}]
+if {$activity eq ""} {
   set_power_activity -global -density 0 -duty 0.5
   puts "ACTIVITY none: density 0, duty 0.5 on every pin"
 } else {
   # read_vcd needs the clock. Once a clock is defined, power gives every pin of the tree before the first gate
-  # the clock's own activity, so the clock is removed again and all pins take the run's activity, as in the
-  # sign-off power run, which defines no clock.
+  # the clock's own activity, so the clock is removed again, before read_saif, which needs none, or after
+  # read_vcd. All pins then take the run's activity, as in the sign-off power run, which defines no clock.
   read_sdc constraints/func.sdc
   set period_s [expr {[get_property [get_clocks clk] period] * [sta::time_ui_sta 1.0]}]
-  read_vcd -scope $::env(POWER_SCOPE) $vcd
-  delete_clock [all_clocks]
-  puts "ACTIVITY $vcd, scope $::env(POWER_SCOPE)"
+  if {$vcd ne ""} {
+    read_vcd -scope $::env(POWER_SCOPE) $vcd
+    delete_clock [all_clocks]
+  } else {
+    delete_clock [all_clocks]
+    read_saif -scope $::env(POWER_SCOPE) $saif
+  }
+  puts "ACTIVITY $activity, scope $::env(POWER_SCOPE)"
 }
 
 # INSTANCE TABLE
@@ -50,7 +84,7 @@ set annotated 0
 set register_clocks 0
 set toggling_clocks 0
 set fastest_clock 0.0
-if {$vcd ne ""} { set unannotated_file [open $table_file.unannotated w] }
+if {$activity ne ""} { set unannotated_file [open $table_file.unannotated w] }
 foreach inst [sta::network_leaf_instances] {
   set name [string map {\\ {}} [get_full_name $inst]]
   set cell [get_property $inst ref_name]
@@ -59,19 +93,19 @@ foreach inst [sta::network_leaf_instances] {
     continue
   }
   puts $table [join [list $name $cell {*}[sta::instance_power $inst [sta::cmd_scene]]] \t]
-  if {$vcd eq ""} continue
+  if {$activity eq ""} continue
   foreach pin [get_pins -quiet -of_objects $inst] {
     if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
     incr pins
     lassign [get_property $pin activity] density duty origin
-    if {$origin eq "vcd"} {
+    if {$origin in {vcd saif}} {
       incr annotated
     } else {
       puts $unannotated_file "[get_full_name $pin] $origin"
     }
     if {[get_property $pin is_register_clock]} {
       incr register_clocks
-      if {$origin eq "vcd" && $density > 0} {
+      if {$origin in {vcd saif} && $density > 0} {
         incr toggling_clocks
         if {$density > $fastest_clock} { set fastest_clock $density }
       }
@@ -81,7 +115,7 @@ foreach inst [sta::network_leaf_instances] {
 close $table
 puts "TABLE $table_file"
 report_power
-if {$vcd eq ""} exit
+if {$activity eq ""} exit
 close $unannotated_file
 
 # ANNOTATION
