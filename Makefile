@@ -210,14 +210,15 @@ FORCE:
 # leakage at SS, and the whole block at TT over an idle window of a run of its routed netlist. Each table is
 # broken down by cell class, unit and threshold voltage with the netlist of the same folder, and
 # power-breakdown does the same for the table of a sign-off run.
-.PHONY: power-breakdown power-leakage-ss power-idle power-idle-bad power-breakdown-bad
+.PHONY: power-breakdown power-leakage-ss power-idle power-idle-bad power-breakdown-bad power-workload power-workload-bad
 POWER_DB ?= $(OUT)
 POWER_SPEF_DIR ?= $(HANDOFF)
 POWER_REPORT ?= $(BUILD)/signoff/$(DESIGN)/power/instances.tsv
 POWER_OUT = $(BUILD)/power
 IDLE_BUILD = $(abspath $(BUILD))/tests/idle
 POWER_RUN = $(LAYOUT) flow/power.tcl
-POWER_BREAKDOWN = $(PYTHON) flow/power_breakdown.py --netlist $(POWER_DB)/final.v --lef $(LEF_FILES) \
+POWER_NETLIST = $(POWER_DB)/final.v
+POWER_BREAKDOWN = $(PYTHON) flow/power_breakdown.py --netlist $(POWER_NETLIST) --lef $(LEF_FILES) \
                   --limits signoff/$(DESIGN).limits.toml
 
 define power_summary
@@ -264,6 +265,50 @@ power-idle-bad:
 	  grep -E '^(FIGURE|PASS)' $(POWER_OUT)/idle_bad_scope.log; echo "the annotation check passed a wrong scope"; exit 1; \
 	else \
 	  grep -E '^(FIGURE|FAIL)' $(POWER_OUT)/idle_bad_scope.log; grep -q '^FAIL power annotation' $(POWER_OUT)/idle_bad_scope.log; \
+	fi
+
+# The locked bench's workload test on the netlist of one stage's database (POWER_STAGE: place, cts, global_route,
+# route, eco or final), with the activity of its steady window, or of the whole run with POWER_WINDOW=whole.
+# Routed stages read their extraction, and earlier ones estimate their wires. WORKLOAD_START=random runs the
+# block in two states from drawn values.
+POWER_STAGE ?= final
+POWER_WINDOW ?= steady
+WORKLOAD_START ?= unknown
+WORKLOAD_NAME = workload_$(POWER_STAGE)$(if $(filter whole,$(POWER_WINDOW)),_whole)$(if $(filter random,$(WORKLOAD_START)),_random)
+POWER_NAME = $(WORKLOAD_NAME)$(if $(filter command line,$(origin WORKLOAD_SPEF)),_given_spef)
+WORKLOAD_BUILD = $(abspath $(BUILD))/tests/workload/$(WORKLOAD_NAME)
+WORKLOAD_NETLIST = $(if $(filter final,$(POWER_STAGE)),$(abspath $(POWER_DB))/final.v,$(WORKLOAD_BUILD)/netlist.v)
+WORKLOAD_SPEF ?= $(if $(filter final,$(POWER_STAGE)),$(POWER_SPEF_DIR)/$(DESIGN)_TT.spef,$(POWER_DB)/$(POWER_STAGE).spef)
+WORKLOAD_TEST = $(MAKE) -C tests/workload BUILD=$(WORKLOAD_BUILD) DATABASE=$(abspath $(POWER_DB)) STAGE=$(POWER_STAGE) \
+                NETLIST=$(WORKLOAD_NETLIST) WINDOW=$(POWER_WINDOW) START=$(WORKLOAD_START) THREADS=$(THREADS)
+WORKLOAD_POWER = env POWER_DATABASE=$(POWER_DB) POWER_STAGE=$(POWER_STAGE) POWER_CORNER=TT POWER_SPEF=$(WORKLOAD_SPEF) \
+                 POWER_SAIF=$(WORKLOAD_BUILD)/activity.saif
+
+power-workload power-workload-bad: POWER_NETLIST = $(WORKLOAD_NETLIST)
+
+power-workload:
+	@mkdir -p $(POWER_OUT)
+	$(WORKLOAD_TEST) all
+	@echo "power run > $(POWER_OUT)/$(POWER_NAME).log"
+	@start=$$(date +%s); $(WORKLOAD_POWER) POWER_SCOPE=helike_tb/dut POWER_TABLE=$(POWER_OUT)/$(POWER_NAME).tsv \
+	  $(POWER_RUN) > $(POWER_OUT)/$(POWER_NAME).log 2>&1; \
+	  status=$$?; echo "SECONDS $$(( $$(date +%s) - start ))" >> $(POWER_OUT)/$(POWER_NAME).log; \
+	  grep -E '^(PARASITICS|ACTIVITY|FIGURE|PASS|FAIL|SECONDS)' $(POWER_OUT)/$(POWER_NAME).log; \
+	  test $$status -eq 0 || { tail -20 $(POWER_OUT)/$(POWER_NAME).log; exit 1; }
+	@$(call power_summary,$(POWER_OUT)/$(POWER_NAME).tsv,$(POWER_OUT)/$(POWER_NAME).txt)
+
+# A netlist with an inverted output must fail the bench, a test without a steady window must stop the window,
+# and the activity read one scope too high must fail the annotation check.
+power-workload-bad:
+	@mkdir -p $(POWER_OUT)
+	$(WORKLOAD_TEST) all bad
+	@if $(WORKLOAD_POWER) POWER_SCOPE=helike_tb POWER_TABLE=$(POWER_OUT)/$(POWER_NAME)_bad_scope.tsv $(POWER_RUN) \
+	    > $(POWER_OUT)/$(POWER_NAME)_bad_scope.log 2>&1; then \
+	  grep -E '^(FIGURE|PASS)' $(POWER_OUT)/$(POWER_NAME)_bad_scope.log; \
+	  echo "the annotation check passed a wrong scope"; exit 1; \
+	else \
+	  grep -E '^(FIGURE|FAIL)' $(POWER_OUT)/$(POWER_NAME)_bad_scope.log; \
+	  grep -q '^FAIL power annotation' $(POWER_OUT)/$(POWER_NAME)_bad_scope.log; \
 	fi
 
 # Damaged copies of a power table, and a table that is not there, must each stop the breakdown with its reason.
