@@ -210,7 +210,8 @@ FORCE:
 # leakage at SS, and the whole block at TT over an idle window of a run of its routed netlist. Each table is
 # broken down by cell class, unit and threshold voltage with the netlist of the same folder, and
 # power-breakdown does the same for the table of a sign-off run.
-.PHONY: power-breakdown power-leakage-ss power-idle power-idle-bad power-breakdown-bad power-workload power-workload-bad
+.PHONY: power-breakdown power-leakage-ss power-idle power-idle-bad power-breakdown-bad power-workload power-workload-bad \
+        power-signoff-activity
 POWER_DB ?= $(OUT)
 POWER_SPEF_DIR ?= $(HANDOFF)
 POWER_REPORT ?= $(BUILD)/signoff/$(DESIGN)/power/instances.tsv
@@ -310,6 +311,22 @@ power-workload-bad:
 	  grep -E '^(FIGURE|FAIL)' $(POWER_OUT)/$(POWER_NAME)_bad_scope.log; \
 	  grep -q '^FAIL power annotation' $(POWER_OUT)/$(POWER_NAME)_bad_scope.log; \
 	fi
+
+# The power run on the activity and parasitics of a sign-off run (POWER_SIGNOFF), to compare with its own table
+POWER_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)
+POWER_SIGNOFF_SPEF ?= $(POWER_SIGNOFF)/parasitics/TT.spef
+SIGNOFF_ACTIVITY_NAME = signoff_activity$(if $(filter $(POWER_SIGNOFF)/%,$(POWER_SIGNOFF_SPEF)),,_own_spef)
+
+power-signoff-activity:
+	@mkdir -p $(POWER_OUT)
+	$(PYTHON) flow/signoff_activity_saif.py $(POWER_SIGNOFF)/activity/activity.tcl --out $(POWER_OUT)/signoff_activity.saif
+	@echo "power run > $(POWER_OUT)/$(SIGNOFF_ACTIVITY_NAME).log"
+	@env POWER_DATABASE=$(POWER_DB) POWER_CORNER=TT POWER_SPEF=$(POWER_SIGNOFF_SPEF) \
+	  POWER_SAIF=$(POWER_OUT)/signoff_activity.saif POWER_SCOPE=top POWER_TABLE=$(POWER_OUT)/$(SIGNOFF_ACTIVITY_NAME).tsv \
+	  $(POWER_RUN) > $(POWER_OUT)/$(SIGNOFF_ACTIVITY_NAME).log 2>&1; \
+	  status=$$?; grep -E '^(PARASITICS|ACTIVITY|FIGURE|PASS|FAIL)' $(POWER_OUT)/$(SIGNOFF_ACTIVITY_NAME).log; \
+	  test $$status -eq 0 || { tail -20 $(POWER_OUT)/$(SIGNOFF_ACTIVITY_NAME).log; exit 1; }
+	@$(call power_summary,$(POWER_OUT)/$(SIGNOFF_ACTIVITY_NAME).tsv,$(POWER_OUT)/$(SIGNOFF_ACTIVITY_NAME).txt)
 
 # Damaged copies of a power table, and a table that is not there, must each stop the breakdown with its reason.
 POWER_BAD_BASE ?= $(POWER_REPORT)
