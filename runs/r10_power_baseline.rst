@@ -484,11 +484,295 @@ Not measured
   state-dependent internal power. The drawn start puts the standard cells at
   11.40 mW instead of 10.77 mW, for one seed only.
 - Our power run was not compared with sign-off's on the same workload
-  activity, because the layout tool cannot read sign-off's activity file
-  (tools/README.rst). A difference between the two power runs themselves
-  would therefore go unseen. The macros, whose power is nearly all clock pin
-  power in these views, take 55.5583 mW in sign-off's table and 55.4125 mW
-  in ours.
+  activity when these figures were made. The addendum below does so, by
+  way of a SAIF copy of sign-off's activity file.
 - Leakage at SS in the real states of an idle or busy block, and every
   figure at FF.
 - None of these targets runs in ``make ci``.
+
+Addendum: workload power of any stage's database
+------------------------------------------------
+
+Release 1.1 is to be judged at global route, before a full route, and
+sign-off's power check needs a routed layout. We therefore added
+``make power-workload``, which runs the locked bench's workload test
+(``tb/helike_tb.sv``, ``+test=workload``) on the netlist of one stage's
+database and computes power at TT with ``flow/power.tcl``. The figures below
+are of release 1.0's database folder, read in place as above, with the
+scripts of commit c300c43 and four threads.
+
+The run works as follows:
+
+- The netlist is the folder's ``final.v`` for the final stage. For an earlier
+  stage it is written from ``STAGE.odb`` by
+  ``tests/workload/write_netlist.tcl``, with its tap cells, which the
+  breakdown needs.
+- The bench runs on it in four states, from unknown, as in ``tests/idle``.
+  The whole run gives the bench's verdict and the window
+  (``FIGURE steady_from_ns`` and ``steady_to_ns``). The bench counts that
+  window in cycles of 0.851 ns, while its clock runs on half periods rounded
+  to its 1 ps precision, 852 ps a cycle. ``tests/workload/window.py`` places
+  the window's cycles on the simulated clock, 2,892 cycles from cycle 986
+  in our run.
+- The simulator counts activity from a given time to the end of the run. Two
+  more runs of the same test count from the window's start and from its end,
+  and must print the same figures as the first. ``flow/saif_window.py``
+  takes their difference and gives every cell pin the counts of its net,
+  because the power tool reads a SAIF entry only into the pin of that name.
+- ``flow/power.tcl`` reads that SAIF with no clock defined, as sign-off does,
+  and writes the same instance table as before, which
+  ``flow/power_breakdown.py`` summarizes. All 375,847 pins took their
+  activity from the run at the final stage, and 374,237 at global route.
+
+.. list-table:: Parasitics by stage (``POWER_STAGE``)
+   :header-rows: 1
+
+   * - stage
+     - parasitics
+   * - ``final``
+     - the hand-off TT SPEF (``HANDOFF10``), the flow's own extraction
+   * - ``route``, ``eco``
+     - the stage's SPEF in the database folder
+   * - ``global_route``
+     - ``estimate_parasitics -global_routing`` on the guides that
+       ``global_route.odb`` holds (96,451 of 96,456 nets, no wires), after
+       ``set_wire_values`` as in ``flow/route.tcl``
+   * - ``cts``, ``place``
+     - ``estimate_parasitics -placement`` with the clock layer of
+       ``flow/cts.tcl``
+
+Since the routes are in the saved database, the power run does not route
+again. ``R08`` below is sign-off run r08's output folder.
+
+.. list-table:: Commands
+   :header-rows: 1
+
+   * - figures
+     - command
+   * - own, steady window, final
+     - ``make power-workload POWER_DB=$V10 POWER_SPEF_DIR=$HANDOFF10 THREADS=4``
+   * - own, whole run
+     - the same with ``POWER_WINDOW=whole``
+   * - own, drawn start
+     - the same with ``WORKLOAD_START=random`` (seed 7)
+   * - own, sign-off's SPEF
+     - the same with ``WORKLOAD_SPEF=$R08/parasitics/TT.spef``
+   * - other stages
+     - the same with ``POWER_STAGE=global_route``, ``route`` or ``cts``
+   * - r08's activity
+     - ``make power-signoff-activity POWER_DB=$V10 POWER_SIGNOFF=$R08``,
+       and with ``POWER_SIGNOFF_SPEF=$HANDOFF10/helike_sc_TT.spef``
+
+Cross-check with sign-off r08
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row changes one thing against the row above it. The clock column is the
+clock tree with the clock gates, and other is combinational logic, the other
+inverters and buffers, and the hold cells, as sign-off splits them.
+
+.. list-table:: Standard-cell power in mW
+   :header-rows: 1
+
+   * - run
+     - flops
+     - clock
+     - other
+     - total
+   * - sign-off r08's table
+     - 22.3629
+     - 7.6451
+     - 20.8667
+     - 50.8746
+   * - our power run, r08's activity and SPEF
+     - 22.3622
+     - 7.6451
+     - 20.8670
+     - 50.8743
+   * - r08's activity, hand-off SPEF
+     - 22.4458
+     - 7.7920
+     - 21.2118
+     - 51.4496
+   * - own run, whole, hand-off SPEF
+     - 22.3050
+     - 7.7972
+     - 21.3345
+     - 51.4366
+   * - own run, steady window, hand-off SPEF
+     - 24.1172
+     - 8.2272
+     - 23.8138
+     - 56.1582
+
+Other runs of the same block:
+
+.. list-table:: Standard-cell power in mW
+   :header-rows: 1
+
+   * - run
+     - flops
+     - clock
+     - other
+     - total
+   * - own run, steady window, r08's SPEF
+     - 24.0236
+     - 8.0710
+     - 23.4274
+     - 55.5221
+   * - own run, whole, drawn start
+     - 22.4761
+     - 7.7994
+     - 21.4181
+     - 51.6936
+   * - own run, steady window, drawn start
+     - 24.2077
+     - 8.2272
+     - 23.8540
+     - 56.2888
+
+The steady figure lies 5.28 mW (10.4%) above sign-off's. The gap breaks
+down as follows:
+
+- The power runs agree. On r08's own activity and SPEF our run gives
+  50.8743 mW against sign-off's 50.8746 mW, and every class agrees within
+  0.7 uW.
+- The extraction differs by 0.58 mW. The hand-off SPEF, which the flow
+  extracts, holds 114.72 pF of net capacitance, and sign-off's own
+  extraction of the same layout 105.24 pF (tools/README.rst). On r08's
+  activity this raises switching power from 19.8950 to 20.4578 mW, while
+  internal power moves by 0.01 mW. Every figure that ``power-workload``
+  gives for a routed stage is therefore about 1.1% above what sign-off's
+  extraction would give.
+- The simulation counts for nothing here. Our four-state whole run gives
+  51.4366 mW on the hand-off SPEF, 0.013 mW under r08's activity on the same
+  SPEF, although its random data differ (4,062 cycles against 4,041, and a
+  sustained rate of 99.6% against 100.0%). X held 9.1% of the net time over
+  the whole run and 1.6% in the window, where 1,445 nets stayed X. A
+  two-state run from drawn values adds 0.26 mW over the whole run and
+  0.13 mW in the window, for one seed.
+- Windowing gives the rest, 4.72 mW. Sign-off averages the whole run
+  (``workload_ns`` 3443.358 in r08), with reset, the state packets and the
+  pipeline's filling before the window and the drain after it. Over the
+  steady window the flops rise by 1.81 mW, the clock by 0.43 mW and the
+  other cells by 2.48 mW.
+- Glitches are counted by neither run. Both simulate without cell delays and
+  count a net at most once a time step. In the simulator's SAIF a net that
+  changed and returned within one time step counted no toggle, which we saw
+  on a three-gate probe.
+- The clock nets take their simulated activity in both runs, since neither
+  defines a clock, so gated branches count as they toggle. Of the clock's
+  0.15 mW over r08 in our whole run, the SPEF gives 0.147 mW. In the steady
+  window the lanes' gates are open for more cycles, and the clock rises to
+  8.2272 mW.
+
+Global route against the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Standard-cell power in mW over the steady window, by stage
+   :header-rows: 1
+
+   * - stage
+     - parasitics
+     - flops
+     - clock
+     - other
+     - total
+   * - cts
+     - placement estimate
+     - 23.3441
+     - 8.2886
+     - 22.6923
+     - 54.3252
+   * - global_route
+     - estimate from the guides
+     - 24.1807
+     - 8.4720
+     - 23.9849
+     - 56.6377
+   * - route
+     - ``route.spef``
+     - 24.1253
+     - 8.2263
+     - 23.7414
+     - 56.0929
+   * - final
+     - hand-off SPEF
+     - 24.1172
+     - 8.2272
+     - 23.8138
+     - 56.1582
+
+Detailed routing changes no cell, so global route and route share one
+netlist, and their difference of 0.5448 mW (1.0%) is the estimate against
+the flow's extraction. Nearly half of it is on the clock (0.2457 mW), whose
+wires the estimate prices higher. The ECO and the fill then add 0.0653 mW, so the
+global-route figure lies 0.4795 mW (0.9%) above the final one. Against
+sign-off's extraction (55.5221 mW over the same window) it lies 1.1156 mW
+(2.0%) high. The clock tree stage has no hold cells yet and fewer SLVT cells
+(0.1317 mW of leakage against 0.2195 mW).
+
+Run times
+~~~~~~~~~
+
+The times are the wall time of the whole make target with four threads, on
+a machine that the other sessions were loading too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - seconds
+   * - ``power-workload``, final
+     - 94 to 170
+   * - ``power-workload``, global_route
+     - 90 to 103
+   * - ``power-workload``, route
+     - 87
+   * - ``power-workload``, cts
+     - 119
+   * - ``power-workload``, whole run
+     - 61
+   * - ``power-workload``, drawn start, steady window
+     - 904
+   * - ``power-workload-bad``
+     - 105 to 211
+   * - ``power-signoff-activity``
+     - 42 to 44
+
+Of a steady run, each of the three simulations took 8 to 60 s and the power
+run 10 to 14 s. Timed once on their own, the window script took 23 s and
+the breakdown 28 s.
+A two-state run from drawn values takes 264 to 288 s a simulation.
+
+Bad inputs
+~~~~~~~~~~
+
+``make power-workload-bad`` runs the good case, then:
+
+- the buffer on ``res_data[0]`` turned into an inverter by
+  ``tests/cases/invert_port_driver.py``, which fails the bench
+  (``BENCH FAIL: group 0 result differs from the model``),
+- the ``combine`` test, which passes but prints no window
+  (``FAIL workload window: the run printed no FIGURE steady_from_ns``),
+- a window one tick longer than the two counts give
+  (``ERROR saif window: the files give a window of 2463984, not 2463985``),
+- the whole run's SAIF without its ``clk`` nets
+  (``FAIL saif window: 1 cell pins are on nets that the SAIF does not hold``),
+- the power run at scope ``helike_tb``
+  (``FAIL power annotation: 0.00% of 375847 pins annotated, under 95%``).
+
+Not measured
+~~~~~~~~~~~~
+
+- Release 1.1. Every figure here is of release 1.0.
+- A steady window in sign-off itself. Its ``[power]`` table can name a
+  window, but the sign-off configuration was not changed for this run, so
+  the nearest sign-off-like figure is ours on r08's SPEF, 55.5221 mW.
+- The power effect of estimating from guides in a new session. The flow's
+  own session estimates from its routes, and read 50.6 ps of setup slack at
+  SS after the repair, where the guides give 48.4 ps.
+- The three runs are taken as the same run because they print the same
+  figures and no count of the difference is negative. Their activity was not
+  compared net by net.
+- The extraction gap itself, which we recorded but did not correct.
+- None of the new targets runs in ``make ci``.
