@@ -57,11 +57,15 @@ set hold_margin 10                 ;# ps
 # the other sub-unit drives, so they are allowed for hold repair alone.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# A delay cell can land on a long net: an HB1 that drove two register file macros 21 um apart reached 371 ps
+# of slew against the 320 ps limit. Slew and load are repaired again once the delay cells are barred, so that
+# the repair buffers such a net rather than choosing another delay cell.
 proc repair_hold {} {
   global hold_cells hold_margin
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use $hold_cells
+  repair_design
 }
 
 # GLOBAL ROUTE
