@@ -123,23 +123,27 @@ to every flop and to the 17 macro clock pins. The insertion delay from the
      - skew (ps)
      - limit
    * - SS
-     - 279.4
-     - 318.4
-     - 39.0
+     - 282.8
+     - 310.2
+     - 27.4
      - at most 380 ps and 60 ps of skew
    * - TT
-     - 212.6
-     - 240.5
-     - 27.9
+     - 212.4
+     - 233.9
+     - 21.5
      - none
    * - FF
-     - 173.1
-     - 200.1
-     - 27.0
+     - 171.6
+     - 191.8
+     - 20.2
      - none
 
 These are ``make check-clock`` and ``make clock-corners`` on the routed
-database of run r08. The chain outputs leave from flops, so the
+database of release 1.1 (run r13). Release 1.0 (run r08) gave 279.4 to
+318.4 ps at SS, 212.6 to 240.5 ps at TT and 173.1 to 200.1 ps at FF; a chip
+balanced to 1.0 sees 1.1's latest arrival 7 to 8 ps earlier. The figures
+include the flops behind the 100 clock gates. The chain outputs leave from
+flops, so the
 array's clock must reach abutted neighbours within a few tens of
 picoseconds of each other: a north instance clocked 150 ps late fails hold
 on the scan chains (``make check-stack-bad``).
@@ -248,14 +252,15 @@ to the block's arcs as to any cell.
 - ``make check-views`` times every boundary path of the routed block flat
   and through each model, with zero port delays and a 4 fF load, and fails
   when a port's setup or hold slack differs by more than 10 ps. Run
-  r08: worst difference 0.50 ps at SS, 0.40 at TT and
-  0.34 at FF, over 641 ports. Only that slew and load point
+  r13: worst difference 0.54 ps at SS, 0.48 at TT and 0.38 at FF, over
+  641 ports (r08: 0.50, 0.40 and 0.34). Only that slew and load point
   of the tables is compared.
 - ``make check-stack`` builds two instances, south and north, joined only at
   their chain pins, and times the 51 nets between them flat, each instance
   with its own copy of the parasitics, at SS for setup and FF for hold in
-  both modes. Run r08: setup +184.3 in func mode (+9333.3 in shift) ps at SS and hold
-  +97.4 in both modes ps at FF. The resistance of a net across the boundary is
+  both modes. Run r13: setup +192.7 ps in func mode (+9341.7 ps in shift) at
+  SS and hold +89.3 ps in both modes at FF (r08: +184.3, +9333.3 and
+  +97.4 ps). The resistance of a net across the boundary is
   not joined to its driver in this analysis, so wire delay on those nets is
   left out (at most 3.2 ps on an output and 0.8 ps on an input).
 

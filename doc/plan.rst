@@ -501,3 +501,14 @@ Changes since the freeze:
   1, and the sequencer asserts that no export saturates. Synthesis then gave
   80,559 cells (11,537 um2 by the floorplan check, 63.93% with halos in the
   frozen outline).
+- Review finding P2 (commits a77b6c8 to b94ca94): the holding registers of
+  the sequencer, scheduler, issue pipeline, register file and constant read
+  captures, input buffer and configuration decoder are clocked through the
+  scan-aware clock gate on their existing load conditions, and the lanes'
+  export and alpha-test registers through gates on their stage's kind, under
+  the two half-array gates. That adds 65 gates (100 in all) and puts 6,171
+  more flops behind gates; 13 flops carry the instruction kind from issue to
+  cycle 8, and nine hold read enables for a cycle. Synthesis then gave 80,045
+  cells (11,494 um2 by the floorplan check, 63.83% with halos in the frozen
+  outline). With the read captures gated, the macro clock pins are tapped by
+  arrival rather than by distance (``flow/cts.tcl``, run r12).
