@@ -47,7 +47,7 @@ module helike_cfg
   // SKID BUFFER
   // ---------------------------------------------------------------------------
 
-  logic [31:0] skid_data [2];
+  logic [1:0][31:0] skid_data;
   logic [1:0]  skid_first;
   logic        write_ptr;
   logic        read_ptr;
@@ -115,7 +115,7 @@ module helike_cfg
   logic        addressed;
   logic [3:0]  packet_kind;
   logic [5:0]  packet_index;
-  logic [31:0] gathered [4];
+  logic [3:0][31:0] gathered;
   logic [1:0]  const_step;
   logic        forward_enable;
   logic        forward;

@@ -126,8 +126,8 @@ module helike_lane (
   // component, and only an alpha-tested export the alpha reference and function, so those entries are
   // clocked only when their instruction is of that kind.
   logic    saturate_pipe [4:8];
-  format_t format_pipe [4:8];
-  alpha_t  alpha_pipe [4:8];
+  format_t [8:4] format_pipe;
+  alpha_t  [8:4] alpha_pipe;
 
   always_ff @(posedge clk) begin
     saturate_pipe[4] <= saturate;
