@@ -47,8 +47,10 @@ proc net_driver {net} {
 # net of a leaf (a tree buffer that drives flops but no other tree buffer), or the clock net of a clock gate,
 # in both cases reached from the clock port through tree buffers alone. A macro's buffer and its wire came
 # out 31 to 48 ps after the tap on the routed block at SS, against about 22 ps for a leaf buffer and its
-# flops, so taps are sought 20 ps ahead of the median leaf input, within 12 ps, and a net takes at most two
-# macros. An earlier macro clock also eases the 50 ps hold at the macro inputs. The gates count because
+# flops, so taps are sought 20 ps ahead of the median leaf input. Each tap within 30 ps of that is scored by
+# its distance from it plus 0.2 ps for each micron to the macro, and a net takes at most two macros. A hard
+# window of 12 ps once left a macro 252 um from its tap (400.8 ps). An earlier macro clock also eases the 50 ps
+# hold at the macro inputs. The gates count because
 # the register file's read captures sit behind gates beside the macros: with leaves alone the nearest tap lay
 # up to 209 um from a macro, which was then clocked at 398 ps against 321 ps at the latest flop.
 set tree_cells [concat $clock_buffers $clock_root_buffer]
@@ -105,7 +107,8 @@ set leaf_arrivals [lsort -real $leaf_arrivals]
 set tap_arrival [lindex $leaf_arrivals [expr {[llength $leaf_arrivals] / 2}]]
 set tap_master [[ord::get_db] findMaster [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_masters] 0]]
 set tap_arrival [expr {$tap_arrival - 20.0}]
-set tap_window 12.0               ;# ps
+set tap_window 30.0               ;# ps
+set wire_penalty 0.2              ;# ps per um
 set taps_per_net 2
 puts "MACRO CLOCK [llength $taps] taps, within $tap_window ps of [format %.1f $tap_arrival] ps, buffer [$tap_master getName]"
 
@@ -119,9 +122,11 @@ foreach term $macro_clock_terms {
     if {abs($arrival - $tap_arrival) > $tap_window} continue
     if {[dict exists $taken [$tap_net getName]] && [dict get $taken [$tap_net getName]] >= $taps_per_net} continue
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $best} {
+    set score [expr {abs($arrival - $tap_arrival) + $wire_penalty * [ord::dbu_to_microns $distance]}]
+    if {$nearest eq "" || $score < $best_score} {
       set nearest $tap_net
       set best $distance
+      set best_score $score
       set nearest_arrival $arrival
     }
   }
