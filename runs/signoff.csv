@@ -3,15 +3,15 @@ helike_sc,bench_cycles,4041
 helike_sc,bench_steady_from_ns,831.4
 helike_sc,bench_steady_to_ns,3282.3
 helike_sc,bench_sustained_rate_pct,100
-helike_sc,cell_area_um2,13675
+helike_sc,cell_area_um2,13645.2
 helike_sc,core_area_um2,44191.5
 helike_sc,die_area_um2,44659.4
 helike_sc,excepted_endpoints,0
 helike_sc,exceptions,2
-helike_sc,hold_slack_ns,0.010369
+helike_sc,hold_slack_ns,0.011942
 helike_sc,period_ns,0.851
-helike_sc,power_mw,112.182
-helike_sc,setup_slack_ns,0.025084
+helike_sc,power_mw,111.946
+helike_sc,setup_slack_ns,0.025877
 helike_sc,synth_cells,80032
 helike_sc,timed_endpoints,70228
-helike_sc,wire_length_um,668921
+helike_sc,wire_length_um,661653
