@@ -123,25 +123,27 @@ to every flop and to the 17 macro clock pins. The insertion delay from the
      - skew (ps)
      - limit
    * - SS
-     - 282.8
-     - 310.2
-     - 27.4
+     - 274.2
+     - 325.3
+     - 51.1
      - at most 380 ps and 60 ps of skew
    * - TT
-     - 212.4
-     - 233.9
-     - 21.5
+     - 205.5
+     - 244.4
+     - 38.8
      - none
    * - FF
-     - 171.6
-     - 191.8
-     - 20.2
+     - 166.3
+     - 198.6
+     - 32.3
      - none
 
 These are ``make check-clock`` and ``make clock-corners`` on the routed
-database of release 1.1 (run r13). Release 1.0 (run r08) gave 279.4 to
+database of release 1.1 (run r14). Release 1.0 (run r08) gave 279.4 to
 318.4 ps at SS, 212.6 to 240.5 ps at TT and 173.1 to 200.1 ps at FF; a chip
-balanced to 1.0 sees 1.1's latest arrival 7 to 8 ps earlier. The figures
+balanced to 1.0 sees 1.1's latest arrival 6.9 ps later at SS, 3.9 ps later
+at TT and 1.5 ps earlier at FF. The latest and earliest pins are register
+file macros; the flops alone span 283.9 to 314.3 ps at SS. The figures
 include the flops behind the 100 clock gates. The chain outputs leave from
 flops, so the
 array's clock must reach abutted neighbours within a few tens of
@@ -252,14 +254,14 @@ to the block's arcs as to any cell.
 - ``make check-views`` times every boundary path of the routed block flat
   and through each model, with zero port delays and a 4 fF load, and fails
   when a port's setup or hold slack differs by more than 10 ps. Run
-  r13: worst difference 0.54 ps at SS, 0.48 at TT and 0.38 at FF, over
+  r14: worst difference 0.56 ps at SS, 0.48 at TT and 0.35 at FF, over
   641 ports (r08: 0.50, 0.40 and 0.34). Only that slew and load point
   of the tables is compared.
 - ``make check-stack`` builds two instances, south and north, joined only at
   their chain pins, and times the 51 nets between them flat, each instance
   with its own copy of the parasitics, at SS for setup and FF for hold in
-  both modes. Run r13: setup +192.7 ps in func mode (+9341.7 ps in shift) at
-  SS and hold +89.3 ps in both modes at FF (r08: +184.3, +9333.3 and
+  both modes. Run r14: setup +170.3 ps in func mode (+9319.3 ps in shift) at
+  SS and hold +84.5 ps in both modes at FF (r08: +184.3, +9333.3 and
   +97.4 ps). The resistance of a net across the boundary is
   not joined to its driver in this analysis, so wire delay on those nets is
   left out (at most 3.2 ps on an output and 0.8 ps on an input).

@@ -510,5 +510,7 @@ Changes since the freeze:
   more flops behind gates; 13 flops carry the instruction kind from issue to
   cycle 8, and nine hold read enables for a cycle. Synthesis then gave 80,045
   cells (11,494 um2 by the floorplan check, 63.83% with halos in the frozen
-  outline). With the read captures gated, the macro clock pins are tapped by
-  arrival rather than by distance (``flow/cts.tcl``, run r12).
+  outline). The gated pipelines and gather registers are packed arrays, so
+  that sign-off's RTL reader maps them to flops (run r13). With the read
+  captures gated, the macro clock pins are tapped by arrival as well as
+  distance (``flow/cts.tcl``, runs r12 and r13).

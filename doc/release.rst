@@ -1,11 +1,107 @@
-Helike-SC release 1.0
-=====================
+Helike-SC releases
+==================
 
-Release 1.0 is the hardened Helike-SC block of design commit 2663fc8:
-the eight-lane fragment shader core at 1.175 GHz in ASAP7, as one flat block
-of 167.076 x 267.300 um with 13 SRAM macros, for the GPU's array of eight.
-It was rebuilt from a clean checkout and signed off with the release bars
-(run r09).
+Release 1.1 is the hardened Helike-SC block of design commit 910b2d5: the
+eight-lane fragment shader core at 1.175 GHz in ASAP7, as one flat block of
+167.076 x 267.300 um with 13 SRAM macros, for the GPU's array of eight. It
+keeps release 1.0's function, pins, outline, views and targets, and draws
+less power: the holding registers are clocked only when they load, and
+global route no longer turns cells to SLVT that the routed block does not
+need. Its whole sign-off run with the release bars passed on the working
+build (run r14), and ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of commit d979f38 repeated it (run r15).
+
+Release 1.1
+-----------
+
+What changed from 1.0, each with its review finding (doc/design_review.rst):
+
+- P2: 65 more clock gates, on the existing load conditions of the sequencer,
+  scheduler, issue, register file and constant captures, input buffer and
+  configuration registers, and on the kind of the lanes' export and
+  alpha-test stages (runs/r12_clock_gating.rst). The macro clock pins are
+  tapped by arrival, since the register file's read captures beside the
+  macros are now gated. Those pipelines and the decoder's gathered words are
+  packed arrays, so that sign-off's reader maps them to flops (run r13).
+- P3: SLVT is barred for the repairs of global route, where 1.0's setup
+  repair had turned 8,018 cells to SLVT on paths that did not need it
+  (runs/r11_slvt_trace.rst).
+- Hold repair is followed by a repair of slew and load, after two delay
+  cells broke the slew limit in run r12.
+- P1 and P4: the integration notes state the power and IR basis, and the
+  project measures idle power (runs/r10_power_baseline.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (r08, r09)
+     - release 1.1 (r14, r15)
+     - limit or target
+   * - setup WNS, func: SS / TT / FF
+     - +69.6 / +163.7 / +211.7 ps
+     - +25.9 / +142.0 / +201.4 ps
+     - 0 ps at 851 ps
+   * - hold WNS, func and shift: SS / TT / FF
+     - +27.0 / +17.3 / +12.0 ps
+     - +27.4 / +18.3 / +11.9 ps
+     - 0 ps
+   * - setup WNS, shift: SS / TT / FF
+     - +9218.6 / +9385.7 / +9445.8 ps
+     - +9174.9 / +9374.6 / +9436.5 ps
+     - 0 ps at 10 ns
+   * - clock insertion and skew: SS / TT / FF
+     - 318.4, 39.0 / 240.5, 27.9 / 200.1, 27.0 ps
+     - 325.3, 51.1 / 244.4, 38.8 / 198.6, 32.3 ps
+     - 380 ps and 60 ps at SS
+   * - clock gates
+     - 35
+     - 100
+     -
+   * - cells: synthesized / routed logic / hold delay
+     - 80,546 / 90,715 / 3,244
+     - 80,032 / 89,952 / 3,602
+     - about 85,000 placed
+   * - cell area
+     - 13,736 um2
+     - 13,645 um2
+     - die 44,659 to 44,660 um2
+   * - SLVT share
+     - 16.9%
+     - 6.9%
+     - 35%
+   * - standard cells, workload at TT (sign-off's table)
+     - 50.9 mW
+     - 40.4 mW
+     - at most 43.3 mW (1.1's own target)
+   * - power_mw, workload at TT (sign-off)
+     - 122.4 mW
+     - 111.9 mW
+     -
+   * - standard cells idle at TT (``make power-idle``)
+     - 10.8 mW
+     - 2.9 mW
+     - at most 5.4 mW (1.1's own target)
+   * - standard-cell leakage at SS
+     - 1.11 mW
+     - 0.68 mW
+     -
+   * - views against flat timing: SS / TT / FF
+     - 0.50 / 0.40 / 0.34 ps
+     - 0.56 / 0.48 / 0.35 ps
+     - 10 ps
+   * - two stacked instances on the chains
+     - +184.3 ps setup (SS), +97.4 ps hold (FF)
+     - +170.3 ps setup (SS), +84.5 ps hold (FF)
+     - 0 ps
+   * - sustained rate, standard workload
+     - 100%
+     - 100%
+     - 95%
+
+The figures of the working build (r14) and of the clean checkout (r15)
+are equal; runs/r14_release_1_1.rst breaks the power down by class and
+unit.
 
 Contents
 --------
@@ -21,68 +117,18 @@ Contents
   each corner's name and the SDC of both modes. doc/integration.rst
   describes them and what the chip must provide.
 
-Figures of the release run
---------------------------
-
-Run r09 (runs/r09_release.rst) rebuilt the block from a clean checkout of
-commit e72ef96 and ended in ``SIGNOFF PASS helike_sc: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults`` with the release bars. Its figures equal
-those of the working build's run r08:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - release 1.0
-     - limit
-   * - setup WNS, func: SS / TT / FF
-     - +69.6 / +163.7 / +211.7 ps, TNS 0
-     - 0 ps at 851 ps
-   * - hold WNS, func and shift: SS / TT / FF
-     - +27.0 / +17.3 / +12.0 ps, TNS 0
-     - 0 ps
-   * - setup WNS, shift: SS / TT / FF
-     - +9218.6 / +9385.7 / +9445.8 ps
-     - 0 ps at 10 ns
-   * - clock insertion and skew: SS / TT / FF
-     - 318.4, 39.0 / 240.5, 27.9 / 200.1, 27.0 ps
-     - 380 ps and 60 ps at SS
-   * - sustained rate, standard workload
-     - 100%
-     - 95%
-   * - cells: synthesized / routed logic cells / hold delay cells
-     - 80,546 / 90,715 / 3,244
-     - about 85,000 placed
-   * - cell area, die
-     - 13,736 um2, 44,659 um2 (167.076 x 267.300 um)
-     - die 44,659 to 44,660 um2
-   * - SLVT share
-     - 16.9%
-     - 35%
-   * - static IR drop, VDD / VSS
-     - 2.04% / 1.66%
-     - 3% per rail
-   * - power, workload run at TT
-     - 122.4 mW
-     -
-   * - views against flat timing: SS / TT / FF
-     - 0.50 / 0.40 / 0.34 ps at 641 ports
-     - 10 ps
-   * - two stacked instances on the chains
-     - setup +184.3 ps (func, SS), hold +97.4 ps (FF)
-     - 0 ps
-   * - coverage, lines / branches
-     - 99.36% / 98.54%
-     - 90%
-   * - mutants caught, all / control
-     - 29 of 30 / 18 of 20
-     - 85% / 70%
-
-Known weaknesses and what was not checked
------------------------------------------
+Known weaknesses of 1.1 and what was not checked
+------------------------------------------------
 
 - The SRAM macros have typical views only. Every slack through a macro, at
   every corner, and the macros' share of power and IR drop are estimates.
+  Their Liberty views charge every clock edge whatever the enables do, so
+  the block's idle power is mostly macro power that real memories may not
+  draw (runs/r10_power_baseline.rst).
+- Power figures come from runs without cell delays, so glitch power is left
+  out. The power target of 1.1 is measured on sign-off's table of the
+  whole workload run; the project's steady-window run reads 10 to 12% more
+  for both releases (runs/r10_power_baseline.rst, addendum).
 - Sign-off's DRC ran on a sample of the layout's windows, and markers in the
   rules that stock blocks break too were not judged. LVS traced metal and
   vias to the cells' pins; no device was extracted, since ASAP7 has no LVS
@@ -92,19 +138,42 @@ Known weaknesses and what was not checked
   the boundary (at most a few picoseconds).
 - The static IR drop takes the M9 pins as ideal sources. The chip's own grid
   drop adds to it (doc/integration.rst).
-- Three mutants of the draw survive; each was shown to change no port
-  (doc/verification.rst). The bench sends overflowing states only at 16 and
-  17 instructions.
-- Hold repair still adds 3,244 delay cells, mostly on scan links
-  between leaves, macro inputs and input ports (runs/r08_hold_closure.rst).
+- The testbench is the one that signed off 1.0, unchanged. Mutants that it
+  leaves alive are listed in doc/verification.rst.
+- Setup at SS keeps +25.9 ps where 1.0 kept +69.6 ps, because global route
+  no longer buys margin with SLVT; the multiply-add's normalize paths are
+  the worst.
+- Skew at SS is 51.1 ps (limit 60), against 39.0 ps in 1.0: the B register
+  file macros have no clock tap near them and are clocked up to 11 ps after
+  the latest flop (runs/r14_release_1_1.rst).
 
-Rebuilding
-----------
+Rebuilding a release
+--------------------
 
 From a clean checkout with the installed tools (tools/README.rst) and the
-sign-off command: ``make signoff SIGNOFF_FLAGS=--release`` rebuilds every
+sign-off command, ``make signoff SIGNOFF_FLAGS=--release`` rebuilds every
 result from the RTL to GDS, the views and the project's own checks, and runs
 the whole sign-off with the release bars. ``make handoff`` then gathers the
-hand-off set. A rebuild from a clean checkout gave the same figures and the same SHA-256
-for every view but the GDS, whose only differences are the time stamps in
-its headers (run r09).
+hand-off set. Release 1.1 is commit d979f38 or later on the main line.
+Release 1.0 is rebuilt the same way from commit e72ef96 (design commit
+2663fc8 with its record), for example in a second worktree
+(``git worktree add ../helike-1.0 e72ef96``).
+
+Release 1.0
+===========
+
+Release 1.0 is the block of design commit 2663fc8. Run r09
+(runs/r09_release.rst) rebuilt it from a clean checkout of commit e72ef96
+and ended in ``SIGNOFF PASS helike_sc: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`` with the release bars. Its figures equal
+those of the working build's run r08 and stand beside 1.1's above. Those
+not in that table: static IR drop 2.04% on VDD and 1.66% on VSS, line and
+branch coverage 99.36% and 98.54%, mutants caught 29 of 30 over all modules
+and 18 of 20 in control logic.
+
+Its known weaknesses were those of 1.1 above, with three more: hold repair
+added 3,244 delay cells (runs/r08_hold_closure.rst), the SLVT share had
+doubled from r03 for a cause not then traced, and no idle power was
+measured. A rebuild from a clean checkout gave the same SHA-256 for every
+view but the GDS, whose only differences are the time stamps in its
+headers (run r09).

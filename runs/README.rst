@@ -111,3 +111,63 @@ which the command's record check compares later runs with.
      - as r08
      - as r08
      - r09_release.rst
+   * - r10
+     - 9b1fe24 (r08's layout)
+     - power runs on release 1.0: sign-off's table by class and unit, idle, leakage at SS
+     - as r08
+     - 0
+     - as r08
+     - as r08
+     - as r08
+     - standard cells 50.9 mW of 122.4; idle 10.8 mW; leakage at SS 1.11 mW
+     - r10_power_baseline.rst
+   * - r11
+     - ef6fa8a (from r08's tree database)
+     - GDS; SLVT census of every stage, r03 rebuilt for comparison
+     - +23.8 (flow)
+     - 0
+     - +12.4 (flow)
+     - as r08
+     - 0 router violations
+     - 90,338 cells, SLVT 16.9% to 6.6%
+     - r11_slvt_trace.rst
+   * - r12
+     - 6f47fbc
+     - GDS; whole sign-off run stopped after electrical failed (two slew pins)
+     - +17.0 (flow)
+     - 0
+     - +12.3 (flow)
+     - 9 gcell edges over by one track at global route, all with free tracks
+     - 0 router violations, sign-off DRC passed
+     - 100 clock gates, 3,371 hold cells, standard cells 40.6 mW
+     - r12_clock_gating.rst
+   * - r13
+     - ce6e624
+     - GDS, record run; whole sign-off run with the release bars failed on rtl (RTL not readable)
+     - +25.1 (sign-off), +16.9 (flow)
+     - 0
+     - +10.4 (sign-off), +12.4 (flow)
+     - as r12
+     - 0 router violations, sign-off DRC passed
+     - 90,855 cells, 3,378 hold cells, SLVT 6.9%, 112.2 mW
+     - r13_rtl_read.rst
+   * - r14
+     - 910b2d5
+     - GDS, record run and whole sign-off run with the release bars
+     - +25.9 (sign-off), +22.1 (flow)
+     - 0
+     - +11.9 (sign-off), +12.4 (flow)
+     - 12 gcell edges over by one track at global route, all with free tracks
+     - 0 router violations, sign-off DRC passed
+     - 89,952 cells, 13,645 um2 of cells, 3,602 hold cells, SLVT 6.9%, 111.9 mW
+     - r14_release_1_1.rst
+   * - r15
+     - d979f38 (design of 910b2d5)
+     - make signoff with the release bars from a clean checkout
+     - as r14
+     - 0
+     - as r14
+     - as r14
+     - as r14
+     - as r14
+     - r15_release.rst

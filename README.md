@@ -7,32 +7,39 @@ hardened as one flat block in ASAP7 at 1.175 GHz (851 ps at SS). Eight
 instances form the GPU's array, abutted north and south, with configuration
 and scan chains passing through each.
 
-![routed block by unit](runs/r08_units.png)
+![routed block by unit](runs/r14_units.png)
 
-The routed block by unit (run r08): input buffer macros and the spine at
-mid-height beside the west pixel pins, register file halves A (south) and B
-(north) with lanes 0 to 3 and 4 to 7 round them, output staging at the east
-edge. runs/r08_clock.png shows the clock nets alone.
+The routed block of release 1.1 by unit (run r14): input buffer macros and
+the spine at mid-height beside the west pixel pins, register file halves A
+(south) and B (north) with lanes 0 to 3 and 4 to 7 round them, output
+staging at the east edge. runs/r14_clock.png shows the clock nets alone.
 
-Release 1.0 of the block is out. The design of commit 2663fc8 passes the
-sign-off command at its targets: the whole `signoff run
-signoff/helike_sc.toml` on its routed layout ended in **SIGNOFF PASS** (run
-r08), and the project's own checks pass on the same layout. `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit e72ef96 rebuilt
-every result, passed every own check and repeated the verdict with the
-release bars, which allow no open item (run r09). doc/release.rst lists what 1.0 holds, its figures and what was not checked.
+Release 1.1 of the block is out. It has the function, pins, outline and
+targets of release 1.0 at lower power: the holding registers of the
+control, register file, input buffer and configuration units, and the
+lanes' export and alpha-test registers, are clocked only when they load
+(100 clock gates, 35 in 1.0), and global route no longer turns cells to
+SLVT that the routed block does not need. The design of commit 910b2d5
+passes the sign-off command with the release bars on its routed layout
+(run r14), and `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit d979f38 repeated the verdict (run r15). doc/release.rst
+lists what the releases hold, their figures and what was not checked.
 
-Closed since r03: hold repair at its causes (8,814 delay cells to 3,244),
-the lanes' unused saturated compares removed, CI brought near 30 minutes,
-and pictures of the units and the clock (doc/design_review.rst, I1 to I4).
-Open: nothing that fails; the estimates and unchecked items are listed in
-doc/release.rst.
+Release 1.0 (design commit 2663fc8, signed off in runs r08 and r09) stays
+rebuildable: `git worktree add ../helike-1.0 e72ef96`, then `make signoff
+SIGNOFF_FLAGS=--release` in that folder.
+
+Closed in 1.1: the power and IR basis stated (the macros' Liberty power
+plus the estimates), the control and state registers gated, the doubled
+SLVT share traced and fixed, and an idle power figure
+(doc/design_review.rst, P1 to P4). Open: nothing that fails; the estimates
+and unchecked items are listed in doc/release.rst.
 
 `make views` and `make handoff` write the hand-off views (GDS, LEF abstract,
 Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes) with a
 manifest. The models agree with flat timing of the routed block within
-0.50 ps on every port at each corner, and two abutted instances meet timing
-on the chains (run r08; doc/integration.rst).
+0.56 ps on every port at each corner, and two abutted instances meet timing
+on the chains (run r14; doc/integration.rst).
 
 The RTL is frozen (see "RTL freeze" in doc/plan.rst), and so is the outline
 of 167.076 x 267.300 um (44,660 um2), which the locked limits hold. An RTL
@@ -41,26 +48,33 @@ named in its commit.
 
 ## Targets and measured results
 
-| target | requirement | measured | run |
+| target | requirement | release 1.0 (r08) | release 1.1 (r14) |
 |---|---|---|---|
-| clock at SS, setup | 851 ps, WNS >= 0 | +69.6 ps, TNS 0 (sign-off, func); shift +9.22 ns | r08 |
-| hold at FF | >= 0 | +12.0 ps, TNS 0 (sign-off, both modes) | r08 |
-| insertion delay, skew at SS | <= 380 ps, <= 60 ps | 318.4 ps, 39.0 ps (16,882 flops, 17 macro pins) | r08 |
-| sustained rate, standard workload | >= 95% of 8 pixels / 12 cycles | 100% (bench workload run) | r08 |
-| size | about 85,000 cells | 80,546 synthesized, 90,715 routed (3,244 hold delay cells) | r08 |
-| outline | 1.6:1 at 64% with halos; die 44,659 to 44,660 um2 | 167.076 x 267.300 um, 63.93% (63.99% at freeze); die 44,659 um2 | r01, frozen; r08 |
-| SLVT share | <= 35% of cells | 16.9% | r08 |
-| static IR drop | <= 3% per rail | 2.04% VDD, 1.66% VSS | r08 |
-| port budgets | pix 380, res 425, chains 300 ps | met (sign-off sdc and slack); port registers within 10.2 ps of the mean | r08 |
-| DRC, LVS | clean | 0 router violations; sign-off DRC and LVS passed | r08 |
-| hand-off views against flat timing | within 10 ps, every boundary path, each corner | 0.50 ps at SS, 0.40 TT, 0.34 FF (641 ports) | r08 |
-| two instances stacked | chains meet timing | setup +184.3 ps (SS), hold +97.4 ps (FF) | r08 |
-| CI time | about 30 minutes | 30.7 minutes from a clean clone | CI |
+| clock at SS, setup | 851 ps, WNS >= 0 | +69.6 ps, TNS 0 (func); shift +9.22 ns | +25.9 ps, TNS 0 (func); shift +9.17 ns |
+| hold at FF | >= 0 | +12.0 ps, TNS 0 (both modes) | +11.9 ps, TNS 0 (both modes) |
+| insertion delay, skew at SS | <= 380 ps, <= 60 ps | 318.4 ps, 39.0 ps | 325.3 ps, 51.1 ps |
+| sustained rate, standard workload | >= 95% of 8 pixels / 12 cycles | 100% | 100% |
+| size | about 85,000 cells | 80,546 synthesized, 90,715 routed | 80,032 synthesized, 89,952 routed |
+| outline | 1.6:1 at 64% with halos; die 44,659 to 44,660 um2 | 167.076 x 267.300 um, die 44,659 um2 | as 1.0 |
+| SLVT share | <= 35% of cells | 16.9% | 6.9% |
+| static IR drop | <= 3% per rail | 2.04% VDD, 1.66% VSS | see doc/release.rst |
+| port budgets | pix 380, res 425, chains 300 ps | met | met |
+| DRC, LVS | clean | sign-off DRC and LVS passed | sign-off DRC and LVS passed |
+| hand-off views against flat timing | within 10 ps, each corner | 0.50, 0.40, 0.34 ps (SS, TT, FF) | 0.56, 0.48, 0.35 ps |
+| two instances stacked | chains meet timing | setup +184.3 ps, hold +97.4 ps | setup +170.3 ps, hold +84.5 ps |
+| standard-cell power, workload at TT (1.1's own target) | at most 43.3 mW, 15% below 1.0 | 50.9 mW (power_mw 122.4) | 40.4 mW (power_mw 111.9) |
+| idle standard-cell power at TT (1.1's own target) | at most half of 1.0's | 10.8 mW | 2.9 mW |
+| CI time | about 30 minutes | 30.7 minutes (clean clone); 25.2 minutes (CI of the landing) | not measured before landing (same steps) |
 
-Figures come from the layout of commit 2663fc8 and the run records in
-runs/. Run r09 repeated every figure from a clean checkout of commit e72ef96. Sign-off's DRC ran on a sample of 92 of 459
-windows, and every path and power figure that touches a macro rests on the
-macros' typical-only views, so those are estimates (runs/r08_hold_closure.rst).
+Sign-off figures come from runs r08 and r14 (power_mw is sign-off's, with
+the macros' Liberty power and the specification's macro estimates; the
+standard-cell share is `make power-breakdown` on its table). Idle power is
+`make power-idle`: the routed netlist configured and then clocked for 2,000
+cycles with no pixels. The two power targets are the project's own for
+1.1 and are not in the locked limits. Sign-off's DRC ran on a sample of
+the layout's windows, and every path and power figure that touches a macro
+rests on the macros' typical-only views, so those are estimates
+(runs/r14_release_1_1.rst).
 
 ## Building and testing
 
@@ -81,7 +95,9 @@ layout stages fail on any router violation, and the sign-off runs fail on
 any miss that signoff/pending does not list. A clean clone with an empty
 HOME took 1,966 s with the layout run at four cores, and 1,839 s (30.7
 minutes) with it at twelve; in the second, a whole sign-off run at the
-lowest CPU priority ran beside it for its first ten minutes.
+lowest CPU priority ran beside it for its first ten minutes. The CI run
+of release 1.0's landing took 1,509 s. Release 1.1 runs the same steps on
+the gated design; its CI time was not measured before it landed.
 
 `make signoff` rebuilds everything from the RTL to GDS, makes the hand-off
 views and folder, and runs the project's own checks (views against flat timing,
@@ -89,6 +105,15 @@ stacked instances, floorplan, threshold share, scan flush, reset, clock
 insertion at each corner, equivalence) and then the whole `signoff run`.
 `make handoff` gathers the GDS and the views with a manifest into
 build/handoff/.
+
+Power has targets of its own. `make power-breakdown` sums sign-off's power
+table by cell class, unit and threshold; `make power-idle` runs the routed
+netlist configured and idle and gives its power at TT; `make
+power-leakage-ss` gives the standard cells' leakage at SS; `make
+power-workload POWER_STAGE=global_route` (or cts, route, final) runs the
+bench's workload test on a stage's netlist for its steady-window power, so
+that a change can be judged before routing. `make vt-census` counts the
+threshold flavours after each stage.
 
 ## Documents
 
@@ -104,6 +129,6 @@ build/handoff/.
   checks, with the known weaknesses.
 - doc/integration.rst: outline, pins, supplies, clock, scan, budgets and
   views for chip integration.
-- doc/release.rst: what release 1.0 holds, its figures and what was not
-  checked.
+- doc/release.rst: what releases 1.1 and 1.0 hold, their figures and what
+  was not checked.
 - runs/: the table of runs and a record of each run that decided something.
