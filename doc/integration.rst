@@ -52,7 +52,8 @@ VDD and VSS are pins on the M9 straps of the block's mesh, which run north
 to south every 10.8 um across the whole block (the shapes of
 ``helike_sc.lef``). The chip's grid must join every strap. The block's
 static drop, from those pins to the cells and macros, was measured by
-sign-off at the power of the workload run at TT (run r08):
+sign-off at the power of the workload run at TT (run r14; release 1.0's
+run r08 gave 2.04% and 1.66%):
 
 .. list-table::
    :header-rows: 1
@@ -62,9 +63,9 @@ sign-off at the power of the workload run at TT (run r08):
      - limit
      - left for the chip's grid
    * - VDD
-     - 2.04% (14.3 mV)
+     - 2.03% (14.2 mV)
      - 3%
-     - 0.96% (6.7 mV)
+     - 0.97% (6.8 mV)
    * - VSS
      - 1.66% (11.6 mV)
      - 3%
@@ -102,10 +103,13 @@ the input buffer macros, which draw the most:
      - 0.8 mW
      - 4.09 mW
 
-In all the block draws 122.4 mW on that run (run r08): 55.6 mW of macros
-by their Liberty views, 16.0 mW of macro estimates and 50.9 mW of standard
-cells. A chip grid planned on the estimates alone would take the macros at
-16.0 mW, not 71.6 mW.
+In all the block draws 111.9 mW on that run (run r14): 55.6 mW of macros
+by their Liberty views, 16.0 mW of macro estimates and 40.4 mW of standard
+cells (release 1.0: 122.4 mW, 50.9 mW of it in standard cells). A chip grid
+planned on the estimates alone would take the macros at 16.0 mW, not
+71.6 mW. With no pixels and the clock running, the standard cells draw
+2.9 mW and the macros' views the same as on the workload (``make
+power-idle``, run r14).
 
 Clock
 -----

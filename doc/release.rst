@@ -98,6 +98,18 @@ What changed from 1.0, each with its review finding (doc/design_review.rst):
      - 100%
      - 100%
      - 95%
+   * - static IR drop, VDD / VSS
+     - 2.04% / 1.66%
+     - 2.03% / 1.66%
+     - 3% per rail
+   * - coverage, lines / branches
+     - 99.36% / 98.54%
+     - 99.29% / 98.33%
+     - 90%
+   * - mutants caught, all / control
+     - 29 of 30 / 18 of 20
+     - 29 of 30 / 19 of 20
+     - 85% / 70%
 
 The figures of the working build (r14) and of the clean checkout (r15)
 are equal; runs/r14_release_1_1.rst breaks the power down by class and

@@ -5,7 +5,8 @@ The RTL is checked against the reference model (``model/helike_model.py``)
 at three levels: unit tests of the sequencer and the lane, the self-checking
 top-level testbench (``tb/``), and the gate-level runs of the same testbench
 that sign-off makes on the synthesized and the routed netlist. Figures below
-come from the whole sign-off run r08 unless another run is named.
+come from the whole sign-off run r15 (release 1.1, clean checkout) unless
+another run is named; release 1.0's are in doc/release.rst.
 
 Testbench
 ---------
@@ -14,7 +15,7 @@ The testbench has its own model of the block, written from the plan and the
 interface notes, and compares every result word, kill bit and forwarded
 configuration word with it. Its twelve runs are listed in ``design.json``
 and take 49 s together in Verilator. The workload run prints ``FIGURE
-sustained_rate_pct`` (100.0 in r08, against the specification's 95%).
+sustained_rate_pct`` (100.0 in r15, against the specification's 95%).
 
 .. list-table::
    :header-rows: 1
@@ -26,16 +27,16 @@ sustained_rate_pct`` (100.0 in r08, against the specification's 95%).
      - 15 of 15 items
      - every run passes
    * - line coverage
-     - 99.36% (1084 of 1091)
+     - 99.29% (1121 of 1129)
      - 90%
    * - branch coverage
-     - 98.54% (404 of 410)
+     - 98.33% (411 of 418)
      - 90%
    * - mutants, all modules
-     - 29 of 30 caught
+     - 29 of 30 caught (one more proved equivalent)
      - 85%
    * - mutants, control logic
-     - 18 of 20 caught
+     - 19 of 20 caught
      - 70%
    * - gate-level runs, synthesized and routed netlists
      - 24 of 24 items
@@ -44,39 +45,35 @@ sustained_rate_pct`` (100.0 in r08, against the specification's 95%).
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The lanes no longer hold compares against a saturated 0 or 1 (review
-finding I2), so the draw changed. Its first run after that change left a
-mutant of lane 7's alpha compare alive (equal signs never seen as equal):
-the alpha run gave pixel 7 the reference value only in a group with no
-covered pixel. Three fully covered groups now give every pixel values below,
-equal to and above the reference under all eight functions, and the mutant
-is caught.
-
-Three mutants of the draw survive. For each we traced the changed node to
-the ports, and then ran the mutated RTL beside the unchanged RTL on the same
-inputs in all twelve runs, comparing every port each cycle. None changed a
-port, so no stimulus at the ports can catch them, and they stay listed here.
-The side-by-side harness was a scratch build and is not part of the project;
-it did report port differences when the same change was made to a compare
-that results do depend on.
+The draw follows the RTL, so release 1.1's clock gating changed it. Two
+mutants of 1.1's draw survive (run r15). The bench is locked at its 1.0
+state, so no run was added for them; each was traced to the ports instead.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no port can show it
-   * - ``helike_seq.sv`` 253, store write enabled outside EMIT
-     - The extra write goes to entry ``length``, which is past the program.
-       During expansion the next EMIT rewrites that entry before ``length``
-       moves on, and no reader looks at or beyond ``length``.
-   * - ``helike_issue.sv`` 119, constant read without a valid issue
-     - A spurious read changes the macro's output only in a cycle in which
-       no valid instruction captures it. The RTL's own assertion in
-       ``helike_cst.sv`` (no read during a constant write) does fire in the
-       formats and state runs, but the mutated netlist carries no assertions.
-   * - ``helike_seq.sv`` 203, ``fetched`` loaded in every state
-     - ``fetched`` and ``source_banks`` are read only in SCAN and COMMIT,
-       where a reload gives the value that FETCH loaded.
+   * - ``helike_sc.sv`` 384, the alpha-test kind bit inverted
+     - The bit opens the gates of the lanes' alpha-test registers. Inverted,
+       they load in every cycle but the alpha-tested instruction's. What
+       they load is the alpha function and reference from the state
+       registers, which change only while the core is idle, and idle cycles
+       load them. So the alpha-tested instruction finds the value it would
+       have loaded. The RTL's assertion that ties the kind bits to the issue
+       pipeline fires on it, but the mutated netlist carries no assertions.
+   * - ``helike_issue.sv`` 120, constant read without a valid issue
+     - A spurious read changes the macro's output and its capture only in a
+       cycle in which no valid instruction uses them. The RTL's own
+       assertion in ``helike_cst.sv`` (no read during a constant write)
+       does fire in the formats and state runs, but the mutated netlist
+       carries no assertions. Release 1.0's draw left the same mutant.
+
+Release 1.0's draw left three survivors, ``helike_seq.sv`` 253 (store
+write outside EMIT), ``helike_issue.sv`` 119 (the one above) and
+``helike_seq.sv`` 203 (``fetched`` loaded in every state); for each, the
+mutated RTL was run beside the unchanged RTL in all twelve runs and changed
+no port. The scratch harness that did it is not part of the project.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

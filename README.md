@@ -57,7 +57,7 @@ named in its commit.
 | size | about 85,000 cells | 80,546 synthesized, 90,715 routed | 80,032 synthesized, 89,952 routed |
 | outline | 1.6:1 at 64% with halos; die 44,659 to 44,660 um2 | 167.076 x 267.300 um, die 44,659 um2 | as 1.0 |
 | SLVT share | <= 35% of cells | 16.9% | 6.9% |
-| static IR drop | <= 3% per rail | 2.04% VDD, 1.66% VSS | see doc/release.rst |
+| static IR drop | <= 3% per rail | 2.04% VDD, 1.66% VSS | 2.03% VDD, 1.66% VSS |
 | port budgets | pix 380, res 425, chains 300 ps | met | met |
 | DRC, LVS | clean | sign-off DRC and LVS passed | sign-off DRC and LVS passed |
 | hand-off views against flat timing | within 10 ps, each corner | 0.50, 0.40, 0.34 ps (SS, TT, FF) | 0.56, 0.48, 0.35 ps |
