@@ -98,7 +98,7 @@ such leaf) hung them up to 88 um away. Trials, each routed and measured by
 
 A macro's buffer and its wire came out 31 to 48 ps after its tap on the
 routed block, against about 22 ps for a leaf buffer and its flops, hence
-the 20 ps lead (commit 6f47fbc). The earlier macro clock also eased the
+the 20 ps advance (commit 6f47fbc). The earlier macro clock also eased the
 macro inputs' 50 ps hold: the write data's delay cells fell from 1,479 to
 564.
 
