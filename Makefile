@@ -122,6 +122,38 @@ $(OUT)/final.gds: $(OUT)/final.def flow/gds.py
 	$(call run_logged,gds,$(STREAM) --def $(OUT)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) \
 	  --gds $(CELL_GDS) --black-box fakeregfile_128x64 fakeram_256x128 fakeram7_256x32 --top $(DESIGN) --out $@)
 
+# FUNCTIONAL ECO
+# Release 1.1's RTL, bench and scripts stay frozen, so make rebuilds its routed database above. The ECO copies the
+# RTL and bench, applies the patches in eco/ to the copies, synthesizes the patched RTL for the equivalence
+# checks, and edits a copy of the routed database in a stage of its own.
+.PHONY: eco-sources eco-synth eco-layout
+ECO         := $(DESIGN)_eco1
+ECO_OUT     := $(BUILD)/$(ECO)
+ECO_SOURCES := $(ECO_OUT)/sources
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
+
+eco-sources: $(ECO_OUT)/design.json
+eco-synth: $(ECO_OUT)/synth.v
+eco-layout: $(ECO_OUT)/final.def
+
+$(ECO_OUT)/sources.stamp: FORCE
+	$(call stamp,design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) flow/eco_design.py)
+
+$(ECO_OUT)/design.json: $(ECO_OUT)/sources.stamp
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp --parents $(RTL_FILES) $(BENCH_FILES) $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_OUT)/rtl.f
+	$(PYTHON) flow/eco_design.py design.json --sources $(ECO_SOURCES) --out $@
+
+$(ECO_OUT)/synth.stamp: $(ECO_OUT)/design.json FORCE
+	$(call stamp,$(ECO_OUT)/rtl.f $(ECO_RTL_FILES) tools/synth.tcl constraints/func.sdc)
+
+$(ECO_OUT)/synth.v: $(ECO_OUT)/synth.stamp
+	$(call run_logged,../$(ECO)/synth,$(SYNTHESIS) $(ECO_OUT)/rtl.f constraints/func.sdc $(ECO_OUT))
+
 # HAND-OFF VIEWS
 # Each corner's Liberty view is written in a session of its own; the SS session also writes the LEF abstract,
 # the netlist, the parasitics and the constraints.
