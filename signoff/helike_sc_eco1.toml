@@ -1,0 +1,36 @@
+include = "signoff/helike_sc_eco1.limits.toml"
+design = "build/helike_sc_eco1/design.json"
+patience = 3
+
+[files]
+synth = "build/helike_sc_eco1/synth.v"
+def = "build/helike_sc_eco1/final.def"
+gds = "build/helike_sc_eco1/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = "models/fakeram_256x128.sv"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = "models/fakeregfile_128x64.sv"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = "models/fakeram7_256x32.sv"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains by the layout flow; the RTL ties scan_out low"
