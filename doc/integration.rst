@@ -194,6 +194,23 @@ of a packet leaves the north end of a column only once every instance on
 the way has applied it. Framing, the header and the outcome of a packet cut
 short are in doc/interface.rst ("Configuration packets").
 
+Erratum for releases 1.0 and 1.1
+--------------------------------
+
+In releases 1.0 and 1.1 a state packet with an ``index`` of 4 to 63 writes
+real state registers, although doc/interface.rst ("Configuration packets")
+says that it writes nothing. The decoder takes the state group from the two
+low bits of ``index``, so 4, 8 and every fourth index up to 60 overwrite
+group 0 (``STAGE0`` to ``ALPHA_REF``) with the packet's data words, and 5,
+9 and every fourth index up to 61 overwrite group 1 (``FOG_SCALE`` to
+``FOG_COLOR``). A packet of zeros at index 4, for example, makes the alpha
+function NEVER, and every later pixel leaves killed.
+
+Release 1.2 fixes this. There such a packet writes nothing, but is held and
+forwarded like any other, and the unchanged state is expanded again.
+A driver for 1.0 and 1.1 must never send a state packet with an index
+above 3. Indices 2 and 3 are harmless on every release.
+
 Port budgets
 ------------
 
