@@ -154,6 +154,18 @@ $(ECO_OUT)/synth.stamp: $(ECO_OUT)/design.json FORCE
 $(ECO_OUT)/synth.v: $(ECO_OUT)/synth.stamp
 	$(call run_logged,../$(ECO)/synth,$(SYNTHESIS) $(ECO_OUT)/rtl.f constraints/func.sdc $(ECO_OUT))
 
+# The ECO stage edits the routed database of release 1.1 in place: new cells in filler sites, new wires on the
+# changed nets only, then fill, extraction and timing.
+$(ECO_OUT)/final.stamp: $(OUT)/final.def FORCE
+	$(call stamp,$(OUT)/final.odb $(BACK_SETTINGS) flow/functional_eco.tcl)
+
+$(ECO_OUT)/final.def: $(ECO_OUT)/final.stamp
+	$(call run_logged,../$(ECO)/eco,env ECO_DIR=$(abspath $(ECO_OUT)) $(LAYOUT) flow/functional_eco.tcl)
+
+$(ECO_OUT)/final.gds: $(ECO_OUT)/final.def flow/gds.py
+	$(call run_logged,../$(ECO)/gds,$(STREAM) --def $(ECO_OUT)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(LEF_FILES) --gds $(CELL_GDS) --black-box fakeregfile_128x64 fakeram_256x128 fakeram7_256x32 --top $(DESIGN) --out $@)
+
 # HAND-OFF VIEWS
 # Each corner's Liberty view is written in a session of its own; the SS session also writes the LEF abstract,
 # the netlist, the parasitics and the constraints.

@@ -34,3 +34,27 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains by the layout flow; the RTL ties scan_out low"
+
+# ECO
+[frozen]
+start = "build/helike_sc/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "F1 changes the function, so the logic differs; with no spare cells in release 1.1 the patch gate takes filler sites, so the base layers change"
+
+# The ECO's own bounds, set from its first run (runs/r17_eco.rst)
+[[goal]]
+figure = "cells_added"
+max = 1
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 6
