@@ -23,6 +23,8 @@ eq_database = $(or $(NETLIST_DB),$(firstword $(shell ls -t $(addprefix $(1)/,fin
 # the inputs one level below.
 eq_work = $(realpath $(1))/eq/$@
 
+# $(1) holds the layout database and the synthesis stages, $(2) the RTL list (rtl.f) of the reference. $(3) is
+# empty for a proof, or names why the two must differ: damage, or a reference that lacks the ECO's patch.
 define equivalence
 	@test -f "$(eq_database)" || { echo "no layout database: $(or $(NETLIST_DB),no final route cts or place.odb in $(1))"; exit 1; }
 	@test -d "$(realpath $(1))/eq/stages" || { echo "no synthesis stages in $(1)/eq/stages"; exit 1; }
@@ -35,9 +37,9 @@ define equivalence
 	perl -0pe 's/,\s*scan_out(?=[,)])//; s/^ output (\[\d+:0\] )?scan_out;/ wire $$1scan_out;/m' $(eq_work)/layout.v > $(eq_work)/inputs/netlist.v
 	@if grep -Eq '^ output .*scan_out;|[(,]\s*scan_out[,)]' $(eq_work)/inputs/netlist.v; then echo "scan_out is still a port of $(eq_work)/inputs/netlist.v"; exit 1; fi
 	$(REFERENCE) --remove-port scan_out --findings $(eq_work)/reference.findings -o $(eq_work)/inputs/reference.v \
-	  $$(cat $(1)/rtl.f) > $(eq_work)/reference.log 2>&1 || { tail -20 $(eq_work)/reference.log; exit 1; }
-	@# A target ending in -bad swaps two inputs of one gate and passes only when eqcheck finds the difference.
-	$(if $(filter %-bad,$@),$(PYTHON) tests/cases/eq_damage.py $(eq_work)/inputs/netlist.v $(eq_work)/damaged.v $(EQ_DAMAGE) \
+	  $$(cat $(2)/rtl.f) > $(eq_work)/reference.log 2>&1 || { tail -20 $(eq_work)/reference.log; exit 1; }
+	@# With damage, two inputs of one gate are swapped, and the run passes only when eqcheck finds the difference.
+	$(if $(filter damage,$(3)),$(PYTHON) tests/cases/eq_damage.py $(eq_work)/inputs/netlist.v $(eq_work)/damaged.v $(EQ_DAMAGE) \
 	  && mv $(eq_work)/damaged.v $(eq_work)/inputs/netlist.v)
 
 	sed -e "s|@TOP@|helike_sc|" -e "s|@LIBERTY@|$(eq_liberty_list)|" -e "s|@HINTS@|$(realpath $(1))/eq/stages|" \
@@ -47,7 +49,7 @@ define equivalence
 	@echo "$(EQUIVALENCE) --config job.yaml > $(eq_work)/run.log ($(eq_database))"
 	@cd $(eq_work) && start=$$(date +%s); $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h -E 'Found difference for|Verdict:' run.log | sed 's/^.*\] //'; echo "exit $$status after $$(( $$(date +%s) - start )) s"; \
-	  $(if $(filter %-bad,$@), \
-	    test $$status -eq 1 || { echo "the damaged netlist gave exit $$status instead of 1"; exit 1; }, \
+	  $(if $(3), \
+	    test $$status -eq 1 || { echo "a netlist that must differ ($(3)) gave exit $$status instead of 1"; exit 1; }, \
 	    test $$status -eq 0 && grep -q 'Verdict: EQUIVALENT (exit 0)' run.log || { tail -20 run.log; exit 1; })
 endef
