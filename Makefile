@@ -3,6 +3,8 @@ include tools/tools.mk
 DESIGN  := helike_sc
 BUILD   ?= build
 OUT     := $(BUILD)/$(DESIGN)
+# The routed layout that the views, hand-off and checks read: this build's, or the ECO's (see eco-checks)
+LAYOUT_OUT ?= $(OUT)
 THREADS ?= 8
 # Cores for each sign-off run, and for the layout run, which in CI starts once the others have ended
 SIGNOFF_JOBS ?= 8
@@ -166,15 +168,49 @@ $(ECO_OUT)/final.gds: $(ECO_OUT)/final.def flow/gds.py
 	$(call run_logged,../$(ECO)/gds,$(STREAM) --def $(ECO_OUT)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(LEF_FILES) --gds $(CELL_GDS) --black-box fakeregfile_128x64 fakeram_256x128 fakeram7_256x32 --top $(DESIGN) --out $@)
 
+# The ECO's views, hand-off folder and layout checks are this Makefile's own targets, run on the ECO's folder.
+ECO_HANDOFF := $(BUILD)/handoff_eco1
+ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_OUT=$(ECO_OUT) BUILD_DIR=$(abspath $(ECO_OUT)) HANDOFF=$(ECO_HANDOFF)
+ECO_CHECKS := check-views check-views-bad check-stack check-stack-bad check-vt test-scan check-clock check-clock-bad \
+              clock-corners
+
+.PHONY: eco-handoff eco-checks eco-equivalence eco-equivalence-unpatched signoff-eco-function compare-builds
+eco-handoff: $(ECO_OUT)/final.gds
+	$(ECO_MAKE) handoff
+
+# One sub-make for all, since each sub-make sums the base stages' inputs again.
+eco-checks: $(ECO_OUT)/final.gds
+	$(ECO_MAKE) handoff $(ECO_CHECKS)
+
+# The ECO netlist against the patched RTL, and against release 1.1's RTL, which must differ.
+eco-equivalence: $(ECO_OUT)/final.def $(ECO_OUT)/synth.v FORCE ; $(call equivalence,$(ECO_OUT),$(ECO_OUT))
+eco-equivalence-unpatched: $(ECO_OUT)/final.def $(ECO_OUT)/synth.v $(OUT)/synth.v FORCE
+	$(call equivalence,$(ECO_OUT),$(OUT),unpatched)
+
+# The sign-off command's function checks of the ECO configuration that CI runs
+signoff-eco-function: $(ECO_OUT)/design.json
+	$(SIGNOFF) signoff/$(ECO).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/eco_function
+
+# The ECO's start against a build of release 1.1 in another folder (REFERENCE_BUILD), by SHA-256
+REFERENCE_BUILD ?=
+COMPARED := $(DESIGN)/final.odb $(DESIGN)/final.def $(addprefix handoff/$(DESIGN),.gds .lef .v _SS.lib _TT.lib _FF.lib \
+            _SS.spef _TT.spef _FF.spef _func.sdc _shift.sdc)
+compare-builds: handoff
+	@test -n "$(REFERENCE_BUILD)" || { echo "REFERENCE_BUILD names no build folder"; exit 1; }
+	$(PYTHON) flow/compare_builds.py --reference $(REFERENCE_BUILD) --build $(BUILD) \
+	  --reference-name "$(REFERENCE_BUILD) ($$(git -C $(REFERENCE_BUILD)/.. rev-parse HEAD 2>/dev/null || echo unknown))" \
+	  --build-name "$(BUILD) ($$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes'))" $(COMPARED)
+
 # HAND-OFF VIEWS
 # Each corner's Liberty view is written in a session of its own; the SS session also writes the LEF abstract,
 # the netlist, the parasitics and the constraints.
 .PHONY: views
 VIEW_CORNERS := SS TT FF
-views: $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(DESIGN)_$(corner).lib)
+views: $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_OUT)/views/$(DESIGN)_$(corner).lib)
 
-$(OUT)/views/$(DESIGN)_%.lib: $(OUT)/final.def flow/views.tcl constraints/views.sdc
-	$(call run_logged,views_$*,env VIEW_CORNER=$* $(LAYOUT) flow/views.tcl)
+$(LAYOUT_OUT)/views/$(DESIGN)_%.lib: $(LAYOUT_OUT)/final.def flow/views.tcl constraints/views.sdc
+	@echo "views $* > $(LAYOUT_OUT)/views_$*.log"
+	@env VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(LAYOUT_OUT)/views_$*.log 2>&1 || { tail -20 $(LAYOUT_OUT)/views_$*.log; exit 1; }
 
 # TABLES FOR THE INTEGRATION NOTES
 # The pin table comes from the abstract and the chain table from the scan order of the routed block; both are
@@ -188,12 +224,11 @@ doc-tables: $(OUT)/views/$(DESIGN)_SS.lib
 # The routed GDS and every view (one LEF, three Liberty, the netlist, three SPEF and two SDC), with a manifest
 # of their sizes and sums. The commit is marked when the checkout holds changes that are not committed.
 .PHONY: handoff
-HANDOFF := $(BUILD)/handoff
-handoff: views $(OUT)/final.gds
+HANDOFF ?= $(BUILD)/handoff
+handoff: views $(LAYOUT_OUT)/final.gds
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(OUT)/final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(OUT)/views/$(DESIGN).lef $(OUT)/views/$(DESIGN).v $(OUT)/views/$(DESIGN)_*.lib $(OUT)/views/$(DESIGN)_*.spef \
-	  $(OUT)/views/$(DESIGN)_*.sdc $(HANDOFF)/
+	cp $(LAYOUT_OUT)/final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(addprefix $(LAYOUT_OUT)/views/$(DESIGN),.lef .v _*.lib _*.spef _*.sdc) $(HANDOFF)/
 	$(PYTHON) flow/handoff_manifest.py $(HANDOFF) --expect 11 \
 	  --commit "$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" > $(HANDOFF)/MANIFEST
 	@cat $(HANDOFF)/MANIFEST
@@ -201,29 +236,30 @@ handoff: views $(OUT)/final.gds
 # CLOCK INSERTION AND SKEW
 CLOCK_CHECK = $(LAYOUT) checks/clock_insertion.tcl
 
-check-clock: $(OUT)/final.def
-	CLOCK_DATABASE=$(OUT)/final.odb $(CLOCK_CHECK)
+check-clock: $(LAYOUT_OUT)/final.def
+	CLOCK_DATABASE=$(LAYOUT_OUT)/final.odb $(CLOCK_CHECK)
 
 # Insertion delay and skew at TT and FF, for the array's clock balance
-clock-corners: $(OUT)/final.def
+clock-corners: $(LAYOUT_OUT)/final.def
 	@for corner in TT FF; do \
-	  CLOCK_DATABASE=$(OUT)/final.odb CLOCK_CORNER=$$corner $(CLOCK_CHECK) > $(OUT)/clock_$$corner.txt 2>&1; status=$$?; \
-	  grep -E '^(CLOCK (database|flops|macros)|FIGURE|PASS|FAIL|ERROR)' $(OUT)/clock_$$corner.txt; \
+	  CLOCK_DATABASE=$(LAYOUT_OUT)/final.odb CLOCK_CORNER=$$corner $(CLOCK_CHECK) > $(LAYOUT_OUT)/clock_$$corner.txt 2>&1; status=$$?; \
+	  grep -E '^(CLOCK (database|flops|macros)|FIGURE|PASS|FAIL|ERROR)' $(LAYOUT_OUT)/clock_$$corner.txt; \
 	  test $$status -eq 0 || exit 1; \
 	done
 
 # No tree meets a skew limit of 0 ps, so the check must fail on the same database.
-check-clock-bad: $(OUT)/final.def
-	@if CLOCK_DATABASE=$(OUT)/final.odb SKEW_LIMIT=0 $(CLOCK_CHECK) > $(OUT)/clock_bad.txt 2>&1; then \
-	  grep -E '^(FIGURE|PASS)' $(OUT)/clock_bad.txt; echo "the clock check passed a skew limit of 0 ps"; exit 1; \
+check-clock-bad: $(LAYOUT_OUT)/final.def
+	@if CLOCK_DATABASE=$(LAYOUT_OUT)/final.odb SKEW_LIMIT=0 $(CLOCK_CHECK) > $(LAYOUT_OUT)/clock_bad.txt 2>&1; then \
+	  grep -E '^(FIGURE|PASS)' $(LAYOUT_OUT)/clock_bad.txt; echo "the clock check passed a skew limit of 0 ps"; exit 1; \
 	else \
-	  grep -E '^(FIGURE|FAIL|ERROR)' $(OUT)/clock_bad.txt; grep -q '^FAIL clock_insertion: skew' $(OUT)/clock_bad.txt; \
+	  grep -E '^(FIGURE|FAIL|ERROR)' $(LAYOUT_OUT)/clock_bad.txt; grep -q '^FAIL clock_insertion: skew' $(LAYOUT_OUT)/clock_bad.txt; \
 	fi
 
 # EQUIVALENCE OF THE LAST LAYOUT NETLIST WITH THE RTL
 # equivalence-bad swaps two inputs of one gate in a copy of the netlist and must find the difference.
 .PHONY: equivalence equivalence-bad
-equivalence equivalence-bad: $(OUT)/final.def FORCE ; $(call equivalence,$(OUT))
+equivalence: $(OUT)/final.def FORCE ; $(call equivalence,$(OUT),$(OUT))
+equivalence-bad: $(OUT)/final.def FORCE ; $(call equivalence,$(OUT),$(OUT),damage)
 
 # CHECKS
 FLOORPLAN_CHECK = $(PYTHON) checks/floorplan_check.py --netlist $(OUT)/synth.v --settings flow/settings.tcl --lef $(LEF_FILES)
@@ -417,8 +453,9 @@ test-chain:
 test-reset-x:
 	$(MAKE) -C tests/reset_x all bad BUILD=$(TEST_BUILD)/reset_x THREADS=$(THREADS)
 
-test-scan: $(OUT)/final.def
-	$(MAKE) -C tests/scan all bad BUILD=$(TEST_BUILD)/scan LAYOUT_DB=$(abspath $(OUT))/final.odb THREADS=$(THREADS)
+test-scan: $(LAYOUT_OUT)/final.def
+	$(MAKE) -C tests/scan all bad BUILD=$(abspath $(LAYOUT_OUT))/tests/scan LAYOUT_DB=$(abspath $(LAYOUT_OUT))/final.odb \
+	  THREADS=$(THREADS)
 
 # The sign-off command's function checks on the RTL: lock, design rules, every bench run, coverage and mutants.
 signoff-function:
@@ -431,8 +468,8 @@ signoff-layout: $(OUT)/final.gds
 	$(SIGNOFF) signoff/$(DESIGN).toml -j $(LAYOUT_SIGNOFF_JOBS) --only macros,placement,grid,routing,slack \
 	  --out $(BUILD)/signoff/layout
 
-check-vt: $(OUT)/final.def
-	$(PYTHON) checks/vt_share.py $(OUT)/final.def
+check-vt: $(LAYOUT_OUT)/final.def
+	$(PYTHON) checks/vt_share.py $(LAYOUT_OUT)/final.def
 
 # Threshold flavours after each stage, and what each stage changed
 vt-census: $(OUT)/final.def
@@ -450,13 +487,27 @@ check-vt-bad:
 # The steps that every landing must pass. The flow comes first, since it is the longest chain, and the other
 # steps run beside it under make -j.
 ci: gds early check-floorplan check-floorplan-bad signoff-function test-model test-seq test-lane test-smoke \
-    test-chain test-reset-x signoff-layout equivalence
+    test-chain test-reset-x signoff-layout equivalence eco-layout signoff-eco-function eco-equivalence
 
-# Every result from the RTL to GDS, the whole sign-off run and the project's own checks. SIGNOFF_FLAGS=--release
-# applies the release bars.
+# Every result from the RTL to GDS, release 1.1's layout and the ECO's, both whole sign-off runs side by side,
+# and the project's own checks on both layouts. SIGNOFF_FLAGS=--release applies the release bars.
+.PHONY: signoff-runs signoff-base-run signoff-eco-run
 signoff: gds views handoff check-views check-views-bad check-stack check-stack-bad check-floorplan check-floorplan-bad \
-    check-vt check-vt-bad test-scan test-reset-x test-chain check-clock check-clock-bad clock-corners equivalence
-	$(SIGNOFF) signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
+    check-vt check-vt-bad test-scan test-reset-x test-chain check-clock check-clock-bad clock-corners equivalence \
+    eco-checks eco-equivalence eco-equivalence-unpatched
+	$(MAKE) --no-print-directory -j2 signoff-runs
+
+signoff-runs: signoff-base-run signoff-eco-run
+
+signoff-base-run:
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) \
+	  > $(BUILD)/signoff/$(DESIGN).log 2>&1; status=$$?; tail -4 $(BUILD)/signoff/$(DESIGN).log; exit $$status
+
+signoff-eco-run: $(ECO_OUT)/design.json
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) signoff/$(ECO).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(ECO) \
+	  > $(BUILD)/signoff/$(ECO).log 2>&1; status=$$?; tail -4 $(BUILD)/signoff/$(ECO).log; exit $$status
 
 # Hold buffers of the routed database by the endpoints they serve and the stage that added them
 .PHONY: hold-census
@@ -473,31 +524,31 @@ stage-report:
 .PHONY: check-views check-views-bad check-stack check-stack-bad
 VIEWS_CHECK = $(LAYOUT) checks/views_agreement.tcl
 STACK_CHECK = $(LAYOUT) checks/stacked_chains.tcl
-BAD_VIEW = $(OUT)/views_check/bad/$(DESIGN)_SS.lib
+BAD_VIEW = $(LAYOUT_OUT)/views_check/bad/$(DESIGN)_SS.lib
 
-check-views: $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(DESIGN)_$(corner).lib)
+check-views: $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_OUT)/views/$(DESIGN)_$(corner).lib)
 	$(VIEWS_CHECK)
 
 # A copy of the SS view whose late clock to scan_out[3] is 20 ps slower must fail the check at that port.
-check-views-bad: $(OUT)/views/$(DESIGN)_SS.lib
+check-views-bad: $(LAYOUT_OUT)/views/$(DESIGN)_SS.lib
 	@mkdir -p $(dir $(BAD_VIEW))
 	$(PYTHON) tests/cases/shift_view_arc.py $< $(BAD_VIEW) 'scan_out[3]' 20
 	@if VIEW_CORNERS=SS VIEW_MODEL_SS=$(BAD_VIEW) VIEWS_CHECK_DIR=$(dir $(BAD_VIEW)) $(VIEWS_CHECK) \
-	    > $(OUT)/views_bad.txt 2>&1; then \
-	  grep -E '^(CORNER|FIGURE|PASS)' $(OUT)/views_bad.txt; echo "the views check passed a view shifted by 20 ps"; exit 1; \
+	    > $(LAYOUT_OUT)/views_bad.txt 2>&1; then \
+	  grep -E '^(CORNER|FIGURE|PASS)' $(LAYOUT_OUT)/views_bad.txt; echo "the views check passed a view shifted by 20 ps"; exit 1; \
 	else \
-	  grep -E '^(CORNER|FIGURE|FAIL|ERROR)' $(OUT)/views_bad.txt; \
-	  grep -q '^FAIL views_agreement: SS scan_out\[3\] setup' $(OUT)/views_bad.txt; \
+	  grep -E '^(CORNER|FIGURE|FAIL|ERROR)' $(LAYOUT_OUT)/views_bad.txt; \
+	  grep -q '^FAIL views_agreement: SS scan_out\[3\] setup' $(LAYOUT_OUT)/views_bad.txt; \
 	fi
 
-check-stack: $(OUT)/final.def
+check-stack: $(LAYOUT_OUT)/final.def
 	$(STACK_CHECK)
 
 # The north instance clocked 150 ps after the south one must fail hold on the chain.
-check-stack-bad: $(OUT)/final.def
-	@if NORTH_CLOCK_DELAY=150 STACK_DIR=$(OUT)/stack_bad $(STACK_CHECK) > $(OUT)/stack_bad.txt 2>&1; then \
-	  grep -E '^(CLOCK|FIGURE|PASS)' $(OUT)/stack_bad.txt; echo "the stack check passed a north clock 150 ps late"; exit 1; \
+check-stack-bad: $(LAYOUT_OUT)/final.def
+	@if NORTH_CLOCK_DELAY=150 STACK_DIR=$(LAYOUT_OUT)/stack_bad $(STACK_CHECK) > $(LAYOUT_OUT)/stack_bad.txt 2>&1; then \
+	  grep -E '^(CLOCK|FIGURE|PASS)' $(LAYOUT_OUT)/stack_bad.txt; echo "the stack check passed a north clock 150 ps late"; exit 1; \
 	else \
-	  grep -E '^(CLOCK|FIGURE|FAIL|ERROR)' $(OUT)/stack_bad.txt; \
-	  grep -qE '^FAIL stacked_chains: (func|shift) hold' $(OUT)/stack_bad.txt; \
+	  grep -E '^(CLOCK|FIGURE|FAIL|ERROR)' $(LAYOUT_OUT)/stack_bad.txt; \
+	  grep -qE '^FAIL stacked_chains: (func|shift) hold' $(LAYOUT_OUT)/stack_bad.txt; \
 	fi
