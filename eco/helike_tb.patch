@@ -35,8 +35,8 @@
 +  // RESERVED STATE INDICES
 +  // A state packet with an index of 2 to 63 writes no register but is held and applied like any other. Its
 +  // words would set the alpha function to NEVER if they landed in group 0, and would turn every fogged color
-+  // magenta (fog factor 0) if they landed in group 1.
-+  int reserved_indices [7] = '{2, 3, 4, 5, 7, 8, 63};
++  // magenta (fog factor 0) if they landed in group 1. Indices 16 and 32 catch a decode that drops bit 4 or bit 5.
++  int reserved_indices [9] = '{2, 3, 4, 5, 7, 8, 16, 32, 63};
 +
 +  // +reserved_first=N starts the cases at index N, so that a later index can be shown failing on its own.
 +  function automatic bit reserved_wanted(int index);
