@@ -17,7 +17,8 @@ TESTS ?= state reset
 DESIGN_JSON := $(ROOT)/design.json
 design_list = $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))$(1))')
 BENCH := $(addprefix $(ECO_OUT)/sources/,$(call design_list,["bench"]["files"]))
-RELEASE_RTL := $(addprefix $(ROOT)/,$(call design_list,["files"]))
+RTL_FILES := $(call design_list,["files"])
+RELEASE_RTL := $(addprefix $(ROOT)/,$(RTL_FILES))
 PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 ifeq ($(strip $(BENCH)),)
 $(error no bench files read from $(DESIGN_JSON))
@@ -48,14 +49,15 @@ BAD_RTL_RUNS := $(foreach test,$(TESTS),$(addprefix bad-rtl-$(test)-,$(BAD_FIRST
 BAD_NETLIST_RUNS := $(foreach test,$(TESTS),$(addprefix bad-netlist-$(test)-,$(BAD_FIRST)))
 CONTROL_RTL_RUNS := $(addprefix control-rtl-,$(TESTS))
 CONTROL_NETLIST_RUNS := $(addprefix control-netlist-,$(TESTS))
+DECODE_RUNS := $(foreach test,$(TESTS),bad-decode-$(test)-4 bad-decode-$(test)-5)
 
 .PHONY: rtl netlist bad sources clean FORCE $(RTL_RUNS) $(NETLIST_RUNS) $(BAD_RTL_RUNS) $(BAD_NETLIST_RUNS) \
-        $(CONTROL_RTL_RUNS) $(CONTROL_NETLIST_RUNS)
+        $(CONTROL_RTL_RUNS) $(CONTROL_NETLIST_RUNS) $(DECODE_RUNS)
 
 rtl: $(RTL_RUNS)
 netlist: $(NETLIST_RUNS)
-bad: $(BAD_RTL_RUNS) $(BAD_NETLIST_RUNS) $(CONTROL_RTL_RUNS) $(CONTROL_NETLIST_RUNS)
-	@echo "release 1.1's RTL and routed netlist failed in the reserved-index cases as expected"
+bad: $(BAD_RTL_RUNS) $(BAD_NETLIST_RUNS) $(CONTROL_RTL_RUNS) $(CONTROL_NETLIST_RUNS) $(DECODE_RUNS)
+	@echo "release 1.1's RTL and netlist and the two decode faults failed in the reserved-index cases as expected"
 
 sources:
 	$(MAKE) -C $(ROOT) eco-sources
@@ -126,6 +128,20 @@ $(CONTROL_RTL_RUNS): control-rtl-%: sources
 $(CONTROL_NETLIST_RUNS): control-netlist-%: sources $(BUILD)/bad_netlist/netlist_sim.v
 	@$(call run,$(BUILD)/control_netlist/$*,$(call simulate_netlist,$(BENCH_TOP),$(CELL_MODELS) $(MACRO_MODELS) \
 	  $(BUILD)/bad_netlist/netlist_sim.v $(BENCH)),$*,+reserved_first=$(CONTROL_FIRST))
+
+# DECODE FAULTS
+# A copy of the ECO's RTL whose fix ignores bit 4 (or bit 5) of the index writes group 0 on index 16 (or 32).
+# The full run must pass every earlier index and stop on that one.
+$(DECODE_RUNS): bad-decode-%: sources
+	@set -- $(subst -, ,$*); folder=$(BUILD)/bad_decode/$*; index=$$(( 1 << $$2 )); \
+	  rm -rf $$folder && mkdir -p $$folder && cp -r $(ECO_OUT)/sources/rtl $$folder/ && \
+	  patch -s -d $$folder -p1 < $(ROOT)/tests/cases/eco_cfg_drop_index_bit$$2.patch || exit 1; \
+	  if ($(call run,$$folder/run,$(call simulate,$(BENCH_TOP),$(MACRO_MODELS) $(SEQ_MODELS) \
+	    $(addprefix $$folder/,$(RTL_FILES)) $(BENCH)),$$1)); then \
+	    echo "FAIL bad: the $$1 run passed a decode without bit $$2"; exit 1; fi; \
+	  grep -E $(call case_failure,$$index) $$folder/run/run.log \
+	    || { echo "FAIL bad: the $$1 run on a decode without bit $$2 did not stop at index $$index"; exit 1; }; \
+	  echo "failed as expected: $$1 on a decode without bit $$2"
 
 $(ECO_OUT)/final.v $(RELEASE_NETLIST):
 	@echo "FAIL: $@ is missing. Build it in $(ROOT), or give NETLIST or RELEASE_NETLIST."; exit 1
