@@ -119,3 +119,142 @@ Makefile fails when the bad input passes.
    * - ``equivalence``
      - the routed netlist against the RTL, scan outputs removed
      - two inputs of one gate swapped
+
+ECO 1 bench case
+----------------
+
+Release 1.1 writes a state packet of index 4 to 63 into group ``index mod
+4``, so index 4, 8, 16 or 32 overwrites ``STAGE0`` to ``ALPHA_REF`` and
+index 5 overwrites the fog registers. The interface notes say that such a
+packet writes nothing but is still held, applied and expanded. The locked
+bench sends state indices 0 to 3 only. The fix is ``eco/helike_cfg.patch``,
+and ``eco/helike_tb.patch`` adds the missing case to a copy of the bench.
+``make eco-sources`` applies both to copies of ``rtl/`` and ``tb/`` and
+writes the ECO's design description, which sign-off reads through
+``signoff/helike_sc_eco1.toml``.
+
+We send state packets of indices 2, 3, 4, 5, 7, 8, 16, 32 and 63, each once
+addressed (target 5, the bench's ``cfg_id``) and once broadcast (target 2
+with the broadcast bit). Indices 16 and 32 were added after a probe showed
+that a fix which ignores bit 4 or bit 5 of the index passed the other seven.
+The data words are 0, 0, 0x00FF_00FF and a tag. In group 0 they would set
+the alpha function to NEVER and kill every pixel. In group 1 they would give
+a fog factor of 0 with a magenta fog color, so every fogged color would
+change.
+
+- The state test sends each packet while a group is being received and
+  others are in flight, under a state with fog on and the alpha test ALWAYS
+  (18 packets).
+- The reset test queues each packet during a reset of its own, so that its
+  header is taken in the first cycle of ``cfg_in_ready`` high, and sends
+  groups behind it. Fog is off after reset, so a group-0 packet then turns
+  it on and the next groups show group 1 still at its reset values
+  (18 packets, 18 resets).
+
+Every check goes through the ports and the existing monitor and model. The
+model already writes nothing for an index above 1.
+
+- The groups accepted after each packet must match the model's unchanged
+  state. We wait for at least three of them, with two beats of data.
+- All five words of each packet are forwarded in order, the last one only
+  once the core was idle (the monitor), and the count of forwarded words
+  grows by five per packet.
+- The header timing is sampled on the falling edge. A mid-traffic header
+  must meet a group being received and groups in flight, and an after-reset
+  header must be taken in the cycle in which ``cfg_in_ready`` rises.
+- The model's registers must be unchanged after each packet, so that a
+  fault of the model cannot hide one of the RTL.
+- A failure inside a case carries its name, for example ``in reserved state
+  index 4, addressed, mid-traffic``.
+
+The cases live in the state and reset tests, so the twelve runs of
+``design.json`` stay as they are and ``flow/eco_design.py`` is unchanged.
+These two tests already exercise packets against traffic and the cycles
+after reset. The plusarg ``+reserved_first=N`` starts the cases at index N.
+Sign-off never passes it, and ``tests/eco`` uses it to show each index
+failing on release 1.1.
+
+``tests/eco/Makefile`` runs the state and reset tests of the patched bench
+in the four-state simulator. ``rtl`` takes ``RTL_LIST`` (default
+``build/helike_sc_eco1/rtl.f``). ``netlist`` takes ``NETLIST`` (default
+``build/helike_sc_eco1/final.v``) and reads the kit's cell models under the
+RVT names, as the workload runs do. ``bad`` runs the patched bench on
+release 1.1's ``rtl/`` and on its routed netlist (``build/helike_sc/final.v``)
+from index 4, 5 and 8, and each run must stop on a result mismatch in a
+case of that index. From
+index 63, which 1.1 sends to the reserved group 3, the same runs must pass.
+It also runs the two decode faults of
+``tests/cases/eco_cfg_drop_index_bit4.patch`` and
+``tests/cases/eco_cfg_drop_index_bit5.patch``, which must stop at index 16
+and 32.
+
+Figures
+~~~~~~~
+
+The figures below were measured at commit dd336c7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``signoff run signoff/helike_sc_eco1.toml --only design,bench -j 4 --out build/signoff/ecobench``
+     - design 14 of 14 items, bench 15 of 15 items. The twelve runs took
+       21.0 s together (``rtl_simulation_s``), against 16.9 s for the
+       locked bench run the same way before the patch, while other work
+       shared the machine. The state run grew from 3,846 to 12,433 cycles
+       and the reset run from 1,874 to 13,202.
+   * - the same bench on release 1.1's RTL, from a second sources folder
+       with only the bench patch and a temporary configuration (not kept)
+     - bench 13 of 15 items. The state and reset runs fail, the other ten
+       pass.
+   * - ``make -C tests/eco rtl``
+     - state and reset pass (12,390 and 13,245 cycles)
+   * - ``make -C tests/eco netlist NETLIST=build/helike_sc_eco1/synth.v``
+     - state and reset pass on the ECO's synthesized netlist
+   * - ``make -C tests/eco bad``
+     - 12 runs on 1.1's RTL and netlist and 4 runs on the decode faults
+       fail where expected, and the 4 runs from index 63 pass
+   * - ``signoff run signoff/helike_sc_eco1.toml --only coverage,mutants -j 4 --out build/signoff/ecocov``
+     - lines 99.29% (1121 of 1129), branches 98.33% (411 of 418). Mutants
+       29 of 30 (one more proved equivalent and one set aside by rule) and
+       19 of 20, with the two survivors listed above for release 1.1.
+
+The bench on 1.1's RTL stopped on these lines in sign-off's runs:
+
+.. code-block:: text
+
+   test=state: BENCH FAIL: group 111 result differs from the model (states 35 to 35) in reserved state index 4, addressed, mid-traffic (cycle 6308, 5374000)
+   test=reset: BENCH FAIL: group 148 result differs from the model (states 36 to 36) in reserved state index 4, addressed, first cycle after reset (cycle 4591, 3911000)
+
+In ``tests/eco bad`` the RTL and the routed netlist of 1.1 stopped on the
+same lines as each other. The four-state simulator draws other random
+data than sign-off's Verilator runs, so groups and cycles differ from the
+lines above.
+
+.. code-block:: text
+
+   state from 4: BENCH FAIL: group 28 result differs from the model (states 31 to 31) in reserved state index 4, addressed, mid-traffic (cycle 4437, 3780000)
+   state from 5: BENCH FAIL: group 28 result differs from the model (states 31 to 31) in reserved state index 5, addressed, mid-traffic (cycle 4542, 3869000)
+   state from 8: BENCH FAIL: group 28 result differs from the model (states 31 to 31) in reserved state index 8, addressed, mid-traffic (cycle 4437, 3780000)
+   reset from 4: BENCH FAIL: group 24 result differs from the model (states 24 to 24) in reserved state index 4, addressed, first cycle after reset (cycle 2061, 1756000)
+   reset from 5: BENCH FAIL: group 33 result differs from the model (states 25 to 25) in reserved state index 5, addressed, first cycle after reset (cycle 2290, 1951000)
+   reset from 8: BENCH FAIL: group 24 result differs from the model (states 24 to 24) in reserved state index 8, addressed, first cycle after reset (cycle 2061, 1756000)
+
+Limits of the case
+~~~~~~~~~~~~~~~~~~
+
+- The ECO's routed netlist was not built when these figures were taken, so
+  ``netlist`` ran on the synthesized one. Sign-off's gate-level check of
+  the ECO was not run here.
+- The mutant draw places no mutant on the changed line of
+  ``helike_cfg.sv``. The two decode faults in ``tests/cases`` stand in for
+  it, and other faults of that line were not tried.
+- Indices 2, 3, 7 and 63 land in the reserved groups 2 and 3 on release
+  1.1 too, so they cannot tell 1.1 from the fix.
+- The monitor stops at the first mismatch, so each run on 1.1 shows one
+  index. Indices 16 and 32 were not run on 1.1.
+- ``ALPHA_REF`` is not read under ALWAYS, so a fault that wrote only that
+  word of a reserved packet would not show. After a reset the fog scale and
+  offset are already 0, as in the packet, so only the mid-traffic cases
+  would show a fault that wrote those two words alone.
