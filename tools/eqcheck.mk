@@ -23,11 +23,12 @@ eq_database = $(or $(NETLIST_DB),$(firstword $(shell ls -t $(addprefix $(1)/,fin
 # the inputs one level below.
 eq_work = $(realpath $(1))/eq/$@
 
-# $(1) holds the layout database and the synthesis stages, $(2) the RTL list (rtl.f) of the reference. $(3) is
-# empty for a proof, or names why the two must differ: damage, or a reference that lacks the ECO's patch.
+# $(1) holds the layout database and its synthesis stages (eq/stages), and $(2) the RTL list (rtl.f) of the
+# reference. $(4) names other hints in place of those stages. $(3) is empty for a proof, or names why the two must differ:
+# damage, or a reference that lacks the ECO's patch.
 define equivalence
 	@test -f "$(eq_database)" || { echo "no layout database: $(or $(NETLIST_DB),no final route cts or place.odb in $(1))"; exit 1; }
-	@test -d "$(realpath $(1))/eq/stages" || { echo "no synthesis stages in $(1)/eq/stages"; exit 1; }
+	@test -d "$(or $(4),$(1)/eq/stages)" || { echo "no hints in $(or $(4),$(1)/eq/stages)"; exit 1; }
 	rm -rf $(eq_work) && mkdir -p $(eq_work)/inputs
 
 	env LAYOUT_DB=$(eq_database) NETLIST=$(eq_work)/layout.v $(LAYOUT) tests/scan/write_netlist.tcl > $(eq_work)/netlist.log 2>&1 \
@@ -42,7 +43,7 @@ define equivalence
 	$(if $(filter damage,$(3)),$(PYTHON) tests/cases/eq_damage.py $(eq_work)/inputs/netlist.v $(eq_work)/damaged.v $(EQ_DAMAGE) \
 	  && mv $(eq_work)/damaged.v $(eq_work)/inputs/netlist.v)
 
-	sed -e "s|@TOP@|helike_sc|" -e "s|@LIBERTY@|$(eq_liberty_list)|" -e "s|@HINTS@|$(realpath $(1))/eq/stages|" \
+	sed -e "s|@TOP@|helike_sc|" -e "s|@LIBERTY@|$(eq_liberty_list)|" -e "s|@HINTS@|$(realpath $(or $(4),$(1)/eq/stages))|" \
 	  -e "s|@RESET_CYCLES@|$(EQ_RESET_CYCLES)|" -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" \
 	  tools/eqcheck_job.yaml.in > $(eq_work)/job.yaml
 
