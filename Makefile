@@ -182,10 +182,26 @@ eco-handoff: $(ECO_OUT)/final.gds
 eco-checks: $(ECO_OUT)/final.gds
 	$(ECO_MAKE) handoff $(ECO_CHECKS)
 
-# The ECO netlist against the patched RTL, and against release 1.1's RTL, which must differ.
-eco-equivalence: $(ECO_OUT)/final.def $(ECO_OUT)/synth.v FORCE ; $(call equivalence,$(ECO_OUT),$(ECO_OUT))
-eco-equivalence-unpatched: $(ECO_OUT)/final.def $(ECO_OUT)/synth.v $(OUT)/synth.v FORCE
-	$(call equivalence,$(ECO_OUT),$(OUT),unpatched)
+# The ECO netlist against the patched RTL, and against release 1.1's RTL, which must differ. The ECO netlist
+# descends from release 1.1's synthesis, so the hints are that synthesis's stages, with the ECO's change made in
+# each for the patched RTL.
+ECO_HINTS := $(ECO_OUT)/eq/hints
+
+$(ECO_HINTS)/hints.lec: $(OUT)/synth.v flow/eco_hints.py
+	$(PYTHON) flow/eco_hints.py $(OUT)/eq/stages --out $(ECO_HINTS)
+
+eco-equivalence: $(ECO_OUT)/final.def $(ECO_OUT)/design.json $(ECO_HINTS)/hints.lec FORCE
+	$(call equivalence,$(ECO_OUT),$(ECO_OUT),,$(ECO_HINTS))
+eco-equivalence-unpatched: $(ECO_OUT)/final.def FORCE ; $(call equivalence,$(ECO_OUT),$(OUT),unpatched,$(OUT)/eq/stages)
+
+# The patched bench's reserved-index cases in the four-state simulator: on the patched RTL and the ECO's routed
+# netlist, and, where they must fail, on release 1.1's RTL and routed netlist and on two faulty decodes.
+.PHONY: eco-bench eco-bench-bad
+eco-bench: $(ECO_OUT)/final.def $(ECO_OUT)/design.json
+	$(MAKE) -C tests/eco rtl netlist ECO_SOURCES_BUILT=1 BUILD=$(abspath $(ECO_OUT))/tests/bench THREADS=$(THREADS)
+
+eco-bench-bad: $(OUT)/final.def $(ECO_OUT)/design.json
+	$(MAKE) -C tests/eco bad ECO_SOURCES_BUILT=1 BUILD=$(abspath $(ECO_OUT))/tests/bench_bad THREADS=$(THREADS)
 
 # The sign-off command's function checks of the ECO configuration that CI runs
 signoff-eco-function: $(ECO_OUT)/design.json
@@ -487,14 +503,15 @@ check-vt-bad:
 # The steps that every landing must pass. The flow comes first, since it is the longest chain, and the other
 # steps run beside it under make -j.
 ci: gds early check-floorplan check-floorplan-bad signoff-function test-model test-seq test-lane test-smoke \
-    test-chain test-reset-x signoff-layout equivalence eco-layout signoff-eco-function eco-equivalence
+    test-chain test-reset-x signoff-layout equivalence eco-layout signoff-eco-function eco-equivalence eco-bench \
+    eco-bench-bad
 
 # Every result from the RTL to GDS, release 1.1's layout and the ECO's, both whole sign-off runs side by side,
 # and the project's own checks on both layouts. SIGNOFF_FLAGS=--release applies the release bars.
 .PHONY: signoff-runs signoff-base-run signoff-eco-run
 signoff: gds views handoff check-views check-views-bad check-stack check-stack-bad check-floorplan check-floorplan-bad \
     check-vt check-vt-bad test-scan test-reset-x test-chain check-clock check-clock-bad clock-corners equivalence \
-    eco-checks eco-equivalence eco-equivalence-unpatched
+    eco-checks eco-equivalence eco-equivalence-unpatched eco-bench eco-bench-bad
 	$(MAKE) --no-print-directory -j2 signoff-runs
 
 signoff-runs: signoff-base-run signoff-eco-run

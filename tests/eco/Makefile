@@ -59,8 +59,12 @@ netlist: $(NETLIST_RUNS)
 bad: $(BAD_RTL_RUNS) $(BAD_NETLIST_RUNS) $(CONTROL_RTL_RUNS) $(CONTROL_NETLIST_RUNS) $(DECODE_RUNS)
 	@echo "release 1.1's RTL and netlist and the two decode faults failed in the reserved-index cases as expected"
 
+# The top Makefile builds the sources before it calls this one, and says so, since two makes of the same sources
+# side by side would race.
 sources:
+ifndef ECO_SOURCES_BUILT
 	$(MAKE) -C $(ROOT) eco-sources
+endif
 
 # BENCH RUNS
 # A run passes on exit 0 with BENCH PASS and no BENCH FAIL. $(1) is the run's folder, $(2) the simulator command
