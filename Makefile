@@ -182,17 +182,12 @@ eco-handoff: $(ECO_OUT)/final.gds
 eco-checks: $(ECO_OUT)/final.gds
 	$(ECO_MAKE) handoff $(ECO_CHECKS)
 
-# The ECO netlist against the patched RTL, and against release 1.1's RTL, which must differ. The ECO netlist
-# descends from release 1.1's synthesis, so the hints are that synthesis's stages, with the ECO's change made in
-# each for the patched RTL.
-ECO_HINTS := $(ECO_OUT)/eq/hints
-
-$(ECO_HINTS)/hints.lec: $(OUT)/synth.v flow/eco_hints.py
-	$(PYTHON) flow/eco_hints.py $(OUT)/eq/stages --out $(ECO_HINTS)
-
-eco-equivalence: $(ECO_OUT)/final.def $(ECO_OUT)/design.json $(ECO_HINTS)/hints.lec FORCE
-	$(call equivalence,$(ECO_OUT),$(ECO_OUT),,$(ECO_HINTS))
-eco-equivalence-unpatched: $(ECO_OUT)/final.def FORCE ; $(call equivalence,$(ECO_OUT),$(OUT),unpatched,$(OUT)/eq/stages)
+# The ECO netlist is proved equal to the patched RTL, with the stages of the patched RTL's synthesis as hints.
+# Against release 1.1's RTL the same proof gave no answer in 30 minutes, so the ECO netlist is shown to differ
+# from 1.1's synthesized netlist, register by register.
+eco-equivalence: $(ECO_OUT)/final.def $(ECO_OUT)/synth.v FORCE ; $(call equivalence,$(ECO_OUT),$(ECO_OUT))
+eco-equivalence-unpatched: $(ECO_OUT)/final.def $(OUT)/synth.v FORCE
+	$(call equivalence_differs,$(ECO_OUT),$(OUT)/synth.v,$(OUT))
 
 # The patched bench's reserved-index cases in the four-state simulator: on the patched RTL and the ECO's routed
 # netlist, and, where they must fail, on release 1.1's RTL and routed netlist and on two faulty decodes.

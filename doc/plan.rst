@@ -514,3 +514,12 @@ Changes since the freeze:
   that sign-off's RTL reader maps them to flops (run r13). With the read
   captures gated, the macro clock pins are tapped by arrival as well as
   distance (``flow/cts.tcl``, runs r12 and r13).
+- Review finding F1 (release 1.2): the RTL of release 1.1 stays as it is,
+  and the fix is a functional ECO. ``eco/helike_cfg.patch`` makes a state
+  write depend on ``packet_index[5:2]`` being zero, and make applies it to a
+  copy of the RTL. On the routed database of 1.1 the same change is one
+  AND5 gate, which gates the write term of the state registers' clock gate
+  with the index bits (``flow/functional_eco.tcl``). The decoder's own next
+  state keeps the unpatched term, since the expansion still follows a
+  reserved index. The ECO is proved against the patched RTL and signed off
+  under ``signoff/helike_sc_eco1.toml`` (runs r16 and r17).

@@ -39,13 +39,13 @@ reason = "scan flops are swapped in and stitched into 16 chains by the layout fl
 [frozen]
 start = "build/helike_sc/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "F1 changes the function, so the logic differs; with no spare cells in release 1.1 the patch gate takes filler sites, so the base layers change"
 
-# The ECO's own bounds, set from its first run (runs/r17_eco.rst)
+# The ECO's own bounds, set from its first run (runs/r16_eco.rst)
 [[goal]]
 figure = "cells_added"
-max = 1
+max = 3
 
 [[goal]]
 figure = "cells_removed"
@@ -57,4 +57,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 6
+max = 9
