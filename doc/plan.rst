@@ -517,9 +517,11 @@ Changes since the freeze:
 - Review finding F1 (release 1.2): the RTL of release 1.1 stays as it is,
   and the fix is a functional ECO. ``eco/helike_cfg.patch`` makes a state
   write depend on ``packet_index[5:2]`` being zero, and make applies it to a
-  copy of the RTL. On the routed database of 1.1 the same change is one
-  AND5 gate, which gates the write term of the state registers' clock gate
-  with the index bits (``flow/functional_eco.tcl``). The decoder's own next
-  state keeps the unpatched term, since the expansion still follows a
-  reserved index. The ECO is proved against the patched RTL and signed off
-  under ``signoff/helike_sc_eco1.toml`` (runs r16 and r17).
+  copy of the RTL. On the routed database of 1.1 the same change is three
+  gates in filler sites (``flow/functional_eco.tcl``): an AND5 of the write
+  term with the complemented index bits feeds the state registers' clock
+  gate and the group 1 selects, and its inverse is ORed into the group 0
+  select. The decoder's own next state keeps the unpatched term, since the
+  expansion still follows a reserved index. The ECO is proved against the
+  patched RTL and signed off under ``signoff/helike_sc_eco1.toml`` (runs
+  r16 and r17).

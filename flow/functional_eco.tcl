@@ -236,7 +236,7 @@ set index_flops [lmap bit {2 3 4 5} {[driver_of [dict get $index_nets $bit]] get
 set write_gate [place_in_fillers AND5x1_ASAP7_75t_R eco1_write_gate [list $write_driver $enable_or {*}$index_flops]]
 set hold_driver [[driver_of $group0_hold] getInst]
 set invert_gate [place_in_fillers INVx1_ASAP7_75t_R eco1_write_invert [list $write_gate $hold_driver]]
-set hold_gate [place_in_fillers OR2x2_ASAP7_75t_R eco1_group0_hold [list $invert_gate $hold_driver]]
+set hold_gate [place_in_fillers OR2x2_ASAP7_75t_R eco1_group0_gate [list $invert_gate $hold_driver]]
 
 # CONNECTIONS
 set block [ord::get_db_block]
@@ -310,7 +310,7 @@ foreach corner $corners {
 report_design_area
 report_corner_timing eco1
 foreach corner $corners {
-  foreach pin {eco1_write_gate/Y eco1_group0_hold/Y} {
+  foreach pin {eco1_write_gate/Y eco1_group0_gate/Y} {
     report_checks -path_delay min_max -corner $corner -through [get_pins $pin] -format full_clock_expanded -digits 1
   }
 }
