@@ -202,14 +202,15 @@ eco-bench-bad: $(OUT)/final.def $(ECO_OUT)/design.json
 signoff-eco-function: $(ECO_OUT)/design.json
 	$(SIGNOFF) signoff/$(ECO).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/eco_function
 
-# The ECO's start against a build of release 1.1 in another folder (REFERENCE_BUILD), by SHA-256
+# The ECO's start against a build of release 1.1 in another folder (REFERENCE_BUILD, described by REFERENCE_NAME),
+# by SHA-256
 REFERENCE_BUILD ?=
 COMPARED := $(DESIGN)/final.odb $(DESIGN)/final.def $(addprefix handoff/$(DESIGN),.gds .lef .v _SS.lib _TT.lib _FF.lib \
             _SS.spef _TT.spef _FF.spef _func.sdc _shift.sdc)
 compare-builds: handoff
 	@test -n "$(REFERENCE_BUILD)" || { echo "REFERENCE_BUILD names no build folder"; exit 1; }
 	$(PYTHON) flow/compare_builds.py --reference $(REFERENCE_BUILD) --build $(BUILD) \
-	  --reference-name "$(REFERENCE_BUILD) ($$(git -C $(REFERENCE_BUILD)/.. rev-parse HEAD 2>/dev/null || echo unknown))" \
+	  --reference-name "$(or $(REFERENCE_NAME),$(REFERENCE_BUILD))" \
 	  --build-name "$(BUILD) ($$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes'))" $(COMPARED)
 
 # HAND-OFF VIEWS

@@ -1,15 +1,37 @@
 Helike-SC releases
 ==================
 
-Release 1.1 is the hardened Helike-SC block of design commit 910b2d5: the
-eight-lane fragment shader core at 1.175 GHz in ASAP7, as one flat block of
-167.076 x 267.300 um with 13 SRAM macros, for the GPU's array of eight. It
-keeps release 1.0's function, pins, outline, views and targets, and draws
-less power: the holding registers are clocked only when they load, and
-global route no longer turns cells to SLVT that the routed block does not
-need. Its whole sign-off run with the release bars passed on the working
-build (run r14), and ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout of commit d979f38 repeated it (run r15).
+Release 1.2 is the hardened Helike-SC block of release 1.1 with one
+functional fix, made as an ECO on 1.1's routed database: a state packet
+with a reserved index (4 to 63) no longer overwrites the state registers
+(review finding F1, doc/design_review.rst). The eight-lane fragment shader
+core at 1.175 GHz in ASAP7 keeps 1.1's pins, outline, clock tree, placement
+and targets. Release 1.1 is the block of design commit 910b2d5, with the
+same function as 1.0 at lower power.
+
+Release 1.2
+-----------
+
+Release 1.1's RTL and bench are locked, and make rebuilds its routed
+database from the frozen scripts. The ECO is kept apart from them:
+
+- ``eco/helike_cfg.patch`` (the RTL fix) and ``eco/helike_tb.patch`` (the
+  reserved-index cases of the bench), which ``make eco-sources`` applies to
+  copies under ``build/helike_sc_eco1/sources/``;
+- ``flow/functional_eco.tcl``, the ECO stage on 1.1's routed database:
+  three gates in filler sites beside the decoder, nothing moved, nine nets
+  routed again, then fill, extraction and timing at every corner;
+- ``signoff/helike_sc_eco1.toml``, which includes the locked ECO limits (the
+  same as helike_sc's), keeps ports, pins, pin order, outline, clock tree,
+  placement and the layers V5 to M9 unchanged in its ``[frozen]`` table,
+  and bounds the ECO's own figures (cells added 3, removed 0, moved 0, nets
+  rerouted 9).
+
+Logic and base layers are not kept: F1 changes the function, and 1.1 has
+no spare cells (E1), so the three gates are new cells in filler sites.
+``make eco-handoff`` gathers release 1.2's hand-off set into
+``build/handoff_eco1/``. The runs are r16 (the ECO and its tests),
+r17 (its sign-off) and r18 (the clean checkout and CI).
 
 Release 1.1
 -----------
