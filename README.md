@@ -14,37 +14,41 @@ the spine at mid-height beside the west pixel pins, register file halves A
 (south) and B (north) with lanes 0 to 3 and 4 to 7 round them, output
 staging at the east edge. runs/r14_clock.png shows the clock nets alone.
 
-Release 1.1 of the block is out. It has the function, pins, outline and
-targets of release 1.0 at lower power: the holding registers of the
-control, register file, input buffer and configuration units, and the
-lanes' export and alpha-test registers, are clocked only when they load
-(100 clock gates, 35 in 1.0), and global route no longer turns cells to
-SLVT that the routed block does not need. The design of commit 910b2d5
-passes the sign-off command with the release bars on its routed layout
-(run r14), and `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of commit d979f38 repeated the verdict (run r15). doc/release.rst
-lists what the releases hold, their figures and what was not checked.
+Release 1.2 of the block is out. It is release 1.1 with one functional
+fix, made as an ECO on 1.1's routed database: a state packet with a
+reserved index (4 to 63) no longer overwrites the state registers (review
+finding F1 in doc/design_review.rst). Three gates were placed in filler
+sites beside the decoder and nine nets routed again; nothing else moved.
+The RTL and bench changes are patches in eco/ that make applies to copies,
+the ECO stage is `flow/functional_eco.tcl`, and the ECO has its own
+sign-off configuration, `signoff/helike_sc_eco1.toml`. The ECO layout and
+release 1.1's layout both pass the sign-off command with the release bars
+(run r18, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout).
+doc/release.rst lists what the releases hold, their figures and what was
+not checked. Drivers of 1.0 and 1.1 must never send a state index above 3
+(erratum in doc/integration.rst).
 
-Release 1.0 (design commit 2663fc8, signed off in runs r08 and r09) stays
-rebuildable: `git worktree add ../helike-1.0 e72ef96`, then `make signoff
-SIGNOFF_FLAGS=--release` in that folder.
+Release 1.1 (design commit 910b2d5) is what `make gds` builds: its RTL and
+scripts are frozen, and the ECO starts from that database. Release 1.0
+(design commit 2663fc8) stays rebuildable: `git worktree add ../helike-1.0
+e72ef96`, then `make signoff SIGNOFF_FLAGS=--release` in that folder.
 
-Closed in 1.1: the power and IR basis stated (the macros' Liberty power
-plus the estimates), the control and state registers gated, the doubled
-SLVT share traced and fixed, and an idle power figure
-(doc/design_review.rst, P1 to P4). Open: nothing that fails; the estimates
-and unchecked items are listed in doc/release.rst.
+Open for the next base release: stage results are not clamped to [0, 1]
+(F2), the greedy slot allocation rejects some states that fit (F3), there
+are no spare cells (E1), and skew at SS is 51.1 ps against 39.0 ps in 1.0
+(R2). The estimates and unchecked items are listed in doc/release.rst.
 
-`make views` and `make handoff` write the hand-off views (GDS, LEF abstract,
+`make eco-handoff` writes release 1.2's hand-off views (GDS, LEF abstract,
 Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes) with a
-manifest. The models agree with flat timing of the routed block within
-0.56 ps on every port at each corner, and two abutted instances meet timing
-on the chains (run r14; doc/integration.rst).
+manifest into build/handoff_eco1/, and `make handoff` those of 1.1. The
+models of 1.2 agree with flat timing of the ECO layout within 0.56 ps on
+every port at each corner, and two abutted instances meet timing on the
+chains (run r17; doc/integration.rst).
 
-The RTL is frozen (see "RTL freeze" in doc/plan.rst), and so is the outline
-of 167.076 x 267.300 um (44,660 um2), which the locked limits hold. An RTL
-change needs a reason from a report, a review finding or a failing test,
-named in its commit.
+The RTL of release 1.1 is locked with its testbench, and so is the outline
+of 167.076 x 267.300 um (44,660 um2), which the locked limits hold. A
+change of function goes in as an ECO, with its patch in eco/ and the
+review finding that it answers named in its commit.
 
 ## Targets and measured results
 
