@@ -143,7 +143,8 @@ to every flop and to the 17 macro clock pins. The insertion delay from the
      - none
 
 These are ``make check-clock`` and ``make clock-corners`` on the routed
-database of release 1.1 (run r14). Release 1.0 (run r08) gave 279.4 to
+database of release 1.1 (run r14), and the ECO layout of release 1.2 gives
+the same figures (run r17). Release 1.0 (run r08) gave 279.4 to
 318.4 ps at SS, 212.6 to 240.5 ps at TT and 173.1 to 200.1 ps at FF; a chip
 balanced to 1.0 sees 1.1's latest arrival 6.9 ps later at SS, 3.9 ps later
 at TT and 1.5 ps earlier at FF. The latest and earliest pins are register
@@ -244,7 +245,10 @@ Views and how they were checked
 
 ``make views`` writes the views of the routed block, one corner a session,
 and ``make handoff`` gathers them with the GDS into ``build/handoff/`` with
-a manifest of sizes and SHA-256 sums:
+a manifest of sizes and SHA-256 sums. For release 1.2, ``make eco-handoff``
+writes the same set from the ECO layout into ``build/handoff_eco1/``. Its
+pins, abstract, clock tree and figures are release 1.1's, and its netlist,
+parasitics, GDS and models differ by the three gates of the fix (run r17):
 
 .. list-table::
    :header-rows: 1

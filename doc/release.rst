@@ -33,6 +33,80 @@ no spare cells (E1), so the three gates are new cells in filler sites.
 ``build/handoff_eco1/``. The runs are r16 (the ECO and its tests),
 r17 (its sign-off) and r18 (the clean checkout and CI).
 
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (r14, r15; commit d979f38)
+     - release 1.2 (r17, r18)
+     - limit or target
+   * - setup WNS, func: SS / TT / FF
+     - +25.9 / +142.0 / +201.4 ps
+     - +25.9 / +142.0 / +201.4 ps
+     - 0 ps at 851 ps
+   * - hold WNS, func and shift: SS / TT / FF
+     - +27.4 / +18.3 / +11.9 ps
+     - +27.4 / +18.3 / +11.9 ps
+     - 0 ps
+   * - setup WNS, shift: SS / TT / FF
+     - +9174.9 / +9374.6 / +9436.5 ps
+     - +9174.9 / +9374.7 / +9436.5 ps
+     - 0 ps at 10 ns
+   * - clock insertion and skew: SS / TT / FF
+     - 325.3, 51.1 / 244.4, 38.8 / 198.6, 32.3 ps
+     - the same
+     - 380 ps and 60 ps at SS
+   * - routed cells and cell area
+     - 89,952, 13,645.2 um2
+     - 89,955, 13,645.5 um2
+     - die 44,659 to 44,660 um2
+   * - SLVT share
+     - 6.9%
+     - 6.9%
+     - 35%
+   * - static IR drop, VDD / VSS
+     - 2.03% / 1.66%
+     - 2.03% / 1.66%
+     - 3% per rail
+   * - standard cells, workload at TT (sign-off's table)
+     - 40.39 mW
+     - 40.39 mW
+     - within 1% of 1.1
+   * - views against flat timing: SS / TT / FF
+     - 0.56 / 0.48 / 0.35 ps
+     - 0.56 / 0.48 / 0.35 ps
+     - 10 ps
+   * - two stacked instances on the chains
+     - +170.3 ps setup, +84.5 ps hold
+     - +170.3 ps setup, +84.5 ps hold
+     - 0 ps
+   * - sustained rate
+     - 100%
+     - 100%
+     - 95%
+   * - ECO: cells added, removed, moved; nets rerouted
+     -
+     - 3, 0, 0; 9
+     - 3, 0, 0; 9 (the ECO's own bounds)
+   * - CI time of a clean clone
+     - not measured
+     - 1,431 s (23.9 minutes)
+     - about 30 minutes
+
+Known weaknesses of 1.2, and what stays open:
+
+- F2: stage results are not clamped to [0, 1], F3: the greedy slot
+  allocation rejects some states that fit, E1: no spare cells, and R2: skew
+  at SS of 51.1 ps. Each is open for the next base release
+  (doc/design_review.rst).
+- The ECO netlist is proved equal to the patched RTL. The proof against
+  1.1's RTL, which must fail, gave no answer in 30 minutes, so its
+  difference is shown against 1.1's synthesized netlist register by
+  register (run r16).
+- No sign-off mutant falls on the fix's line; two faulty decodes of
+  ``tests/cases`` stand in for it. The two mutant survivors of 1.1 remain.
+- Every weakness of 1.1 below holds for 1.2.
+
 Release 1.1
 -----------
 
@@ -186,9 +260,12 @@ Rebuilding a release
 
 From a clean checkout with the installed tools (tools/README.rst) and the
 sign-off command, ``make signoff SIGNOFF_FLAGS=--release`` rebuilds every
-result from the RTL to GDS, the views and the project's own checks, and runs
-the whole sign-off with the release bars. ``make handoff`` then gathers the
-hand-off set. Release 1.1 is commit d979f38 or later on the main line.
+result of release 1.1 from the RTL to GDS, applies the ECO to it, makes the
+views and runs the project's own checks on both layouts, and then runs the
+whole sign-off of both configurations with the release bars, side by side.
+``make eco-handoff`` gathers release 1.2's hand-off set and ``make
+handoff`` release 1.1's. Release 1.2 is the main line from the commit of
+run r18 on; release 1.1 alone is commit d979f38.
 Release 1.0 is rebuilt the same way from commit e72ef96 (design commit
 2663fc8 with its record), for example in a second worktree
 (``git worktree add ../helike-1.0 e72ef96``).

@@ -171,3 +171,23 @@ which the command's record check compares later runs with.
      - as r14
      - as r14
      - r15_release.rst
+   * - r16
+     - 8baa37e (ECO on the layout of 910b2d5)
+     - ECO stage on release 1.1's routed database; start equal to a build of d979f38; first patch (one gate) signed off but for the record, second patch (three gates) proved against the patched RTL
+     - +22.1 (flow)
+     - 0
+     - +12.4 (flow)
+     - none (six, then nine nets routed again)
+     - 0 router violations
+     - 3 cells added in filler sites, 0 removed or moved
+     - r16_eco.rst, r16_start_manifest.txt
+   * - r17
+     - 10a9498 (ECO layout)
+     - sign-off record run of helike_sc_eco1 and the ECO's own checks
+     - +25.9 (sign-off)
+     - 0
+     - +11.9 (sign-off)
+     - as r16
+     - 0 router violations
+     - 89,955 cells, 13,645 um2 of cells, SLVT 6.9%, 111.9 mW
+     - r17_eco_signoff.rst

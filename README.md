@@ -13,6 +13,7 @@ The routed block of release 1.1 by unit (run r14): input buffer macros and
 the spine at mid-height beside the west pixel pins, register file halves A
 (south) and B (north) with lanes 0 to 3 and 4 to 7 round them, output
 staging at the east edge. runs/r14_clock.png shows the clock nets alone.
+Release 1.2 adds three cells near (134, 102) um and looks the same.
 
 Release 1.2 of the block is out. It is release 1.1 with one functional
 fix, made as an ECO on 1.1's routed database: a state packet with a
@@ -52,25 +53,27 @@ review finding that it answers named in its commit.
 
 ## Targets and measured results
 
-| target | requirement | release 1.0 (r08) | release 1.1 (r14) |
-|---|---|---|---|
-| clock at SS, setup | 851 ps, WNS >= 0 | +69.6 ps, TNS 0 (func); shift +9.22 ns | +25.9 ps, TNS 0 (func); shift +9.17 ns |
-| hold at FF | >= 0 | +12.0 ps, TNS 0 (both modes) | +11.9 ps, TNS 0 (both modes) |
-| insertion delay, skew at SS | <= 380 ps, <= 60 ps | 318.4 ps, 39.0 ps | 325.3 ps, 51.1 ps |
-| sustained rate, standard workload | >= 95% of 8 pixels / 12 cycles | 100% | 100% |
-| size | about 85,000 cells | 80,546 synthesized, 90,715 routed | 80,032 synthesized, 89,952 routed |
-| outline | 1.6:1 at 64% with halos; die 44,659 to 44,660 um2 | 167.076 x 267.300 um, die 44,659 um2 | as 1.0 |
-| SLVT share | <= 35% of cells | 16.9% | 6.9% |
-| static IR drop | <= 3% per rail | 2.04% VDD, 1.66% VSS | 2.03% VDD, 1.66% VSS |
-| port budgets | pix 380, res 425, chains 300 ps | met | met |
-| DRC, LVS | clean | sign-off DRC and LVS passed | sign-off DRC and LVS passed |
-| hand-off views against flat timing | within 10 ps, each corner | 0.50, 0.40, 0.34 ps (SS, TT, FF) | 0.56, 0.48, 0.35 ps |
-| two instances stacked | chains meet timing | setup +184.3 ps, hold +97.4 ps | setup +170.3 ps, hold +84.5 ps |
-| standard-cell power, workload at TT (1.1's own target) | at most 43.3 mW, 15% below 1.0 | 50.9 mW (power_mw 122.4) | 40.4 mW (power_mw 111.9) |
-| idle standard-cell power at TT (1.1's own target) | at most half of 1.0's | 10.8 mW | 2.9 mW |
-| CI time | about 30 minutes | 30.7 minutes (clean clone); 25.2 minutes (CI of the landing) | not measured before landing (same steps) |
+| target | requirement | release 1.0 (r08) | release 1.1 (r14) | release 1.2 (r17, r18) |
+|---|---|---|---|---|
+| clock at SS, setup | 851 ps, WNS >= 0 | +69.6 ps, TNS 0 (func); shift +9.22 ns | +25.9 ps, TNS 0 (func); shift +9.17 ns | +25.9 ps, TNS 0 (func); shift +9.17 ns |
+| hold at FF | >= 0 | +12.0 ps, TNS 0 (both modes) | +11.9 ps, TNS 0 (both modes) | +11.9 ps, TNS 0 (both modes) |
+| insertion delay, skew at SS | <= 380 ps, <= 60 ps | 318.4 ps, 39.0 ps | 325.3 ps, 51.1 ps | 325.3 ps, 51.1 ps |
+| sustained rate, standard workload | >= 95% of 8 pixels / 12 cycles | 100% | 100% | 100% |
+| size | about 85,000 cells | 80,546 synthesized, 90,715 routed | 80,032 synthesized, 89,952 routed | 81,607 synthesized (patched RTL), 89,955 routed |
+| outline | 1.6:1 at 64% with halos; die 44,659 to 44,660 um2 | 167.076 x 267.300 um, die 44,659 um2 | as 1.0 | as 1.0 |
+| SLVT share | <= 35% of cells | 16.9% | 6.9% | 6.9% |
+| static IR drop | <= 3% per rail | 2.04% VDD, 1.66% VSS | 2.03% VDD, 1.66% VSS | 2.03% VDD, 1.66% VSS |
+| port budgets | pix 380, res 425, chains 300 ps | met | met | met |
+| DRC, LVS | clean | sign-off DRC and LVS passed | sign-off DRC and LVS passed | sign-off DRC and LVS passed |
+| hand-off views against flat timing | within 10 ps, each corner | 0.50, 0.40, 0.34 ps (SS, TT, FF) | 0.56, 0.48, 0.35 ps | 0.56, 0.48, 0.35 ps |
+| two instances stacked | chains meet timing | setup +184.3 ps, hold +97.4 ps | setup +170.3 ps, hold +84.5 ps | setup +170.3 ps, hold +84.5 ps |
+| standard-cell power, workload at TT (1.1's own target) | at most 43.3 mW, 15% below 1.0 | 50.9 mW (power_mw 122.4) | 40.4 mW (power_mw 111.9) | 40.4 mW (power_mw 111.9), within 1% of 1.1 |
+| idle standard-cell power at TT (1.1's own target) | at most half of 1.0's | 10.8 mW | 2.9 mW | 2.9 mW (`make power-idle` on the ECO layout) |
+| CI time | about 30 minutes | 30.7 minutes (clean clone); 25.2 minutes (CI of the landing) | not measured before landing (same steps) | 23.9 minutes (clean clone, empty HOME, run r18) |
+| state packet of a reserved index (4 to 63) | writes nothing (doc/interface.rst) | 4, 8 .. 60 overwrite group 0, 5, 9 .. 61 group 1 | as 1.0 | writes nothing; the new bench cases pass |
+| ECO's own bounds | cells added 3, removed 0, moved 0, nets rerouted 9 | | | 3, 0, 0, 9 (sign-off's frozen check) |
 
-Sign-off figures come from runs r08 and r14 (power_mw is sign-off's, with
+Sign-off figures come from runs r08, r14 and r17 (power_mw is sign-off's, with
 the macros' Liberty power and the specification's macro estimates; the
 standard-cell share is `make power-breakdown` on its table). Idle power is
 `make power-idle`: the routed netlist configured and then clocked for 2,000
@@ -94,21 +97,27 @@ floorplan and scan check with its bad input, `signoff run --only
 lock,design,bench,coverage,mutants`, the model and unit tests, the smoke,
 chain and four-state reset simulations, `signoff run --only
 macros,placement,grid,routing,slack` on the routed design and the
-equivalence check of the routed netlist against the RTL, side by side. The
-layout stages fail on any router violation, and the sign-off runs fail on
-any miss that signoff/pending does not list. A clean clone with an empty
-HOME took 1,966 s with the layout run at four cores, and 1,839 s (30.7
-minutes) with it at twelve; in the second, a whole sign-off run at the
-lowest CPU priority ran beside it for its first ten minutes. The CI run
-of release 1.0's landing took 1,509 s. Release 1.1 runs the same steps on
-the gated design; its CI time was not measured before it landed.
+equivalence check of the routed netlist against the RTL, side by side.
+For the ECO it adds the ECO stage (`make eco-layout`), `signoff run
+signoff/helike_sc_eco1.toml --only lock,design,bench`, the equivalence
+check of the ECO netlist against the patched RTL (`make eco-equivalence`)
+and the reserved-index runs of the patched bench on the patched RTL and the
+ECO netlist, and on release 1.1's RTL and netlist, where they must fail
+(`make eco-bench eco-bench-bad`). The layout stages fail on any router
+violation, and the sign-off runs fail on any miss that signoff/pending does
+not list. A clean clone of the 1.2 tree with an empty HOME passed .ci/run
+in 1,431 s (23.9 minutes, run r18), with a two-core sign-off run beside it.
+The CI run of release 1.0's landing took 1,509 s; 1.1's CI time was not
+measured before it landed.
 
-`make signoff` rebuilds everything from the RTL to GDS, makes the hand-off
-views and folder, and runs the project's own checks (views against flat timing,
-stacked instances, floorplan, threshold share, scan flush, reset, clock
-insertion at each corner, equivalence) and then the whole `signoff run`.
-`make handoff` gathers the GDS and the views with a manifest into
-build/handoff/.
+`make signoff` rebuilds release 1.1 from the RTL to GDS and the ECO on it,
+makes the hand-off views and folders of both, runs the project's own checks
+on both layouts (views against flat timing, stacked instances, floorplan,
+threshold share, scan flush, reset, clock insertion at each corner,
+equivalence, the ECO's bench cases) and then the whole `signoff run` of
+`signoff/helike_sc.toml` and `signoff/helike_sc_eco1.toml` side by side.
+`make handoff` and `make eco-handoff` gather the GDS and the views with a
+manifest into build/handoff/ and build/handoff_eco1/.
 
 Power has targets of its own. `make power-breakdown` sums sign-off's power
 table by cell class, unit and threshold; `make power-idle` runs the routed
