@@ -502,15 +502,14 @@ ci: gds early check-floorplan check-floorplan-bad signoff-function test-model te
     test-chain test-reset-x signoff-layout equivalence eco-layout signoff-eco-function eco-equivalence eco-bench \
     eco-bench-bad
 
-# Every result from the RTL to GDS, release 1.1's layout and the ECO's, both whole sign-off runs side by side,
-# and the project's own checks on both layouts. SIGNOFF_FLAGS=--release applies the release bars.
-.PHONY: signoff-runs signoff-base-run signoff-eco-run
+# Every result from the RTL to GDS, release 1.1's layout and the ECO's, the project's own checks on both layouts,
+# and both whole sign-off runs. SIGNOFF_FLAGS=--release applies the release bars. The two runs go one after the
+# other, since side by side they outgrew the machine's memory (run r18).
+.PHONY: signoff-base-run signoff-eco-run
 signoff: gds views handoff check-views check-views-bad check-stack check-stack-bad check-floorplan check-floorplan-bad \
     check-vt check-vt-bad test-scan test-reset-x test-chain check-clock check-clock-bad clock-corners equivalence \
     eco-checks eco-equivalence eco-equivalence-unpatched eco-bench eco-bench-bad
-	$(MAKE) --no-print-directory -j2 signoff-runs
-
-signoff-runs: signoff-base-run signoff-eco-run
+	$(MAKE) --no-print-directory -j1 -k signoff-base-run signoff-eco-run
 
 signoff-base-run:
 	@mkdir -p $(BUILD)/signoff
