@@ -191,3 +191,13 @@ which the command's record check compares later runs with.
      - 0 router violations
      - 89,955 cells, 13,645 um2 of cells, SLVT 6.9%, 111.9 mW
      - r17_eco_signoff.rst
+   * - r18
+     - 8cd7840 (ECO layout of r17)
+     - CI from a clean clone (1,431 s); make signoff with the release bars from a clean checkout, both configurations SIGNOFF PASS (1.1's run repeated alone after a memory stop)
+     - +25.9 (sign-off)
+     - 0
+     - +11.9 (sign-off)
+     - as r16
+     - 0 router violations, sign-off DRC passed
+     - as r17
+     - r18_release.rst

@@ -24,7 +24,9 @@ The RTL and bench changes are patches in eco/ that make applies to copies,
 the ECO stage is `flow/functional_eco.tcl`, and the ECO has its own
 sign-off configuration, `signoff/helike_sc_eco1.toml`. The ECO layout and
 release 1.1's layout both pass the sign-off command with the release bars
-(run r18, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout).
+(run r18, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout;
+1.1's whole run was repeated alone there after the two side by side ran
+out of memory).
 doc/release.rst lists what the releases hold, their figures and what was
 not checked. Drivers of 1.0 and 1.1 must never send a state index above 3
 (erratum in doc/integration.rst).
