@@ -201,8 +201,8 @@ The figures below were measured at commit dd336c7.
    * - ``signoff run signoff/helike_sc_eco1.toml --only design,bench -j 4 --out build/signoff/ecobench``
      - design 14 of 14 items, bench 15 of 15 items. The twelve runs took
        21.0 s together (``rtl_simulation_s``), against 16.9 s for the
-       locked bench run the same way before the patch, while other work
-       shared the machine. The state run grew from 3,846 to 12,433 cycles
+       locked bench run the same way before the patch, while other runs
+       used the machine. The state run grew from 3,846 to 12,433 cycles
        and the reset run from 1,874 to 13,202.
    * - the same bench on release 1.1's RTL, from a second sources folder
        with only the bench patch and a temporary configuration (not kept)
