@@ -76,6 +76,7 @@ module helike_monitor
   int receiving_beats = 0;
   int last_version_used = 0;
   int completion_cycle [$];
+  string case_name = "";             // named in failure messages while a directed case runs
 
   // MODEL STATE
   helike_config versions [$];
@@ -117,6 +118,8 @@ module helike_monitor
 
   function automatic void fail(string message);
     errors++;
+    if (case_name != "")
+      message = {message, " in ", case_name};
     $display("BENCH FAIL: %s (cycle %0d, %0t)", message, cycle, $time);
     if (fatal) begin
       $error("%s", message);
