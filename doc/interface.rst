@@ -226,12 +226,17 @@ Framing and forwarding
   applied, so a packet's last word leaves the north end of the array only
   when every instance on the way has applied it.
 - Applying waits until the core is idle: no group resident or being received,
-  nothing in the pipeline, no staging entry in use and the result register
-  empty. While an applied packet waits, ``pix_ready`` falls at the next group
+  nothing in the pipeline, no staging entry in use, the result register
+  empty and no expansion running. While an applied packet waits, ``pix_ready`` falls at the next group
   boundary (never between ``pix_first`` and ``pix_last``) and stays low until
   the new program has been expanded.
 - A state packet is applied in one cycle, and the sequencer then expands the
-  new state, in at most 240 cycles, before ``pix_ready`` rises again. A
+  new state before ``pix_ready`` rises again. The expansion takes at most
+  EXPANSION_CYCLES cycles: the templates and moves, then the slot search at
+  one step a cycle (plan, section "Slots and registers"). While it runs,
+  ``pix_ready`` is low, ``res_valid`` is low because the core was idle, the
+  packet's fifth word waits in the decoder's gather flops, and ``cfg_in_ready``
+  falls once the skid buffer holds two words. A
   constant packet writes its four rows in four cycles and starts no
   expansion, since programs read constants at run time, so ``pix_ready`` can
   rise again once the fourth row is written.
@@ -362,6 +367,13 @@ Requests that meet
    * - two packets addressed to one instance back to back
      - applied in order; the second waits in the skid buffer while the first
        is applied
+   * - state packet while the sequencer expands a program (after reset, or
+       after the previous state packet)
+     - held until the expansion has ended, since an expansion counts as busy
+       for the idle rule; the new state is then applied and expanded in turn
+   * - reset while the sequencer expands a program
+     - the expansion is abandoned, the state registers return to their reset
+       values, and the reset state is expanded from the start
    * - new ``pix_first`` inside a group
      - the partial group is dropped and the new one starts in its slot
 
@@ -382,7 +394,8 @@ leaves that constant unspecified. After reset:
 - ``cfg_in_ready`` rises in the first cycle after the internal reset ends. The
   decoder is out of frame until a word with ``cfg_in_first``.
 - ``pix_ready`` rises once the sequencer has expanded the reset state (at
-  most 240 cycles). Beats are dropped until one with ``pix_first``.
+  most EXPANSION_CYCLES cycles). A state packet that arrives meanwhile is
+  gathered and waits until that expansion has ended. Beats are dropped until one with ``pix_first``.
 - ``res_valid`` and ``cfg_out_valid`` stay low until there is a result or a
   word to forward.
 

@@ -71,9 +71,11 @@ once, one pixel per lane::
 with an optional saturate of ``r`` to [0, 1]. Min and max are used by the
 saturate and the compare by the alpha test, both in the write-back stage. An
 instruction writes either one register or one output component (an export).
-Only register results saturate. The sequencer never sets ``saturate`` on an
-export, so the lanes pack and alpha test the unsaturated result, and an
-assertion in the sequencer checks every stored program for it.
+The alpha test and the pack read the result after saturate. The lanes build
+the saturate of an export in parallel with the packs and the compare: they
+pack and compare the multiply-add result, 0 and 1.0 side by side, and the
+clamp decision selects among them, so the clamp adds no logic in series
+before the pack.
 
 .. list-table:: Instruction fields
    :header-rows: 1
@@ -96,7 +98,7 @@ assertion in the sequencer checks every stored program for it.
      - exported component: 0 r, 1 g, 2 b, 3 a
    * - ``saturate``
      - 1
-     - clamp a register result to [0, 1]; never set on an export
+     - clamp the result to [0, 1]
    * - ``alpha_test``
      - 1
      - the export of alpha, compared with the alpha reference
@@ -166,7 +168,7 @@ open settled as below. Results are bit-exact against the reference model.
   +0; values above 1.0 give 1.0. This is ``min(max(x, +0), 1.0)`` with the
   rule that min and max return the non-NaN operand and ``max(-0, +0) = +0``.
 - Alpha compare. ``result FUNC reference``, with the reference flushed, on
-  the exported result, which is never saturated. Any compare with a NaN is false, except
+  the exported result after saturate. Any compare with a NaN is false, except
   NOTEQUAL, which is true; ALWAYS passes and NEVER fails whatever the
   values. -0 equals +0.
 - UNORM8 pack. NaN gives 0. The value is clamped to [0, 1] and ``x * 255`` is
@@ -236,6 +238,29 @@ CURRENT is R for every component.
        ``p = u_r * v_r + (-0)``, ``q = u_g * v_g + p``,
        ``R = sat(u_b * v_b + q)``; R serves r, g, b and a
 
+Stage results
+~~~~~~~~~~~~~
+
+Every stage result ``R`` is in [0, 1] when the next stage, the fog blend,
+the alpha test or the pack reads it, per component, as legacy fixed-function
+combine defines it. ``R`` carries ``saturate`` only where it can leave
+[0, 1]:
+
+- ADD and ADDSIGNED always saturate ``R``; DOT3 already does.
+- REPLACE, MODULATE and INTERPOLATE saturate ``R`` when any argument that
+  the op reads (``A1``; ``A1`` and ``A2``; ``A1``, ``A2`` and ``F``) is an
+  FP16 input or CONSTANT.
+- Otherwise every argument is an RGBA8 input or CURRENT of stage 1, which is
+  a stage result and so already in [0, 1]. A product of two such values, and
+  the interpolation ``A2 + F * (A1 - A2)`` with its one extra rounding, stay
+  in [0, 1] after rounding, and ``R`` takes no saturate.
+
+Saturate keeps its defined values (section "Number formats"). The
+intermediate ``x`` of ADDSIGNED and INTERPOLATE, the moves and the DOT3
+terms are never saturated. Because REPLACE and MODULATE on RGBA8 inputs keep
+no saturate, the fog fold below still applies to them, and the standard
+program stays at 12 instructions.
+
 Program
 ~~~~~~~
 
@@ -249,13 +274,15 @@ order:
 3. With fog, the last stage's alpha is exported as in item 2 (a DOT3 stage
    exports it by a move right after the stage). For r, g and b, a last
    instruction of the form ``A * B + (-0)`` without saturate (REPLACE,
-   MODULATE) takes ``-FC_c`` as its addend and gives ``t_c``. Every other
-   component gets ``t_c = R_c * 1 + (-FC_c)``, appended in r, g, b order. Then
-   ``f = sat(FOG * FOG_SCALE + FOG_OFFSET)`` and the exports
-   ``E_c = t_c * f + FC_c`` for r, g and b. ``FC`` is the fog color.
+   MODULATE on RGBA8 inputs or CURRENT) takes ``-FC_c`` as its addend and
+   gives ``t_c``. Every other component gets ``t_c = R_c * 1 + (-FC_c)``,
+   appended in r, g, b order. Then ``f = sat(FOG * FOG_SCALE + FOG_OFFSET)``
+   and the exports ``E_c = t_c * f + FC_c`` for r, g and b. ``FC`` is the fog
+   color. The fog exports take no saturate, since ``t_c`` comes from a value
+   in [0, 1] and ``f`` and ``FC_c`` lie in [0, 1].
 4. The alpha export carries the alpha test for every function (ALWAYS
-   passes, NEVER kills). No export saturates: the DOT3 result and the fog
-   factor, the only saturated instructions, are register results.
+   passes, NEVER kills). An export that is a stage result keeps that
+   result's saturate, and the alpha test compares the saturated value.
 5. The ``t_c`` subtractions come after the last stage, and after a DOT3
    stage's alpha export, and before ``f``. Folding also applies to the
    REPLACE(DIFFUSE) that a disabled stage 0 runs as.
@@ -312,37 +339,59 @@ no template needs more than one.
 Slots and registers
 ~~~~~~~~~~~~~~~~~~~
 
-The slots are chosen in program order, once the program and its moves are
-complete:
+The slots are chosen once the program and its moves are complete. For
+instruction ``i``, with the slots of instructions ``0`` to ``i - 1`` chosen:
 
 - ``S`` is the set of banks of the registers that the instruction reads.
 - For an instruction that writes a register, ``P`` is the set of banks of
   earlier results (moves included) that a later instruction reads together
   with this one. A register read twice by one instruction counts once.
-- The slot is the first of ``n, n + 1, n + 2, n + 3`` (modulo 4) outside
-  ``S`` and ``P``, where ``n`` is one more than the previous instruction's
-  slot, and 0 for the first instruction.
-- A register result gets register ``4 * w + slot``, where ``w`` counts the
-  earlier register results in the same bank. Registers are never reused
-  within a program.
+- The candidates are ``n, n + 1, n + 2, n + 3`` (modulo 4) in that order,
+  without those in ``S`` and ``P``, where ``n`` is one more than the previous
+  instruction's slot, and 0 for the first instruction.
 
-A state whose program would need more than 16 instructions, or an
-instruction for which no slot is free, is an overflow. Every group then runs
-no instruction and leaves with ``res_kill = 8'hFF`` and zero data (two beats
-for RGBA16F), until the state changes. The reference model lists the instruction count of every
-legal state (section "Instruction counts").
+``S`` and ``P`` depend only on the slots of earlier instructions. The
+sequencer runs a depth-first search over the instructions in program order,
+one step a cycle. A step either gives instruction ``i`` its next untried
+candidate and moves on to ``i + 1``, or, when ``i`` has no candidate left,
+goes back to ``i - 1``, which then tries its next one. The search ends:
+
+- when the last instruction has a slot, and the program is stored;
+- when it goes back from the first instruction, since then no assignment
+  exists (a slot overflow);
+- after ``SEARCH_STEPS`` steps, also a slot overflow.
+
+The first descent gives every instruction its first candidate, which is the
+greedy allocation of releases 1.0 to 1.2, so every state that greedy places
+keeps exactly its program and takes one step an instruction. The search
+only goes on where greedy finds no slot. ``SEARCH_STEPS`` is the model's
+worst case over every enumerated state that has an assignment, with a
+margin (section "Instruction counts"), so the limit ends no search that
+would succeed. A register result then gets register ``4 * w + slot``, where
+``w`` counts the earlier register results in the same bank. Registers are
+never reused within a program.
+
+A state whose program would need more than 16 instructions, or for which no
+assignment of slots exists, is an overflow. Every group then runs no
+instruction and leaves with ``res_kill = 8'hFF`` and zero data (two beats
+for RGBA16F), until the state changes. The reference model lists the
+instruction count of every legal state (section "Instruction counts").
+
+The expansion, templates and search together, counts as busy for the
+decoder's idle rule and holds pixel input, so no state packet is applied
+while a program is built from the registers (doc/interface.rst, "Framing and
+forwarding"). A reset during an expansion abandons it, and the reset state is
+expanded from the start.
 
 Instruction counts
 ~~~~~~~~~~~~~~~~~~
 
 The reference model enumerates every state that can change the program and
-writes the counts to doc/counts.rst. Of 229,027,624,788 enumerated states,
-136,549,351,486 need more than 16 instructions and 605,242,152 find no free
-slot, and 21,111,119,484 fit in exactly 16. DOT3 with fog never fits, and DOT3
-without fog fits only in stage 0. The slot overflows are a weakness of the
-greedy allocation: a 12-instruction state such as REPLACE / ADDSIGNED in
-stage 0 and INTERPOLATE(TEXTURE, CURRENT, CURRENT alpha) in stage 1 is
-killed although a search would place it.
+writes the counts to doc/counts.rst, with the number of states placed by the
+greedy first descent, placed only by the search, and with no assignment at
+all, and the search's worst-case step count. The model asserts, for every
+enumerated program shape, that the search's result equals greedy's wherever
+greedy succeeds, and proves a slot overflow by exhausting the search.
 
 Pipeline
 --------
@@ -436,6 +485,28 @@ The outline was frozen with the RTL at these figures (see "RTL freeze").
   west edge.
 - Signals use M2 to M7; M8 and M9 carry power only.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 the block carries spare gates for metal-only fixes. They
+are added after placement, once the design's cells have their places, in a
+regular pattern over the standard-cell area: about one cluster per
+20 x 20 um, with more in the spine, where the control logic that late fixes
+usually touch sits. A cluster holds a few NAND2, NOR2, INV, AOI22 and MUX2
+cells, a buffer and one scan-capable flop. Inputs are tied through tie cells
+and outputs are open. The spares are fixed in place and kept out of every
+repair step, and they make up about 1.5% of the cells.
+
+Every spare instance name begins with ``spare_``. A spare flop has its clock
+pin tied and sits on no scan chain, so it adds no clock load and changes
+neither insertion nor skew. Spare flops are the only flops outside the clock
+tree and the chains, and the clock check and the floorplan and scan check
+skip instances with the prefix for that reason. The equivalence check and
+sign-off see the spares as unobservable logic. Utilization and power are
+given with and without them, and the cell count that the size limit bounds
+includes them. Their count by type and region is in the integration notes
+and the hand-off manifest.
+
 Power grid
 ~~~~~~~~~~
 
@@ -462,9 +533,15 @@ The clock tree is built from the west-edge pin to every flop and to the 17
 macro clock pins (each input buffer macro has a read and a write clock). The
 macro clock pins are taken off the net while the tree is built and then
 hung on leaf buffers of the flops' tree, so that they see the same insertion
-delay as the flops. The insertion delay is at most 380 ps at SS, and the
-skew at most 60 ps; checks/clock_insertion.tcl measures both at every flop
-and macro clock pin. Hold is met at FF with 8 ps of uncertainty.
+delay as the flops. From release 2.0 every macro clock pin has its leaf
+buffer within about 10 um of the pin, fed from the branch of its own half,
+and the register file's clock gates sit beside those buffers. In release
+1.1 the B macros took their clock from taps 95 to 142 um away, and the skew
+at SS rose from 39.0 ps to 51.1 ps. The insertion delay is at most 380 ps at
+SS, and the skew at most 60 ps; checks/clock_insertion.tcl measures both at
+every flop and macro clock pin. Our own target for 2.0 is a skew at SS no
+worse than release 1.0's 39.0 ps. Hold is met at FF with 8 ps of
+uncertainty.
 
 Hold repair adds one delay cell or more wherever the data arrive too early.
 Most of that need came from scan links between flops on different leaves:
@@ -514,6 +591,17 @@ Changes since the freeze:
   that sign-off's RTL reader maps them to flops (run r13). With the read
   captures gated, the macro clock pins are tapped by arrival as well as
   distance (``flow/cts.tcl``, runs r12 and r13).
+- Release 2.0, a new base release from synthesis on, in the same outline.
+  The decoder carries the fix of F1 in its RTL: a state packet with an
+  index of 4 to 63 writes nothing, and the expansion still follows. Stage
+  results are clamped to [0, 1] (review finding F2, section "Stage
+  results"), which puts saturate back on exports that are stage results and
+  so reverses the I2 change for a functional reason. The lanes build that
+  saturate in the parallel form of release 1.0. The slot allocation
+  searches where greedy finds no slot (F3, section "Slots and registers"),
+  spare cells are added after placement (E1, section "Spare cells"), and
+  every macro clock pin gets a leaf buffer beside it (R2, section "Clock and
+  timing budget").
 - Review finding F1 (release 1.2): the RTL of release 1.1 stays as it is,
   and the fix is a functional ECO. ``eco/helike_cfg.patch`` makes a state
   write depend on ``packet_index[5:2]`` being zero, and make applies it to a
