@@ -3,7 +3,7 @@ include tools/tools.mk
 DESIGN  := helike_sc
 BUILD   ?= build
 OUT     := $(BUILD)/$(DESIGN)
-# The routed layout that the views, hand-off and checks read: this build's, or the ECO's (see eco-checks)
+# The routed layout that the views, hand-off and checks read
 LAYOUT_OUT ?= $(OUT)
 THREADS ?= 8
 # Cores for each sign-off run, and for the layout run, which in CI starts once the others have ended
@@ -123,95 +123,6 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 $(OUT)/final.gds: $(OUT)/final.def flow/gds.py
 	$(call run_logged,gds,$(STREAM) --def $(OUT)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) \
 	  --gds $(CELL_GDS) --black-box fakeregfile_128x64 fakeram_256x128 fakeram7_256x32 --top $(DESIGN) --out $@)
-
-# FUNCTIONAL ECO
-# Release 1.1's RTL, bench and scripts stay frozen, so make rebuilds its routed database above. The ECO copies the
-# RTL and bench, applies the patches in eco/ to the copies, synthesizes the patched RTL for the equivalence
-# checks, and edits a copy of the routed database in a stage of its own.
-.PHONY: eco-sources eco-synth eco-layout
-ECO         := $(DESIGN)_eco1
-ECO_OUT     := $(BUILD)/$(ECO)
-ECO_SOURCES := $(ECO_OUT)/sources
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
-ECO_RTL_FILES = $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
-
-eco-sources: $(ECO_OUT)/design.json
-eco-synth: $(ECO_OUT)/synth.v
-eco-layout: $(ECO_OUT)/final.def
-
-$(ECO_OUT)/sources.stamp: FORCE
-	$(call stamp,design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) flow/eco_design.py)
-
-$(ECO_OUT)/design.json: $(ECO_OUT)/sources.stamp
-	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
-	cp --parents $(RTL_FILES) $(BENCH_FILES) $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_OUT)/rtl.f
-	$(PYTHON) flow/eco_design.py design.json --sources $(ECO_SOURCES) --out $@
-
-$(ECO_OUT)/synth.stamp: $(ECO_OUT)/design.json FORCE
-	$(call stamp,$(ECO_OUT)/rtl.f $(ECO_RTL_FILES) tools/synth.tcl constraints/func.sdc)
-
-$(ECO_OUT)/synth.v: $(ECO_OUT)/synth.stamp
-	$(call run_logged,../$(ECO)/synth,$(SYNTHESIS) $(ECO_OUT)/rtl.f constraints/func.sdc $(ECO_OUT))
-
-# The ECO stage edits the routed database of release 1.1 in place: new cells in filler sites, new wires on the
-# changed nets only, then fill, extraction and timing.
-$(ECO_OUT)/final.stamp: $(OUT)/final.def FORCE
-	$(call stamp,$(OUT)/final.odb $(BACK_SETTINGS) flow/functional_eco.tcl)
-
-$(ECO_OUT)/final.def: $(ECO_OUT)/final.stamp
-	$(call run_logged,../$(ECO)/eco,env ECO_DIR=$(abspath $(ECO_OUT)) $(LAYOUT) flow/functional_eco.tcl)
-
-$(ECO_OUT)/final.gds: $(ECO_OUT)/final.def flow/gds.py
-	$(call run_logged,../$(ECO)/gds,$(STREAM) --def $(ECO_OUT)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(LEF_FILES) --gds $(CELL_GDS) --black-box fakeregfile_128x64 fakeram_256x128 fakeram7_256x32 --top $(DESIGN) --out $@)
-
-# The ECO's views, hand-off folder and layout checks are this Makefile's own targets, run on the ECO's folder.
-ECO_HANDOFF := $(BUILD)/handoff_eco1
-ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_OUT=$(ECO_OUT) BUILD_DIR=$(abspath $(ECO_OUT)) HANDOFF=$(ECO_HANDOFF)
-ECO_CHECKS := check-views check-views-bad check-stack check-stack-bad check-vt test-scan check-clock check-clock-bad \
-              clock-corners
-
-.PHONY: eco-handoff eco-checks eco-equivalence eco-equivalence-unpatched signoff-eco-function compare-builds
-eco-handoff: $(ECO_OUT)/final.gds
-	$(ECO_MAKE) handoff
-
-# One sub-make for all, since each sub-make sums the base stages' inputs again.
-eco-checks: $(ECO_OUT)/final.gds
-	$(ECO_MAKE) handoff $(ECO_CHECKS)
-
-# The ECO netlist is proved equal to the patched RTL, with the stages of the patched RTL's synthesis as hints.
-# Against release 1.1's RTL the same proof gave no answer in 30 minutes, so the ECO netlist is shown to differ
-# from 1.1's synthesized netlist, register by register.
-eco-equivalence: $(ECO_OUT)/final.def $(ECO_OUT)/synth.v FORCE ; $(call equivalence,$(ECO_OUT),$(ECO_OUT))
-eco-equivalence-unpatched: $(ECO_OUT)/final.def $(OUT)/synth.v FORCE
-	$(call equivalence_differs,$(ECO_OUT),$(OUT)/synth.v,$(OUT))
-
-# The patched bench's reserved-index cases in the four-state simulator: on the patched RTL and the ECO's routed
-# netlist, and, where they must fail, on release 1.1's RTL and routed netlist and on two faulty decodes.
-.PHONY: eco-bench eco-bench-bad
-eco-bench: $(ECO_OUT)/final.def $(ECO_OUT)/design.json
-	$(MAKE) -C tests/eco rtl netlist ECO_SOURCES_BUILT=1 BUILD=$(abspath $(ECO_OUT))/tests/bench THREADS=$(THREADS)
-
-eco-bench-bad: $(OUT)/final.def $(ECO_OUT)/design.json
-	$(MAKE) -C tests/eco bad ECO_SOURCES_BUILT=1 BUILD=$(abspath $(ECO_OUT))/tests/bench_bad THREADS=$(THREADS)
-
-# The sign-off command's function checks of the ECO configuration that CI runs
-signoff-eco-function: $(ECO_OUT)/design.json
-	$(SIGNOFF) signoff/$(ECO).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/eco_function
-
-# The ECO's start against a build of release 1.1 in another folder (REFERENCE_BUILD, described by REFERENCE_NAME),
-# by SHA-256
-REFERENCE_BUILD ?=
-COMPARED := $(DESIGN)/final.odb $(DESIGN)/final.def $(addprefix handoff/$(DESIGN),.gds .lef .v _SS.lib _TT.lib _FF.lib \
-            _SS.spef _TT.spef _FF.spef _func.sdc _shift.sdc)
-compare-builds: handoff
-	@test -n "$(REFERENCE_BUILD)" || { echo "REFERENCE_BUILD names no build folder"; exit 1; }
-	$(PYTHON) flow/compare_builds.py --reference $(REFERENCE_BUILD) --build $(BUILD) \
-	  --reference-name "$(or $(REFERENCE_NAME),$(REFERENCE_BUILD))" \
-	  --build-name "$(BUILD) ($$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes'))" $(COMPARED)
 
 # HAND-OFF VIEWS
 # Each corner's Liberty view is written in a session of its own; the SS session also writes the LEF abstract,
@@ -499,27 +410,19 @@ check-vt-bad:
 # The steps that every landing must pass. The flow comes first, since it is the longest chain, and the other
 # steps run beside it under make -j.
 ci: gds early check-floorplan check-floorplan-bad signoff-function test-model test-seq test-lane test-smoke \
-    test-chain test-reset-x signoff-layout equivalence eco-layout signoff-eco-function eco-equivalence eco-bench \
-    eco-bench-bad
+    test-chain test-reset-x signoff-layout equivalence
 
-# Every result from the RTL to GDS, release 1.1's layout and the ECO's, the project's own checks on both layouts,
-# and both whole sign-off runs. SIGNOFF_FLAGS=--release applies the release bars. The two runs go one after the
-# other, since side by side they outgrew the machine's memory (run r18).
-.PHONY: signoff-base-run signoff-eco-run
+# Every result from the RTL to GDS, the project's own checks on the layout, and the whole sign-off run.
+# SIGNOFF_FLAGS=--release applies the release bars.
+.PHONY: signoff-run
 signoff: gds views handoff check-views check-views-bad check-stack check-stack-bad check-floorplan check-floorplan-bad \
-    check-vt check-vt-bad test-scan test-reset-x test-chain check-clock check-clock-bad clock-corners equivalence \
-    eco-checks eco-equivalence eco-equivalence-unpatched eco-bench eco-bench-bad
-	$(MAKE) --no-print-directory -j1 -k signoff-base-run signoff-eco-run
+    check-vt check-vt-bad test-scan test-reset-x test-chain check-clock check-clock-bad clock-corners equivalence
+	$(MAKE) --no-print-directory signoff-run
 
-signoff-base-run:
+signoff-run:
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) \
 	  > $(BUILD)/signoff/$(DESIGN).log 2>&1; status=$$?; tail -4 $(BUILD)/signoff/$(DESIGN).log; exit $$status
-
-signoff-eco-run: $(ECO_OUT)/design.json
-	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) signoff/$(ECO).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(ECO) \
-	  > $(BUILD)/signoff/$(ECO).log 2>&1; status=$$?; tail -4 $(BUILD)/signoff/$(ECO).log; exit $$status
 
 # Hold buffers of the routed database by the endpoints they serve and the stage that added them
 .PHONY: hold-census
