@@ -24,8 +24,8 @@ eq_database = $(or $(NETLIST_DB),$(firstword $(shell ls -t $(addprefix $(1)/,fin
 eq_work = $(realpath $(1))/eq/$@
 
 # $(1) holds the layout database and its synthesis stages (eq/stages), and $(2) the RTL list (rtl.f) of the
-# reference. $(4) names other hints in place of those stages. $(3) is empty for a proof, or names why the two must differ:
-# damage, or a reference that lacks the ECO's patch.
+# reference. $(4) names other hints in place of those stages. $(3) is empty for a proof, or names the damage that
+# must make the two differ.
 define equivalence
 	@test -f "$(eq_database)" || { echo "no layout database: $(or $(NETLIST_DB),no final route cts or place.odb in $(1))"; exit 1; }
 	@test -d "$(or $(4),$(1)/eq/stages)" || { echo "no hints in $(or $(4),$(1)/eq/stages)"; exit 1; }
@@ -56,28 +56,3 @@ define equivalence
 endef
 
 # REGISTER BY REGISTER AGAINST A SYNTHESIZED NETLIST
-# The layout netlist of $(1) against the synthesized netlist $(2) of the RTL in $(3), with registers paired by name and clock gates
-# read as enables. It serves only to show a difference, with exit 1 and the registers that differ, where the
-# proof against an RTL of another function gives no answer within its budget.
-define equivalence_differs
-	@test -f "$(eq_database)" || { echo "no layout database in $(1)"; exit 1; }
-	@test -f "$(2)" || { echo "no synthesized netlist $(2)"; exit 1; }
-	rm -rf $(eq_work) && mkdir -p $(eq_work)/inputs
-	env LAYOUT_DB=$(eq_database) NETLIST=$(eq_work)/layout.v $(LAYOUT) tests/scan/write_netlist.tcl > $(eq_work)/netlist.log 2>&1 \
-	  || { tail -20 $(eq_work)/netlist.log; exit 1; }
-	perl -0pe 's/,\s*scan_out(?=[,)])//; s/^\s*output (\[\d+:0\] )?scan_out;/ wire $$1scan_out;/m' $(eq_work)/layout.v > $(eq_work)/inputs/netlist.v
-	perl -0pe 's/,\s*scan_out(?=[,)])//; s/^\s*output (\[\d+:0\] )?scan_out;/ wire $$1scan_out;/m' $(2) > $(eq_work)/inputs/golden.v
-	@for file in netlist golden; do if grep -Eq '^\s*output .*scan_out;|[(,]\s*scan_out[,)]' $(eq_work)/inputs/$$file.v; then \
-	  echo "scan_out is still a port of $(eq_work)/inputs/$$file.v"; exit 1; fi; done
-	@# The reference run of the netlist's RTL ($(3)/rtl.f) writes the macros' boxes that both sides read.
-	$(REFERENCE) --remove-port scan_out --findings $(eq_work)/reference.findings -o $(eq_work)/reference.v \
-	  $$(cat $(3)/rtl.f) > $(eq_work)/reference.log 2>&1 || { tail -20 $(eq_work)/reference.log; exit 1; }
-	mv $(eq_work)/reference.v.boxes $(eq_work)/inputs/
-	sed -e "s|@TOP@|helike_sc|" -e "s|@LIBERTY@|$(eq_liberty_list)|" -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" \
-	  tools/eqcheck_paired_job.yaml.in > $(eq_work)/job.yaml
-	@echo "$(EQUIVALENCE) --config job.yaml > $(eq_work)/run.log ($(eq_database) against $(2))"
-	@cd $(eq_work) && start=$$(date +%s); $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
-	  grep -h 'Found difference for' run.log | sed 's/^.*\] //' | head -4; grep -h 'Verdict:' run.log | sed 's/^.*\] //'; \
-	  echo "$$(grep -c 'Found difference for' run.log) points reported; exit $$status after $$(( $$(date +%s) - start )) s"; \
-	  test $$status -eq 1 || { echo "a netlist that must differ gave exit $$status instead of 1"; exit 1; }
-endef
