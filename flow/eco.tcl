@@ -84,3 +84,20 @@ report_design_area
 report_corner_timing eco
 report_checks -path_delay max -corner slow -group_path_count 10 -format end
 report_checks -path_delay min -corner fast -group_path_count 10 -format end
+
+# SLACK GATE
+# The stage fails on negative setup or hold slack at either corner, and leaves no database for later stages.
+set missed {}
+foreach corner $corners {
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] 0]
+    if {$path eq ""} { error "no $side path found at the $corner corner" }
+    set slack [get_property $path slack]
+    puts [format "SLACK %s %s %.1f ps" $corner $side $slack]
+    if {$slack < 0} { lappend missed "$side at $corner ([format %.1f $slack] ps)" }
+  }
+}
+if {[llength $missed]} {
+  file delete $build_dir/eco.odb
+  error "negative slack after the ECO: [join $missed {, }]"
+}

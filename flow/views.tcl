@@ -40,8 +40,20 @@ if {$process eq "SS"} {
   # them without this project's scripts.
   set ::clock_tree_built 1
   set ::scan_en_free 0
+  # The port budgets count from the register clock pin whose arrival at SS lies nearest the mean of all register
+  # clock pins, ties going to the first full name in sorted order, so the same netlist and parasitics always give
+  # the same pin. It is printed for the hand-off notes, and a mode without one fails.
   foreach mode {func shift} {
     read_sdc constraints/$mode.sdc
     write_sdc -no_timestamp $views_dir/${design}_$mode.sdc
+    set sdc_file [open $views_dir/${design}_$mode.sdc]
+    set references {}
+    foreach {option pin} [regexp -all -inline -- {-reference_pin \[get_pins (\{[^\}]+\}|[^\] ]+)\]} [read $sdc_file]] {
+      lappend references [string trim $pin "{}"]
+    }
+    close $sdc_file
+    set references [lsort -unique $references]
+    if {[llength $references] != 1} { error "views: $mode SDC names [llength $references] reference pins" }
+    puts "REFERENCE $mode [lindex $references 0]"
   }
 }
