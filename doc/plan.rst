@@ -261,6 +261,18 @@ terms are never saturated. Because REPLACE and MODULATE on RGBA8 inputs keep
 no saturate, the fog fold below still applies to them, and the standard
 program stays at 12 instructions.
 
+The clamp has a cost in length. With fog, a last stage of REPLACE or
+MODULATE that reads an FP16 input or CONSTANT now saturates, so it can no
+longer take the fog color as its addend, and three subtractions follow it.
+Such a state is three instructions longer than in release 1.2, and one that
+then needs more than 16 is an overflow. For example, ADDSIGNED(TEXTURE,
+DIFFUSE) in stage 0 and MODULATE(TEXTURE, CONSTANT) in stage 1 with fog
+(``STAGE0`` 0x0044_0044, ``STAGE1`` 0x0082_00C2, ``CONTROL`` 0x0410_3210) took
+16 instructions and now takes 19. doc/counts.rst counts the states whose
+length changes. We accept the cost, because the unclamped result is wrong
+for these states, and a fold of the clamped result would need an operation
+that the lanes do not have.
+
 Program
 ~~~~~~~
 
@@ -285,7 +297,8 @@ order:
    result's saturate, and the alpha test compares the saturated value.
 5. The ``t_c`` subtractions come after the last stage, and after a DOT3
    stage's alpha export, and before ``f``. Folding also applies to the
-   REPLACE(DIFFUSE) that a disabled stage 0 runs as.
+   REPLACE(DIFFUSE) that a disabled stage 0 runs as, when it carries no
+   saturate (an RGBA8 DIFFUSE).
 
 An export has ``dst_reg`` 0, counts in no bank and has no partners.
 
