@@ -84,7 +84,8 @@ def color_shape(stage, combine, inputs):
     for component in range(3):
         instructions += model.color_part(stage, config, inputs, HOLDERS, component)
         ends.append(instructions[-1])
-    return shape(model.insert_moves(instructions), ends)
+    folds = not any(end.saturate for end in ends)
+    return shape(model.insert_moves(instructions), ends) + (folds,)
 
 
 def alpha_shape(stage, combine, inputs):
@@ -120,11 +121,11 @@ def stage_rows(stage_shape, base, current):
 
 def program_shape(shape0, op0, shape1, op1, fog):
     reads, results = stage_rows(shape0, 0, None)
-    last_op = op0
+    last_op, last_shape = op0, shape0
     if shape1 is not SKIPPED:
         rows, results = stage_rows(shape1, len(reads), results)
         reads += rows
-        last_op = op1
+        last_op, last_shape = op1, shape1
     exports = [False] * len(reads)
 
     if not fog:
@@ -141,7 +142,7 @@ def program_shape(shape0, op0, shape1, op1, fog):
         exports.append(True)
     else:
         exports[results[3]] = True
-    if last_op in (model.REPLACE, model.MODULATE):
+    if last_op in (model.REPLACE, model.MODULATE) and last_shape[0][2]:
         fogged = results[:3]
     else:
         fogged = []

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import sys
 from dataclasses import dataclass, replace
 from fractions import Fraction
@@ -220,6 +221,7 @@ def alpha_compare(function, value, reference):
 
 # UNPACK
 
+@functools.lru_cache(maxsize=256)
 def unpack_unorm8(byte):
     if byte == 0:
         return 0
@@ -391,6 +393,7 @@ class Instruction:
     export: object = None              # output component, or None for a register result
     saturate: int = 0
     alpha_test: int = 0
+    bounded: int = 0                   # result that must lie in [0, 1] when read
     slot: int = 0
     dst_reg: int = 0
     deps: int = 0
@@ -446,20 +449,38 @@ def argument(stage, config, inputs, current, source, component):
     return Operand(CONST, 0, 4 * config.constant + component)
 
 
+def read_arguments(op, arg1, arg2, factor):
+    if op == REPLACE:
+        return (arg1,)
+    if op == INTERPOLATE:
+        return (arg1, arg2, factor)
+    return (arg1, arg2)
+
+
+def stage_saturate(op, arguments):
+    if op in (ADD, ADDSIGNED):
+        return 1
+    return int(any(operand.kind in (FP16, CONST) for operand in arguments))
+
+
 def combine(op, arg1, arg2, factor):
     if op == REPLACE:
-        return [Instruction(arg1, ONE, NEGATIVE_ZERO)]
-    if op == MODULATE:
-        return [Instruction(arg1, arg2, NEGATIVE_ZERO)]
-    if op == ADD:
-        return [Instruction(arg1, ONE, arg2)]
-    if op == ADDSIGNED:
+        part = [Instruction(arg1, ONE, NEGATIVE_ZERO)]
+    elif op == MODULATE:
+        part = [Instruction(arg1, arg2, NEGATIVE_ZERO)]
+    elif op == ADD:
+        part = [Instruction(arg1, ONE, arg2)]
+    elif op == ADDSIGNED:
         first = Instruction(arg1, ONE, arg2)
-        return [first, Instruction(register(first), ONE, NEGATIVE_HALF)]
-    if op == INTERPOLATE:
+        part = [first, Instruction(register(first), ONE, NEGATIVE_HALF)]
+    elif op == INTERPOLATE:
         first = Instruction(arg1, ONE, arg2.negated())
-        return [first, Instruction(register(first), factor, arg2)]
-    raise ValueError(f"no template for op {op}")
+        part = [first, Instruction(register(first), factor, arg2)]
+    else:
+        raise ValueError(f"no template for op {op}")
+    part[-1].saturate = stage_saturate(op, read_arguments(op, arg1, arg2, factor))
+    part[-1].bounded = 1
+    return part
 
 
 def dot3(arg1, arg2):
@@ -467,7 +488,7 @@ def dot3(arg1, arg2):
     v = [Instruction(arg2(component), TWO, NEGATIVE_ONE) for component in range(3)]
     p = Instruction(register(u[0]), register(v[0]), NEGATIVE_ZERO)
     q = Instruction(register(u[1]), register(v[1]), register(p))
-    result = Instruction(register(u[2]), register(v[2]), register(q), saturate=1)
+    result = Instruction(register(u[2]), register(v[2]), register(q), saturate=1, bounded=1)
     return u + v + [p, q, result]
 
 
@@ -557,8 +578,8 @@ def assemble(stage0, stage1, control):
     if not inputs.fog_enable:
         if dot:
             for component in range(4):
-                program.append(Instruction(register(results[0]), ONE, NEGATIVE_ZERO,
-                                           export=component, alpha_test=int(component == 3)))
+                program.append(Instruction(register(results[0]), ONE, NEGATIVE_ZERO, export=component,
+                                           alpha_test=int(component == 3), bounded=1))
         else:
             for component in range(4):
                 results[component].export = component
@@ -567,28 +588,32 @@ def assemble(stage0, stage1, control):
 
     # Alpha export with fog
     if dot:
-        program.append(Instruction(register(results[0]), ONE, NEGATIVE_ZERO, export=3, alpha_test=1))
+        program.append(Instruction(register(results[0]), ONE, NEGATIVE_ZERO, export=3, alpha_test=1, bounded=1))
     else:
         results[3].export = 3
         results[3].alpha_test = 1
 
     # Fog color subtracted
     fogged = []
-    if not dot and last.color_op in (REPLACE, MODULATE):
-        for component in range(3):
-            results[component].c = fog_color(component, negate=1)
-            fogged.append(results[component])
-    else:
-        for component in range(3):
-            fogged.append(Instruction(register(results[component]), ONE, fog_color(component, negate=1)))
-        program += fogged
+    appended = []
+    for component in range(3):
+        result = results[component]
+        if not dot and last.color_op in (REPLACE, MODULATE) and not result.saturate:
+            result.c = fog_color(component, negate=1)
+            result.bounded = 0
+            fogged.append(result)
+        else:
+            subtraction = Instruction(register(result), ONE, fog_color(component, negate=1))
+            appended.append(subtraction)
+            fogged.append(subtraction)
+    program += appended
 
     # Fog factor and blend
     factor = Instruction(input_operand(inputs.fog, 0), FOG_SCALE, FOG_OFFSET, saturate=1)
     program.append(factor)
     for component in range(3):
         program.append(Instruction(register(fogged[component]), register(factor),
-                                   fog_color(component), export=component))
+                                   fog_color(component), export=component, bounded=1))
     return insert_moves(program)
 
 
@@ -698,6 +723,14 @@ def operand_value(operand, temporaries, attributes, constants, shared):
     return value
 
 
+class RangeViolation(AssertionError):
+    """A stage result or export outside [0, 1] where the saturate rule says it cannot be."""
+
+
+def in_unit_range(word):
+    return not is_nan(word) and not word & SIGN and word <= FP32_ONE
+
+
 def run_pixel(program, attributes, constants, registers):
     """Run the program for one pixel. Returns the four exported FP32 values and the alpha test result."""
     function = (registers[2] >> 24) & 7
@@ -711,6 +744,10 @@ def run_pixel(program, attributes, constants, registers):
         result = fma(a, b, c)
         if instruction.saturate:
             result = saturate(result)
+
+        # Raised, not asserted, so that the check also runs under python -O.
+        if (instruction.bounded or instruction.export is not None) and not in_unit_range(result):
+            raise RangeViolation(f"{instruction_text(instruction)} gives {result:08x}")
         if instruction.export is None:
             temporaries[instruction.dst_reg] = result
         else:

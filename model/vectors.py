@@ -205,7 +205,12 @@ STANDARD = (stage_word(model.MODULATE, model.TEXTURE, model.DIFFUSE, 0,
             control_word(fog_enable=1, function=model.GREATER))
 
 
+def both(op, arg1, arg2=0, factor=0, constant=0):
+    return stage_word(op, arg1, arg2, factor, op, arg1, arg2, factor, constant)
+
+
 def directed_states():
+    replace_texture = stage_word(model.REPLACE, model.TEXTURE, 0, 0, model.REPLACE, model.TEXTURE)
     interpolate = stage_word(model.INTERPOLATE, model.TEXTURE, model.DIFFUSE, model.DIFFUSE,
                              model.INTERPOLATE, model.TEXTURE, model.DIFFUSE, model.DIFFUSE)
     return [
@@ -240,6 +245,39 @@ def directed_states():
          0, control_word(texture0=(2, 1), diffuse=(7, 0), fog_enable=1)),
         (STANDARD[0], STANDARD[1], control_word(texture0=(0, 1), diffuse=(4, 1), texture1=(3, 1),
                                                   fog=(6, 1), fog_enable=1, function=model.GREATER)),
+
+        # Stage results clamped: ADD then MODULATE, with ALWAYS and GREATER
+        (0x00430043, 0x00820082, 0x07003210),
+        (0x00430043, 0x00820082, 0x04003210),
+
+        # ADD and ADDSIGNED in either stage, exported as RGBA16F and R11G11B10F
+        (both(model.ADD, model.TEXTURE, model.DIFFUSE), 0, control_word(output_format=model.OUTPUT_RGBA16F)),
+        (both(model.ADDSIGNED, model.TEXTURE, model.DIFFUSE), 0,
+         control_word(output_format=model.OUTPUT_R11G11B10F)),
+        (replace_texture, both(model.ADD, model.TEXTURE, model.CURRENT),
+         control_word(output_format=model.OUTPUT_RGBA16F)),
+        (replace_texture, both(model.ADDSIGNED, model.TEXTURE, model.CURRENT),
+         control_word(output_format=model.OUTPUT_RGBA16F)),
+        (both(model.ADDSIGNED, model.TEXTURE, model.DIFFUSE), both(model.ADD, model.TEXTURE, model.CURRENT),
+         control_word()),
+
+        # DOT3 and INTERPOLATE at the ends, RGBA8 and CONSTANT arguments
+        (both(model.DOT3, model.TEXTURE, model.DIFFUSE), 0, control_word(output_format=model.OUTPUT_RGBA16F)),
+        (both(model.INTERPOLATE, model.TEXTURE, model.DIFFUSE, model.TEXTURE), 0,
+         control_word(output_format=model.OUTPUT_RGBA16F)),
+        (both(model.INTERPOLATE, model.CONSTANT, model.TEXTURE, model.CONSTANT), 0,
+         control_word(output_format=model.OUTPUT_RGBA16F)),
+
+        # FP16 inputs and constants reaching a saturated export
+        (replace_texture, 0, control_word(texture0=(0, 1), diffuse=(4, 0), output_format=model.OUTPUT_RGBA16F)),
+        (replace_texture, 0, control_word(texture0=(0, 1), diffuse=(4, 0), function=model.NOTEQUAL)),
+        (both(model.REPLACE, model.CONSTANT, constant=5), 0, control_word(output_format=model.OUTPUT_R11G11B10F)),
+
+        # Fog fold only without saturate
+        (both(model.MODULATE, model.TEXTURE, model.CONSTANT, constant=2), 0, control_word(fog_enable=1)),
+        (0, 0, control_word(diffuse=(1, 1), fog_enable=1)),
+        (both(model.MODULATE, model.TEXTURE, model.CONSTANT, constant=2), both(model.REPLACE, model.CURRENT),
+         control_word(fog_enable=1)),
 
         # Overflow by length (two INTERPOLATE stages and fog) and by slot
         (interpolate, interpolate, control_word(fog_enable=1, function=model.GREATER)),
