@@ -393,6 +393,18 @@ all, and the search's worst-case step count. The model asserts, for every
 enumerated program shape, that the search's result equals greedy's wherever
 greedy succeeds, and proves a slot overflow by exhausting the search.
 
+Of 229,027,624,788 enumerated states, 140,986,227,606 need more than 16
+instructions. Greedy places 87,436,155,030 of the rest and the search the
+other 605,242,152, among them the 12-instruction state REPLACE / ADDSIGNED
+in stage 0 with INTERPOLATE(TEXTURE, CURRENT, CURRENT alpha) in stage 1,
+which releases 1.0 to 1.2 killed. Every state of 16 instructions or fewer
+has an assignment. The search takes at most 24 steps, and ``SEARCH_STEPS``
+is 32, a margin of 8 steps. DOT3 with fog never fits, and DOT3 without fog
+fits only in stage 0. Because a REPLACE or MODULATE last stage on an FP16
+input or CONSTANT now saturates, with fog it appends the ``t_c``
+subtractions: 12,394,699,002 states need three instructions more than in
+release 1.2, and 4,436,876,120 of them no longer fit (doc/counts.rst).
+
 Pipeline
 --------
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import multiprocessing
 import pathlib
 import random
 import sys
@@ -17,6 +18,8 @@ STAGE1_ARGUMENTS = (model.TEXTURE, model.DIFFUSE, model.CURRENT, model.CONSTANT)
 COLOR_OPS = (model.REPLACE, model.MODULATE, model.ADD, model.ADDSIGNED, model.INTERPOLATE, model.DOT3)
 ALPHA_OPS = COLOR_OPS[:-1]
 SKIPPED = None
+LITERAL_LIMIT = 200_000                # steps the step-by-step search is run for as a cross-check
+PROCESSES = 4
 
 
 # STAGE SETTINGS
@@ -119,7 +122,7 @@ def stage_rows(stage_shape, base, current):
     return rows, results
 
 
-def program_shape(shape0, op0, shape1, op1, fog):
+def program_shape(shape0, op0, shape1, op1, fog, release1=False):
     reads, results = stage_rows(shape0, 0, None)
     last_op, last_shape = op0, shape0
     if shape1 is not SKIPPED:
@@ -142,7 +145,8 @@ def program_shape(shape0, op0, shape1, op1, fog):
         exports.append(True)
     else:
         exports[results[3]] = True
-    if last_op in (model.REPLACE, model.MODULATE) and last_shape[0][2]:
+    # Releases 1.0 to 1.2 folded every REPLACE and MODULATE, saturated or not.
+    if last_op in (model.REPLACE, model.MODULATE) and (release1 or last_shape[0][2]):
         fogged = results[:3]
     else:
         fogged = []
@@ -209,29 +213,10 @@ def example_state(example0, example1, diffuse, fog):
     return stage0, stage_word(color1, alpha1), control_word(texture0, diffuse, texture1, fog)
 
 
-class Tally:
-    def __init__(self):
-        self.states = 0
-        self.smallest = None
-        self.largest = 0
-        self.length = 0
-        self.slot = 0
-
-    def add(self, weight, needed, blocked):
-        self.states += weight
-        self.smallest = needed if self.smallest is None else min(self.smallest, needed)
-        self.largest = max(self.largest, needed)
-        if needed > model.PROGRAM_SIZE:
-            self.length += weight
-        elif blocked:
-            self.slot += weight
-
-
-def enumerate_states():
-    cells = collections.defaultdict(Tally)
-    fitting = collections.Counter()
+def enumerate_shapes():
+    """Weight of every program shape, keyed by its stage shapes and fog, and one state of each."""
+    weights = collections.Counter()
     examples = {}
-    memo = {}
     for diffuse in LAYOUTS:
         diffuse_free = diffuse == DEFAULT_LAYOUT["diffuse"]
         first, first_examples = stage_table(0, diffuse, STAGE0_ARGUMENTS)
@@ -239,35 +224,174 @@ def enumerate_states():
         second[SKIPPED] = [1, 0]
 
         for key0, (free0, reading0) in first.items():
-            op0, color0, alpha0 = key0
             for key1, (free1, reading1) in second.items():
                 weight = (free0 + reading0) * (free1 + reading1)
                 if not diffuse_free:
                     weight = reading0 * (free1 + reading1) + free0 * reading1
                 if not weight:
                     continue
-                op1 = SKIPPED if key1 is SKIPPED else key1[0]
-                shape1 = SKIPPED if key1 is SKIPPED else key1[1:]
                 for fog in (0, 1):
-                    memo_key = (key0, key1, fog)
-                    if memo_key not in memo:
-                        reads, exports = program_shape((color0, alpha0), op0, shape1, op1, fog)
-                        blocked = None
-                        if len(reads) <= model.PROGRAM_SIZE:
-                            blocked = model.choose_slots(reads, exports)[1]
-                        memo[memo_key] = (len(reads), blocked is not None)
-                    needed, blocked = memo[memo_key]
-                    cells[(op0, op1, fog)].add(weight, needed, blocked)
-
-                    kind = "length" if needed > model.PROGRAM_SIZE else "slot" if blocked else "fits"
-                    if kind == "fits":
-                        fitting[needed] += weight
-                    rank = -needed if kind == "fits" else needed
-                    if kind not in examples or rank < examples[kind][0]:
+                    key = (key0, key1, fog)
+                    weights[key] += weight
+                    if key not in examples:
                         example1 = None if key1 is SKIPPED else second_examples[key1]
-                        state = example_state(first_examples[key0], example1, diffuse, fog)
-                        examples[kind] = (rank, state, needed)
-    return cells, fitting, examples, memo
+                        examples[key] = example_state(first_examples[key0], example1, diffuse, fog)
+    return weights, examples
+
+
+# SLOT SEARCH
+
+def counted_search(reads, exports):
+    """The model's depth-first search, with each failed subtree explored once per distinct prefix.
+
+    A subtree below instruction i depends only on the slot of i - 1 and the slots of earlier
+    instructions that i or a later instruction reads, so its step count is reused for every
+    prefix that agrees on those. Returns (slots, steps) with the steps of the search itself.
+    """
+    readers = model.readers_of(reads)
+    count = len(reads)
+    live = [sorted({source for later in range(index, count) for source in reads[later] if source < index})
+            for index in range(count + 1)]
+    failed = {}
+    slots = []
+
+    def explore(index):
+        if index == count:
+            return 0, True
+        key = (index, slots[index - 1] if index else None, tuple(slots[source] for source in live[index]))
+        if key in failed:
+            return failed[key], False
+        steps = 0
+        for slot in model.candidates(index, slots, reads, readers, exports):
+            slots.append(slot)
+            below, placed = explore(index + 1)
+            steps += 1 + below
+            if placed:
+                return steps, True
+            slots.pop()
+        steps += 1
+        failed[key] = steps
+        return steps, False
+
+    steps, placed = explore(0)
+    return (slots if placed else None), steps
+
+
+def shape_of(key, release1=False):
+    key0, key1, fog = key
+    op0, color0, alpha0 = key0
+    op1 = SKIPPED if key1 is SKIPPED else key1[0]
+    shape1 = SKIPPED if key1 is SKIPPED else key1[1:]
+    return program_shape((color0, alpha0), op0, shape1, op1, fog, release1)
+
+
+def release1_outcome(key):
+    reads, exports = shape_of(key, release1=True)
+    if len(reads) > model.PROGRAM_SIZE:
+        return len(reads), "length"
+    return len(reads), "fits" if model.choose_slots(reads, exports)[1] is None else "slot"
+
+
+def slot_outcome(reads, exports):
+    """(kind, steps, literal) of a program that fits. kind is greedy, search or none; literal tells
+    whether the model's step-by-step search ran to its end and agreed."""
+    greedy, blocked = model.choose_slots(reads, exports)
+    slots, steps = counted_search(reads, exports)
+    if blocked is None:
+        if slots != greedy or steps != len(reads):
+            raise AssertionError("search and greedy differ")
+        return "greedy", steps, False
+    kind = "none" if slots is None else "search"
+
+    literal, literal_steps, exhausted = model.search_slots(reads, exports, LITERAL_LIMIT)
+    if literal is None and not exhausted:
+        return kind, steps, False
+    if literal != slots or literal_steps != steps or exhausted != (slots is None):
+        raise AssertionError("counted and step-by-step searches differ")
+    return kind, steps, True
+
+
+def outcome(key):
+    reads, exports = shape_of(key)
+    if len(reads) > model.PROGRAM_SIZE:
+        return len(reads), "length", 0, False
+    try:
+        return (len(reads),) + slot_outcome(reads, exports)
+    except AssertionError as error:
+        raise AssertionError(f"{error} on {key}") from None
+
+
+def outcomes(keys):
+    return [outcome(key) + release1_outcome(key) for key in keys]
+
+
+def classify(weights, processes):
+    keys = list(weights)
+    chunks = [keys[start:start + 4000] for start in range(0, len(keys), 4000)]
+    with multiprocessing.Pool(processes) as pool:
+        results = [row for chunk in pool.imap(outcomes, chunks) for row in chunk]
+    return dict(zip(keys, results))
+
+
+class Tally:
+    def __init__(self):
+        self.states = 0
+        self.smallest = None
+        self.largest = 0
+        self.overflow = 0
+
+    def add(self, weight, needed, kind):
+        self.states += weight
+        self.smallest = needed if self.smallest is None else min(self.smallest, needed)
+        self.largest = max(self.largest, needed)
+        if kind in ("length", "none"):
+            self.overflow += weight
+
+
+class Summary:
+    def __init__(self, weights, results, examples):
+        self.total = 0
+        self.by_length = collections.defaultdict(collections.Counter)
+        self.length = 0
+        self.cells = collections.defaultdict(Tally)
+        self.changes = collections.Counter()
+        self.search_steps = collections.Counter()
+        self.worst = None                  # (steps, key) over states with an assignment
+        self.exhausting = None             # (steps, key) over states with none
+        self.quickest_proof = None
+        self.literal = collections.Counter()
+        self.examples = examples
+        for key, weight in weights.items():
+            self.add(key, weight, *results[key])
+
+    def add(self, key, weight, needed, kind, steps, literal, old_needed, old_kind):
+        self.total += weight
+        (key0, key1, fog) = key
+        self.cells[(key0[0], SKIPPED if key1 is SKIPPED else key1[0], fog)].add(weight, needed, kind)
+        if kind == "length":
+            self.length += weight
+        else:
+            self.by_length[needed][kind] += weight
+        if kind in ("greedy", "search") and (self.worst is None or steps > self.worst[0]):
+            self.worst = (steps, key)
+        if kind == "search":
+            self.search_steps[steps] += weight
+        if kind == "none":
+            if self.exhausting is None or steps > self.exhausting[0]:
+                self.exhausting = (steps, key)
+            if self.quickest_proof is None or steps < self.quickest_proof[0]:
+                self.quickest_proof = (steps, key)
+        if kind in ("search", "none"):
+            self.literal[(kind, literal)] += weight
+        if needed != old_needed:
+            new_kind = "fits" if kind in ("greedy", "search") else kind
+            self.changes[(needed - old_needed, old_kind, new_kind)] += weight
+
+    def state(self, key):
+        return self.examples[key]
+
+    def count(self, kind):
+        return sum(row[kind] for row in self.by_length.values())
 
 
 # CHECKS AGAINST THE MODEL
@@ -302,17 +426,21 @@ def predicted(stage0, stage1, control):
     shape1 = SKIPPED if second is None else stage_shape(1, second)
     reads, exports = program_shape(shape0, first.color_op, shape1,
                                    None if second is None else second.color_op, inputs.fog_enable)
-    if len(reads) > model.PROGRAM_SIZE:
-        return len(reads), "length"
-    return len(reads), "slot" if model.choose_slots(reads, exports)[1] is not None else None
+    needed = len(reads)
+    if needed > model.PROGRAM_SIZE:
+        return needed, "length", 0
+    slots, steps = counted_search(reads, exports)
+    if slots is None or steps > model.SEARCH_STEPS:
+        return needed, "slot", min(steps, model.SEARCH_STEPS)
+    return needed, None, steps
 
 
-def check_against_model(rng, count, examples):
+def check_against_model(rng, count, states):
     failures = []
-    states = [random_state(rng) for _ in range(count)] + [example[1] for example in examples.values()]
+    states = [random_state(rng) for _ in range(count)] + list(states)
     for state in states:
         program = model.expand(*state)
-        if (program.needed, program.reason) != predicted(*state):
+        if (program.needed, program.reason, program.steps) != predicted(*state):
             failures.append(state)
     return len(states), failures
 
@@ -361,13 +489,27 @@ def simple_table(rows):
     return [rule, text[0], rule] + text[1:] + [rule]
 
 
-def write_report(path, cells, fitting, examples):
-    total = sum(tally.states for tally in cells.values())
-    length = sum(tally.length for tally in cells.values())
-    slot = sum(tally.slot for tally in cells.values())
-    longest = max(fitting)
+def pick(summary, results, weights, kind, longest):
+    """First shape of a kind with the largest (or smallest) instruction count."""
+    best = None
+    for key in weights:
+        needed = results[key][0]
+        if results[key][1] == kind and (best is None or (needed > best[0] if longest else needed < best[0])):
+            best = (needed, key)
+    return best
+
+
+def write_report(path, summary, results, weights):
+    fits = {length: row["greedy"] + row["search"] for length, row in summary.by_length.items()}
+    longest = max(length for length, count in fits.items() if count)
     standard = model.expand(0x00420042, 0x00820082, 0x04103210)
     reset = model.expand(model.RESET_STAGE0, model.RESET_STAGE1, model.RESET_CONTROL)
+    greedy, search, none = summary.count("greedy"), summary.count("search"), summary.count("none")
+    worst_steps, worst_key = summary.worst
+    search_range = f"{min(summary.search_steps)} to {max(summary.search_steps)}" if summary.search_steps else "no"
+    fit_example = pick(summary, results, weights, "greedy", True)
+    length_example = pick(summary, results, weights, "length", False)
+    search_example = pick(summary, results, weights, "search", False)
 
     lines = [
         ".. Generated by python3 model/counts.py, do not edit.",
@@ -377,8 +519,8 @@ def write_report(path, cells, fitting, examples):
         "",
         "The reference model expands every state below and counts the instructions",
         "of its program, moves included. A state overflows when it needs more than",
-        "16 instructions (length) or when one of its instructions finds no free slot",
-        "(slot).",
+        "16 instructions (length) or when no assignment of slots exists within",
+        "``SEARCH_STEPS`` steps of the slot search (slot).",
         "",
         "We enumerate the settings that can change the count, the moves or the slots:",
         "",
@@ -403,24 +545,113 @@ def write_report(path, cells, fitting, examples):
         "   * - item",
         "     - states",
         "   * - enumerated",
-        f"     - {total:,}",
+        f"     - {summary.total:,}",
         "   * - overflow, more than 16 instructions",
-        f"     - {length:,}",
-        "   * - overflow, no free slot",
-        f"     - {slot:,}",
+        f"     - {summary.length:,}",
+        "   * - placed by the greedy first descent",
+        f"     - {greedy:,}",
+        "   * - placed only by the search",
+        f"     - {search:,}",
+        "   * - no assignment of slots (search exhausted)",
+        f"     - {none:,}",
         f"   * - fit, longest program ({longest} instructions)",
-        f"     - {fitting[longest]:,}",
+        f"     - {fits[longest]:,}",
         "",
         f"The standard workload needs {standard.length} instructions and the reset state "
-        f"{reset.length}.",
+        f"{reset.length}; greedy places both.",
+        "",
+        "Slot search",
+        "-----------",
+        "",
+        "For every program shape the enumeration runs the search of the model with each",
+        "failed subtree counted once per distinct prefix, and checks that it returns",
+        "greedy's slots in exactly one step an instruction wherever greedy succeeds.",
+        "Where greedy fails, the model's step-by-step search is run as well and must",
+        "give the same slots and step count.",
+        "",
+        f"The search places {search:,} states that greedy cannot, in {search_range} steps.",
+        f"The worst case over every state with an assignment is {worst_steps} steps, for",
+        f"{describe_state(summary.state(worst_key))}.",
+        "",
+    ]
+    if summary.exhausting is None:
+        lines += [
+            "Every enumerated state of 16 instructions or fewer has an assignment of slots.",
+            "No search on a legal state therefore goes back from the first instruction, and",
+            "because ``SEARCH_STEPS`` lies above the worst case, no legal state overflows for",
+            "want of a slot.",
+            "",
+        ]
+    else:
+        lines += [
+            f"{none:,} states have no assignment. Their searches are exhausted in",
+            f"{summary.quickest_proof[0]:,} to {summary.exhausting[0]:,} steps; the longest is",
+            f"{describe_state(summary.state(summary.exhausting[1]))}.",
+            "",
+        ]
+    lines += [
+        f"The model sets ``SEARCH_STEPS`` to {model.SEARCH_STEPS}, the worst case of {worst_steps} steps "
+        f"with a margin of {model.SEARCH_STEPS - worst_steps}.",
+        "",
+        ".. list-table:: States that fit, by instruction count",
+        "   :header-rows: 1",
+        "",
+        "   * - instructions",
+        "     - greedy",
+        "     - search only",
+        "     - no assignment",
+    ]
+    for length in sorted(summary.by_length):
+        row = summary.by_length[length]
+        lines += [f"   * - {length}", f"     - {row['greedy']:,}", f"     - {row['search']:,}",
+                  f"     - {row['none']:,}"]
+    lines += [
+        "",
+        ".. list-table:: States placed only by the search, by step count",
+        "   :header-rows: 1",
+        "",
+        "   * - steps",
+        "     - states",
+    ]
+    for steps in sorted(summary.search_steps):
+        lines += [f"   * - {steps}", f"     - {summary.search_steps[steps]:,}"]
+
+    changed = sum(summary.changes.values())
+    lines += [
+        "",
+        "Change against releases 1.0 to 1.2",
+        "----------------------------------",
+        "",
+        "A REPLACE or MODULATE last stage that reads an FP16 input or CONSTANT now",
+        "saturates its result, so with fog it no longer takes the fog color as its",
+        "addend, and the three ``t_c`` subtractions are appended. No other state",
+        f"changes its instruction count. {changed:,} states grow as below.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - instructions",
+        "     - releases 1.0 to 1.2",
+        "     - release 2.0",
+        "     - states",
+    ]
+    names = {"fits": "fits", "length": "length overflow", "slot": "slot overflow", "none": "no assignment"}
+    for (growth, old_kind, new_kind), count in sorted(summary.changes.items()):
+        lines += [f"   * - {growth:+d}", f"     - {names[old_kind]}", f"     - {names[new_kind]}",
+                  f"     - {count:,}"]
+
+    lines += [
         "",
         "Examples:",
         "",
-        f"- Longest that fits ({examples['fits'][2]} instructions): {describe_state(examples['fits'][1])}.",
-        f"- Length overflow ({examples['length'][2]} instructions): {describe_state(examples['length'][1])}.",
+        f"- Longest that fits ({fit_example[0]} instructions): {describe_state(summary.state(fit_example[1]))}.",
+        f"- Length overflow ({length_example[0]} instructions): "
+        f"{describe_state(summary.state(length_example[1]))}.",
     ]
-    if "slot" in examples:
-        lines.append(f"- Slot overflow ({examples['slot'][2]} instructions): {describe_state(examples['slot'][1])}.")
+    if search_example:
+        needed, key = search_example
+        lines.append(f"- Placed only by the search ({needed} instructions, {results[key][2]} steps): "
+                     f"{describe_state(summary.state(key))}.")
     lines += [
         "",
         "By stage op",
@@ -436,31 +667,46 @@ def write_report(path, cells, fitting, examples):
         for op0 in COLOR_OPS:
             row = [op_name(op0)]
             for op1 in (SKIPPED,) + COLOR_OPS:
-                tally = cells[(op0, op1, fog)]
-                row.append(f"{count_range(tally)} ({share(tally.length + tally.slot, tally.states)})")
+                tally = summary.cells[(op0, op1, fog)]
+                row.append(f"{count_range(tally)} ({share(tally.overflow, tally.states)})")
             rows.append(row)
         lines += simple_table(rows)
     path.write_text("\n".join(lines) + "\n")
-    return total, length, slot, longest
+    picked = (fit_example, length_example, search_example, summary.worst, summary.exhausting, summary.quickest_proof)
+    return [summary.state(key) for _, key in filter(None, picked)]
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Count the instructions of every state and write doc/counts.rst.")
     parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent / "doc" / "counts.rst"))
     parser.add_argument("--check", type=int, default=2000, help="random states expanded by the model as a check")
+    parser.add_argument("--processes", type=int, default=PROCESSES, help="worker processes for the slot search")
     arguments = parser.parse_args(argv)
 
     start = time.time()
-    cells, fitting, examples, memo = enumerate_states()
-    checked, failures = check_against_model(random.Random(7), arguments.check, examples)
+    weights, examples = enumerate_shapes()
+    results = classify(weights, arguments.processes)
+    summary = Summary(weights, results, examples)
+    if summary.worst[0] > model.SEARCH_STEPS:
+        print(f"worst search of {summary.worst[0]} steps exceeds SEARCH_STEPS = {model.SEARCH_STEPS}", file=sys.stderr)
+        return 1
+
+    shown = write_report(pathlib.Path(arguments.out), summary, results, weights)
+    checked, failures = check_against_model(random.Random(7), arguments.check, shown)
     if failures:
         for state in failures[:10]:
             print("mismatch with the model: " + " ".join(f"{word:08x}" for word in state), file=sys.stderr)
         print(f"{len(failures)} of {checked} states disagree with the model", file=sys.stderr)
+        pathlib.Path(arguments.out).unlink()
         return 1
-    total, length, slot, longest = write_report(pathlib.Path(arguments.out), cells, fitting, examples)
-    print(f"{total} states, {length} over 16 instructions, {slot} without a slot, longest fitting {longest}")
-    print(f"{len(memo)} program shapes, {checked} states checked against the model, {time.time() - start:.0f} s")
+
+    unchecked = sum(count for (kind, literal), count in summary.literal.items() if not literal)
+    print(f"{summary.total} states, {summary.length} over 16 instructions, {summary.count('greedy')} placed by "
+          f"greedy, {summary.count('search')} by the search only, {summary.count('none')} with no assignment")
+    print(f"worst search {summary.worst[0]} steps, SEARCH_STEPS {model.SEARCH_STEPS}, "
+          f"exhausting searches {'none' if summary.exhausting is None else summary.exhausting[0]}")
+    print(f"step-by-step search not run to its end on {unchecked} states")
+    print(f"{len(weights)} program shapes, {checked} states checked against the model, {time.time() - start:.0f} s")
     return 0
 
 

@@ -34,6 +34,7 @@ DST_NONE, DST_REG, DST_OUT = range(3)
 SHARED_ZERO, SHARED_ONE, SHARED_HALF, SHARED_TWO = range(4)
 SHARED_FOG_SCALE, SHARED_FOG_OFFSET, SHARED_FOG_RED = 4, 5, 6
 PROGRAM_SIZE = 16
+SEARCH_STEPS = 32                      # worst case 24 (doc/counts.rst) with a margin of 8
 
 KIND_NAMES = ["REG", "UNORM8", "FP16", "CONST", "SHARED"]
 COMPONENT_NAMES = "rgba"
@@ -623,37 +624,81 @@ def read_lists(program):
             for instruction in program]
 
 
-def choose_slots(reads, exports):
-    """Slots in program order from the register sources of each instruction.
-
-    Returns (slots, blocked), where blocked is the first instruction with no free slot or None.
-    """
+def readers_of(reads):
     readers = [[] for _ in reads]
     for later, sources in enumerate(reads):
         for source in sources:
             readers[source].append(later)
+    return readers
 
+
+def candidates(index, slots, reads, readers, exports):
+    """Slots open to instruction index, in the order tried, given the slots of the instructions before it."""
+    blocked = {slots[source] for source in reads[index]}
+    if not exports[index]:
+        for later in readers[index]:
+            blocked |= {slots[source] for source in reads[later] if source < index}
+    start = (slots[index - 1] + 1) & 3 if index else 0
+    return [(start + step) & 3 for step in range(4) if (start + step) & 3 not in blocked]
+
+
+def choose_slots(reads, exports):
+    """Greedy slots in program order, each instruction taking its first candidate.
+
+    Returns (slots, blocked), where blocked is the first instruction with no candidate or None.
+    """
+    readers = readers_of(reads)
     slots = []
-    for index, sources in enumerate(reads):
-        blocked = {slots[source] for source in sources}
-        if not exports[index]:
-            for later in readers[index]:
-                blocked |= {slots[source] for source in reads[later] if source < index}
-
-        start = (slots[-1] + 1) & 3 if slots else 0
-        free = [(start + step) & 3 for step in range(4) if (start + step) & 3 not in blocked]
+    for index in range(len(reads)):
+        free = candidates(index, slots, reads, readers, exports)
         if not free:
             return slots, index
         slots.append(free[0])
     return slots, None
 
 
+def search_slots(reads, exports, limit=None):
+    """Depth-first slot search, one step per placement or per step back.
+
+    Returns (slots, steps, exhausted). slots is None when the search goes back from the first
+    instruction (exhausted) or reaches limit steps without an assignment.
+    """
+    readers = readers_of(reads)
+    count = len(reads)
+    slots = []
+    open_slots = [candidates(0, slots, reads, readers, exports)] + [None] * count
+    tried = [0] * (count + 1)
+    index = 0
+    steps = 0
+    while index < count:
+        if limit is not None and steps >= limit:
+            return None, steps, False
+        steps += 1
+        if tried[index] < len(open_slots[index]):
+            slots.append(open_slots[index][tried[index]])
+            tried[index] += 1
+            index += 1
+            if index < count:
+                open_slots[index] = candidates(index, slots, reads, readers, exports)
+                tried[index] = 0
+        elif index == 0:
+            return None, steps, True
+        else:
+            index -= 1
+            slots.pop()
+    return slots, steps, False
+
+
 def allocate(program):
-    """Choose slots and registers. Returns the index of an instruction with no free slot, or None."""
+    """Choose slots and registers. Returns (placed, steps, greedy)."""
     reads = read_lists(program)
-    slots, blocked = choose_slots(reads, [instruction.export is not None for instruction in program])
-    if blocked is not None:
-        return blocked
+    exports = [instruction.export is not None for instruction in program]
+    slots, steps, _ = search_slots(reads, exports, SEARCH_STEPS)
+    greedy, blocked = choose_slots(reads, exports)
+    if blocked is None and (slots != greedy or steps != len(program)):
+        raise AssertionError("the first descent of the search differs from greedy")
+    if slots is None:
+        return False, steps, False
 
     written = [0, 0, 0, 0]
     for index, instruction in enumerate(program):
@@ -667,7 +712,7 @@ def allocate(program):
         instruction.a, instruction.b, instruction.c = [
             replace(operand, index=operand.source.dst_reg) if operand.kind == REG else operand
             for operand in instruction.operands()]
-    return None
+    return True, steps, blocked is None
 
 
 @dataclass
@@ -676,7 +721,8 @@ class Program:
     needed: int                        # instructions the state asks for, moves included
     overflow: bool
     reason: object = None              # "length" or "slot"
-    blocked_at: object = None          # instruction with no free slot
+    steps: int = 0                     # slot search steps
+    greedy: bool = False               # placed by the first descent
 
     @property
     def length(self):
@@ -687,10 +733,10 @@ def expand(stage0, stage1, control):
     program = assemble(stage0, stage1, control)
     if len(program) > PROGRAM_SIZE:
         return Program([], len(program), True, "length")
-    blocked = allocate(program)
-    if blocked is not None:
-        return Program([], len(program), True, "slot", blocked)
-    return Program(program, len(program), False)
+    placed, steps, greedy = allocate(program)
+    if not placed:
+        return Program([], len(program), True, "slot", steps)
+    return Program(program, len(program), False, None, steps, greedy)
 
 
 # EXECUTION
@@ -902,6 +948,8 @@ def command_program(arguments):
             print(f"{index:2d}  slot {instruction.slot}  {instruction_text(instruction)}")
         if program.overflow:
             print(f"overflow ({program.reason}), {program.needed} instructions")
+        else:
+            print(f"slots in {program.steps} search steps, {'greedy' if program.greedy else 'after going back'}")
         return
     print("\n".join(program_lines(arguments.stage0, arguments.stage1, arguments.control, program)))
 

@@ -279,12 +279,19 @@ def directed_states():
         (both(model.MODULATE, model.TEXTURE, model.CONSTANT, constant=2), both(model.REPLACE, model.CURRENT),
          control_word(fog_enable=1)),
 
-        # Overflow by length (two INTERPOLATE stages and fog) and by slot
+        # Overflow by length (two INTERPOLATE stages and fog)
         (interpolate, interpolate, control_word(fog_enable=1, function=model.GREATER)),
+
+        # Placed only by the slot search: greedy's example (14 steps) and the worst case (24 steps)
         (stage_word(model.REPLACE, model.DIFFUSE, 0, 0, model.ADDSIGNED, model.DIFFUSE, model.TEXTURE),
          stage_word(model.INTERPOLATE, model.TEXTURE, model.CURRENT, model.CURRENT,
                     model.REPLACE, model.CURRENT),
          control_word()),
+        (stage_word(model.REPLACE, model.TEXTURE, 0, 0, model.INTERPOLATE, model.TEXTURE, model.TEXTURE,
+                    model.DIFFUSE),
+         stage_word(model.INTERPOLATE, model.TEXTURE, model.CURRENT, model.CURRENT,
+                    model.INTERPOLATE, model.TEXTURE, model.DIFFUSE, model.TEXTURE),
+         control_word(texture0=(4, 0), diffuse=(0, 0), texture1=(4, 0))),
     ]
 
 

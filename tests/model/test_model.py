@@ -346,17 +346,6 @@ def test_interpolate_both_stages_with_fog_overflow():
     assert program.overflow and program.reason == "length" and program.needed == 23
 
 
-def test_slot_overflow():
-    # Stage 0 REPLACE(DIFFUSE) / ADDSIGNED(DIFFUSE, TEXTURE) puts s_r, s_g, s_b and x_a in
-    # slots 0 to 3. Stage 1 INTERPOLATE(TEXTURE, CURRENT, CURRENT alpha) reads s_a with each
-    # of s_r, s_g, s_b, so s_a must avoid banks 0 to 2, and it reads x_a in bank 3.
-    stage0 = 1 | 1 << 4 | 4 << 16 | 1 << 20 | 0 << 22
-    stage1 = 5 | 0 << 4 | 2 << 6 | 2 << 8 | 1 << 16 | 2 << 20
-    program = model.expand(stage0, stage1, model.RESET_CONTROL)
-    assert program.overflow and program.reason == "slot" and program.blocked_at == 4
-    assert program.needed == 12 and program.length == 0
-
-
 # EXECUTION
 
 def group_beats(pixels):
