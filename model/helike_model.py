@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import sys
 from dataclasses import dataclass, replace
 from fractions import Fraction
@@ -33,6 +34,7 @@ DST_NONE, DST_REG, DST_OUT = range(3)
 SHARED_ZERO, SHARED_ONE, SHARED_HALF, SHARED_TWO = range(4)
 SHARED_FOG_SCALE, SHARED_FOG_OFFSET, SHARED_FOG_RED = 4, 5, 6
 PROGRAM_SIZE = 16
+SEARCH_STEPS = 32                      # worst case 24 (doc/counts.rst) with a margin of 8
 
 KIND_NAMES = ["REG", "UNORM8", "FP16", "CONST", "SHARED"]
 COMPONENT_NAMES = "rgba"
@@ -220,6 +222,7 @@ def alpha_compare(function, value, reference):
 
 # UNPACK
 
+@functools.lru_cache(maxsize=256)
 def unpack_unorm8(byte):
     if byte == 0:
         return 0
@@ -391,6 +394,7 @@ class Instruction:
     export: object = None              # output component, or None for a register result
     saturate: int = 0
     alpha_test: int = 0
+    bounded: int = 0                   # result that must lie in [0, 1] when read
     slot: int = 0
     dst_reg: int = 0
     deps: int = 0
@@ -446,20 +450,38 @@ def argument(stage, config, inputs, current, source, component):
     return Operand(CONST, 0, 4 * config.constant + component)
 
 
+def read_arguments(op, arg1, arg2, factor):
+    if op == REPLACE:
+        return (arg1,)
+    if op == INTERPOLATE:
+        return (arg1, arg2, factor)
+    return (arg1, arg2)
+
+
+def stage_saturate(op, arguments):
+    if op in (ADD, ADDSIGNED):
+        return 1
+    return int(any(operand.kind in (FP16, CONST) for operand in arguments))
+
+
 def combine(op, arg1, arg2, factor):
     if op == REPLACE:
-        return [Instruction(arg1, ONE, NEGATIVE_ZERO)]
-    if op == MODULATE:
-        return [Instruction(arg1, arg2, NEGATIVE_ZERO)]
-    if op == ADD:
-        return [Instruction(arg1, ONE, arg2)]
-    if op == ADDSIGNED:
+        part = [Instruction(arg1, ONE, NEGATIVE_ZERO)]
+    elif op == MODULATE:
+        part = [Instruction(arg1, arg2, NEGATIVE_ZERO)]
+    elif op == ADD:
+        part = [Instruction(arg1, ONE, arg2)]
+    elif op == ADDSIGNED:
         first = Instruction(arg1, ONE, arg2)
-        return [first, Instruction(register(first), ONE, NEGATIVE_HALF)]
-    if op == INTERPOLATE:
+        part = [first, Instruction(register(first), ONE, NEGATIVE_HALF)]
+    elif op == INTERPOLATE:
         first = Instruction(arg1, ONE, arg2.negated())
-        return [first, Instruction(register(first), factor, arg2)]
-    raise ValueError(f"no template for op {op}")
+        part = [first, Instruction(register(first), factor, arg2)]
+    else:
+        raise ValueError(f"no template for op {op}")
+    part[-1].saturate = stage_saturate(op, read_arguments(op, arg1, arg2, factor))
+    part[-1].bounded = 1
+    return part
 
 
 def dot3(arg1, arg2):
@@ -467,7 +489,7 @@ def dot3(arg1, arg2):
     v = [Instruction(arg2(component), TWO, NEGATIVE_ONE) for component in range(3)]
     p = Instruction(register(u[0]), register(v[0]), NEGATIVE_ZERO)
     q = Instruction(register(u[1]), register(v[1]), register(p))
-    result = Instruction(register(u[2]), register(v[2]), register(q), saturate=1)
+    result = Instruction(register(u[2]), register(v[2]), register(q), saturate=1, bounded=1)
     return u + v + [p, q, result]
 
 
@@ -557,8 +579,8 @@ def assemble(stage0, stage1, control):
     if not inputs.fog_enable:
         if dot:
             for component in range(4):
-                program.append(Instruction(register(results[0]), ONE, NEGATIVE_ZERO,
-                                           export=component, alpha_test=int(component == 3)))
+                program.append(Instruction(register(results[0]), ONE, NEGATIVE_ZERO, export=component,
+                                           alpha_test=int(component == 3), bounded=1))
         else:
             for component in range(4):
                 results[component].export = component
@@ -567,28 +589,32 @@ def assemble(stage0, stage1, control):
 
     # Alpha export with fog
     if dot:
-        program.append(Instruction(register(results[0]), ONE, NEGATIVE_ZERO, export=3, alpha_test=1))
+        program.append(Instruction(register(results[0]), ONE, NEGATIVE_ZERO, export=3, alpha_test=1, bounded=1))
     else:
         results[3].export = 3
         results[3].alpha_test = 1
 
     # Fog color subtracted
     fogged = []
-    if not dot and last.color_op in (REPLACE, MODULATE):
-        for component in range(3):
-            results[component].c = fog_color(component, negate=1)
-            fogged.append(results[component])
-    else:
-        for component in range(3):
-            fogged.append(Instruction(register(results[component]), ONE, fog_color(component, negate=1)))
-        program += fogged
+    appended = []
+    for component in range(3):
+        result = results[component]
+        if not dot and last.color_op in (REPLACE, MODULATE) and not result.saturate:
+            result.c = fog_color(component, negate=1)
+            result.bounded = 0
+            fogged.append(result)
+        else:
+            subtraction = Instruction(register(result), ONE, fog_color(component, negate=1))
+            appended.append(subtraction)
+            fogged.append(subtraction)
+    program += appended
 
     # Fog factor and blend
     factor = Instruction(input_operand(inputs.fog, 0), FOG_SCALE, FOG_OFFSET, saturate=1)
     program.append(factor)
     for component in range(3):
         program.append(Instruction(register(fogged[component]), register(factor),
-                                   fog_color(component), export=component))
+                                   fog_color(component), export=component, bounded=1))
     return insert_moves(program)
 
 
@@ -598,37 +624,81 @@ def read_lists(program):
             for instruction in program]
 
 
-def choose_slots(reads, exports):
-    """Slots in program order from the register sources of each instruction.
-
-    Returns (slots, blocked), where blocked is the first instruction with no free slot or None.
-    """
+def readers_of(reads):
     readers = [[] for _ in reads]
     for later, sources in enumerate(reads):
         for source in sources:
             readers[source].append(later)
+    return readers
 
+
+def candidates(index, slots, reads, readers, exports):
+    """Slots open to instruction index, in the order tried, given the slots of the instructions before it."""
+    blocked = {slots[source] for source in reads[index]}
+    if not exports[index]:
+        for later in readers[index]:
+            blocked |= {slots[source] for source in reads[later] if source < index}
+    start = (slots[index - 1] + 1) & 3 if index else 0
+    return [(start + step) & 3 for step in range(4) if (start + step) & 3 not in blocked]
+
+
+def choose_slots(reads, exports):
+    """Greedy slots in program order, each instruction taking its first candidate.
+
+    Returns (slots, blocked), where blocked is the first instruction with no candidate or None.
+    """
+    readers = readers_of(reads)
     slots = []
-    for index, sources in enumerate(reads):
-        blocked = {slots[source] for source in sources}
-        if not exports[index]:
-            for later in readers[index]:
-                blocked |= {slots[source] for source in reads[later] if source < index}
-
-        start = (slots[-1] + 1) & 3 if slots else 0
-        free = [(start + step) & 3 for step in range(4) if (start + step) & 3 not in blocked]
+    for index in range(len(reads)):
+        free = candidates(index, slots, reads, readers, exports)
         if not free:
             return slots, index
         slots.append(free[0])
     return slots, None
 
 
+def search_slots(reads, exports, limit=None):
+    """Depth-first slot search, one step per placement or per step back.
+
+    Returns (slots, steps, exhausted). slots is None when the search goes back from the first
+    instruction (exhausted) or reaches limit steps without an assignment.
+    """
+    readers = readers_of(reads)
+    count = len(reads)
+    slots = []
+    open_slots = [candidates(0, slots, reads, readers, exports)] + [None] * count
+    tried = [0] * (count + 1)
+    index = 0
+    steps = 0
+    while index < count:
+        if limit is not None and steps >= limit:
+            return None, steps, False
+        steps += 1
+        if tried[index] < len(open_slots[index]):
+            slots.append(open_slots[index][tried[index]])
+            tried[index] += 1
+            index += 1
+            if index < count:
+                open_slots[index] = candidates(index, slots, reads, readers, exports)
+                tried[index] = 0
+        elif index == 0:
+            return None, steps, True
+        else:
+            index -= 1
+            slots.pop()
+    return slots, steps, False
+
+
 def allocate(program):
-    """Choose slots and registers. Returns the index of an instruction with no free slot, or None."""
+    """Choose slots and registers. Returns (placed, steps, greedy)."""
     reads = read_lists(program)
-    slots, blocked = choose_slots(reads, [instruction.export is not None for instruction in program])
-    if blocked is not None:
-        return blocked
+    exports = [instruction.export is not None for instruction in program]
+    slots, steps, _ = search_slots(reads, exports, SEARCH_STEPS)
+    greedy, blocked = choose_slots(reads, exports)
+    if blocked is None and (slots != greedy or steps != len(program)):
+        raise AssertionError("the first descent of the search differs from greedy")
+    if slots is None:
+        return False, steps, False
 
     written = [0, 0, 0, 0]
     for index, instruction in enumerate(program):
@@ -642,7 +712,7 @@ def allocate(program):
         instruction.a, instruction.b, instruction.c = [
             replace(operand, index=operand.source.dst_reg) if operand.kind == REG else operand
             for operand in instruction.operands()]
-    return None
+    return True, steps, blocked is None
 
 
 @dataclass
@@ -651,7 +721,8 @@ class Program:
     needed: int                        # instructions the state asks for, moves included
     overflow: bool
     reason: object = None              # "length" or "slot"
-    blocked_at: object = None          # instruction with no free slot
+    steps: int = 0                     # slot search steps
+    greedy: bool = False               # placed by the first descent
 
     @property
     def length(self):
@@ -662,10 +733,10 @@ def expand(stage0, stage1, control):
     program = assemble(stage0, stage1, control)
     if len(program) > PROGRAM_SIZE:
         return Program([], len(program), True, "length")
-    blocked = allocate(program)
-    if blocked is not None:
-        return Program([], len(program), True, "slot", blocked)
-    return Program(program, len(program), False)
+    placed, steps, greedy = allocate(program)
+    if not placed:
+        return Program([], len(program), True, "slot", steps)
+    return Program(program, len(program), False, None, steps, greedy)
 
 
 # EXECUTION
@@ -698,6 +769,14 @@ def operand_value(operand, temporaries, attributes, constants, shared):
     return value
 
 
+class RangeViolation(AssertionError):
+    """A stage result or export outside [0, 1] where the saturate rule says it cannot be."""
+
+
+def in_unit_range(word):
+    return not is_nan(word) and not word & SIGN and word <= FP32_ONE
+
+
 def run_pixel(program, attributes, constants, registers):
     """Run the program for one pixel. Returns the four exported FP32 values and the alpha test result."""
     function = (registers[2] >> 24) & 7
@@ -711,6 +790,10 @@ def run_pixel(program, attributes, constants, registers):
         result = fma(a, b, c)
         if instruction.saturate:
             result = saturate(result)
+
+        # Raised, not asserted, so that the check also runs under python -O.
+        if (instruction.bounded or instruction.export is not None) and not in_unit_range(result):
+            raise RangeViolation(f"{instruction_text(instruction)} gives {result:08x}")
         if instruction.export is None:
             temporaries[instruction.dst_reg] = result
         else:
@@ -865,6 +948,8 @@ def command_program(arguments):
             print(f"{index:2d}  slot {instruction.slot}  {instruction_text(instruction)}")
         if program.overflow:
             print(f"overflow ({program.reason}), {program.needed} instructions")
+        else:
+            print(f"slots in {program.steps} search steps, {'greedy' if program.greedy else 'after going back'}")
         return
     print("\n".join(program_lines(arguments.stage0, arguments.stage1, arguments.control, program)))
 
