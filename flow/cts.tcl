@@ -11,8 +11,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 # MACRO CLOCK PINS
 # The tree builder gave the macros a short branch of their own, which clocked them well ahead of the flops.
-# Their clock pins are taken off the clock before the tree is built, and each is hung afterwards on a buffer of
-# its own, driven from the same net as the nearest leaf buffer of the flops' tree.
+# Their clock pins are taken off the clock before the tree is built, and each is hung afterwards on a leaf buffer
+# of its own (MACRO CLOCK TAPS).
 set block [ord::get_db_block]
 set root_net [[$block findBTerm clk] getNet]
 set macro_clock_terms {}
@@ -36,6 +36,13 @@ if {[llength $macro_clock_terms] != $macro_clock_pins} {
 set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 
+# MACRO CLOCK TAPS
+# Each macro clock pin gets a leaf buffer of its own at the pin, fed from an ungated net of the tree in its own
+# half: the branch that clocks the south lanes' gate for the A macros, the north one for the B macros, either for
+# the spine's macros. Sharing that branch with the lanes keeps the derates of the lane-to-macro paths on a common
+# path. The north lanes sit behind their gate, so the ungated north branch ends at the register file's gates at
+# the B macros' read pins, 70 to 90 um below their clock pins. A tap that far away gets a drive buffer of its own
+# beside it, so that the long wire loads neither the tap nor the gates on it.
 proc net_driver {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} { return [$term getInst] }
@@ -43,109 +50,262 @@ proc net_driver {net} {
   return NULL
 }
 
-# Each macro's clock pin gets a buffer of its own beside it, joined to the nearest tap. A tap is the input
-# net of a leaf (a tree buffer that drives flops but no other tree buffer), or the clock net of a clock gate,
-# in both cases reached from the clock port through tree buffers alone. A macro's buffer and its wire came
-# out 31 to 48 ps after the tap on the routed block at SS, against about 22 ps for a leaf buffer and its
-# flops, so taps are sought 20 ps ahead of the median leaf input. Each tap within 30 ps of that is scored by
-# its distance from it plus 0.2 ps for each micron to the macro, and a net takes at most two macros. A hard
-# window of 12 ps once left a macro 252 um from its tap (400.8 ps). An earlier macro clock also eases the 50 ps
-# hold at the macro inputs. The gates count because
-# the register file's read captures sit behind gates beside the macros: with leaves alone the nearest tap lay
-# up to 209 um from a macro, which was then clocked at 398 ps against 321 ps at the latest flop.
-set tree_cells [concat $clock_buffers $clock_root_buffer]
-set gate_cells [lsort -unique [lmap cell [get_lib_cells *] {
-  if {![get_property $cell is_clock_gate]} continue
-  get_name $cell
-}]]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
 proc pin_arrival {inst pin} {
   return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
 }
 
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set tree_cells [concat $clock_buffers $clock_root_buffer]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Flop window and leaf stage
+set flop_arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival] && abs($arrival) < 1e6} { lappend flop_arrivals $arrival }
+}
+set flop_arrivals [lsort -real $flop_arrivals]
+set target [expr {([lindex $flop_arrivals 0] + [lindex $flop_arrivals end]) / 2.0}]
+
+# Half branches
+set die [$block getDieArea]
+set spine_south [expr {[$die yCenter] - [ord::microns_to_dbu [expr {$spine_height / 2}]]}]
+set spine_north [expr {[$die yCenter] + [ord::microns_to_dbu [expr {$spine_height / 2}]]}]
+set branches {}
+foreach half {south north} {
+  set gates [get_cells u_lane_gate_$half*]
+  if {[llength $gates] != 1} { error "cts: [llength $gates] lane gates of the $half half, 1 expected" }
+  set gate [$block findInst [get_full_name $gates]]
+  dict set branches [[[$gate findITerm CLK] getNet] getName] $half
+}
+
+# Taps: every net of the tree that the clock port reaches through tree buffers alone
 set taps {}
-set leaf_arrivals {}
-set leaf_masters {}
+set leaf_stages {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [net_driver $net]
   if {$driver eq "NULL" || [[$driver getMaster] getName] ni $tree_cells} continue
-  set input_net [[$driver findITerm A] getNet]
-  set upstream $input_net
-  set ungated 1
+  set half ""
+  set upstream $net
   while {[llength [$upstream getBTerms]] == 0} {
+    if {$half eq "" && [dict exists $branches [$upstream getName]]} { set half [dict get $branches [$upstream getName]] }
     set parent [net_driver $upstream]
-    if {$parent eq "NULL" || [[$parent getMaster] getName] ni $tree_cells} { set ungated 0; break }
+    if {$parent eq "NULL" || [[$parent getMaster] getName] ni $tree_cells} { set half gated; break }
     set upstream [[$parent findITerm A] getNet]
   }
-  if {!$ungated} continue
-  set drives_flops 0
-  set drives_tree 0
+  if {$half eq "gated"} continue
+  set points [list [$driver getLocation]]
+  set flop_arrival ""
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} continue
-    set inst [$term getInst]
-    set master [$inst getMaster]
-    if {[$master getName] in $gate_cells} {
-      lappend taps [list $net [pin_arrival $inst CLK] {*}[$inst getLocation]]
-    } elseif {[$master getName] in $tree_cells} {
-      set drives_tree 1
-    } elseif {[$master isSequential] && ![$master isBlock]} {
-      set drives_flops 1
+    lappend points [[$term getInst] getLocation]
+    set master [[$term getInst] getMaster]
+    if {$flop_arrival eq "" && [$master isSequential] && ![$master isBlock]} {
+      set flop_arrival [pin_arrival [$term getInst] [[$term getMTerm] getName]]
     }
   }
-  if {$drives_flops && !$drives_tree} {
-    set arrival [pin_arrival $driver A]
-    lappend taps [list $input_net $arrival {*}[$driver getLocation]]
-    lappend leaf_arrivals $arrival
-    dict incr leaf_masters [[$driver getMaster] getName]
-  }
+  if {$flop_arrival ne ""} { lappend leaf_stages [expr {$flop_arrival - [pin_arrival $driver A]}] }
+  lappend taps [list $net $half [pin_arrival $driver Y] $points]
 }
-if {![llength $leaf_arrivals]} { error "cts: no ungated leaf buffer found" }
-set leaf_arrivals [lsort -real $leaf_arrivals]
-set tap_arrival [lindex $leaf_arrivals [expr {[llength $leaf_arrivals] / 2}]]
-set tap_master [[ord::get_db] findMaster [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_masters] 0]]
-set tap_arrival [expr {$tap_arrival - 20.0}]
-set tap_window 30.0               ;# ps
-set wire_penalty 0.2              ;# ps per um
-set taps_per_net 2
-puts "MACRO CLOCK [llength $taps] taps, within $tap_window ps of [format %.1f $tap_arrival] ps, buffer [$tap_master getName]"
+if {![llength $leaf_stages]} { error "cts: no leaf of ungated flops found" }
+set leaf_stage [median $leaf_stages]
+puts [format "MACRO CLOCK %d taps, flops %.1f to %.1f ps, target %.1f ps, leaf stage %.1f ps" [llength $taps] \
+  [lindex $flop_arrivals 0] [lindex $flop_arrivals end] $target $leaf_stage]
 
-set index 0
-set taken {}
-foreach term $macro_clock_terms {
+# Choice of tap
+# A macro's arrival is foretold as the tap's, one leaf stage for its buffer, a second one for a drive buffer, and
+# a price for the wire. Once all are hung, each macro's own error is measured and its tap chosen again with it.
+set macro_buffer BUFx12_ASAP7_75t_L  ;# the macro pin alone is 25 fF
+set drive_reach 20.0                 ;# um; a tap further away gets a drive buffer
+set wire_price 0.2                   ;# ps per um, foretold
+set arrival_band 8.0                 ;# ps either side of the target that cost nothing
+set reach_price 0.1                  ;# ps per um, so that a near tap wins inside the band
+set taps_per_net 2
+set macro_tolerance 6.0              ;# ps from the target before a tap is chosen again
+set correction_rounds 3
+set buffer_reach 10.0                ;# um from the pin to its leaf buffer
+
+proc macro_half {term} {
+  global spine_south spine_north
+  lassign [$term getAvgXY] found x y
+  if {$y < $spine_south} { return south }
+  if {$y > $spine_north} { return north }
+  return spine
+}
+
+proc tap_reach {term points} {
   lassign [$term getAvgXY] found pin_x pin_y
   set nearest ""
-  foreach tap $taps {
-    lassign $tap tap_net arrival x y
-    if {abs($arrival - $tap_arrival) > $tap_window} continue
-    if {[dict exists $taken [$tap_net getName]] && [dict get $taken [$tap_net getName]] >= $taps_per_net} continue
+  foreach point $points {
+    lassign $point x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    set score [expr {abs($arrival - $tap_arrival) + $wire_penalty * [ord::dbu_to_microns $distance]}]
-    if {$nearest eq "" || $score < $best_score} {
-      set nearest $tap_net
-      set best $distance
-      set best_score $score
-      set nearest_arrival $arrival
-    }
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $x $y] }
   }
-  if {$nearest eq ""} { error "cts: no clock tap for [[$term getInst] getName]" }
-  dict incr taken [$nearest getName]
-  set buffer [odb::dbInst_create $block $tap_master macro_clkbuf_$index]
-  set net [odb::dbNet_create $block macro_clknet_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $nearest
-  [$buffer findITerm Y] connect $net
-  $term connect $net
-  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  puts "MACRO CLOCK [[$term getInst] getName]/[[$term getMTerm] getName] on [$nearest getName]\
-    ([format %.1f $nearest_arrival] ps), [ord::dbu_to_microns $best] um"
+  return $nearest
+}
+
+proc foretold_arrival {arrival reach} {
+  global drive_reach wire_price leaf_stage
+  set microns [ord::dbu_to_microns $reach]
+  set stages [expr {$microns > $drive_reach ? 2 : 1}]
+  return [expr {$arrival + $stages * $leaf_stage + $wire_price * $microns}]
+}
+
+proc choose_tap {index term error} {
+  global taps target taken taps_per_net arrival_band reach_price measured
+  set half [macro_half $term]
+  set best ""
+  foreach tap $taps {
+    lassign $tap net tap_half arrival points
+    if {$half ne "spine" && $tap_half ne $half} continue
+    if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $taps_per_net} continue
+    lassign [tap_reach $term $points] reach x y
+    set foretold [expr {[foretold_arrival $arrival $reach] + $error}]
+    if {[dict exists $measured $index [$net getName]]} { set foretold [dict get $measured $index [$net getName]] }
+    set miss [expr {abs($foretold - $target)}]
+    set score [expr {max(0.0, $miss - $arrival_band) + $reach_price * [ord::dbu_to_microns $reach]}]
+    if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $net $arrival $reach $x $y] }
+  }
+  if {$best eq ""} { error "cts: no clock tap in the $half half for [[$term getInst] getName]" }
+  return [lrange $best 1 end]
+}
+
+proc hang_macro {index term tap} {
+  global block macro_buffer drive_reach taken
+  lassign $tap net arrival reach tap_x tap_y
+  set master [[ord::get_db] findMaster $macro_buffer]
+  lassign [$term getAvgXY] found pin_x pin_y
+  set leaf [odb::dbInst_create $block $master macro_clkbuf_$index]
+  set leaf_net [odb::dbNet_create $block macro_clknet_$index]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm Y] connect $leaf_net
+  $term connect $leaf_net
+  $leaf setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $leaf setPlacementStatus PLACED
+  set cells [list $leaf]
+  if {[ord::dbu_to_microns $reach] > $drive_reach} {
+    set drive [odb::dbInst_create $block $master macro_clkdrive_$index]
+    set drive_net [odb::dbNet_create $block macro_clkdrivenet_$index]
+    $drive_net setSigType CLOCK
+    [$drive findITerm A] connect $net
+    [$drive findITerm Y] connect $drive_net
+    [$leaf findITerm A] connect $drive_net
+    $drive setLocation $tap_x $tap_y
+    $drive setPlacementStatus PLACED
+    lappend cells $drive
+  } else {
+    [$leaf findITerm A] connect $net
+  }
+  dict incr taken [$net getName]
+  return $cells
+}
+
+proc unhang_macro {term cells net} {
+  global taken
+  foreach cell $cells {
+    foreach inst_term [$cell getITerms] {
+      set inst_net [$inst_term getNet]
+      if {$inst_net eq "NULL" || [$inst_term getSigType] in {POWER GROUND}} continue
+      $inst_term disconnect
+      if {[string match macro_clk* [$inst_net getName]]} { odb::dbNet_destroy $inst_net }
+    }
+    odb::dbInst_destroy $cell
+  }
+  dict incr taken [$net getName] -1
+}
+
+set taken {}
+set hung {}
+set measured {}
+set index 0
+foreach term $macro_clock_terms {
+  set tap [choose_tap $index $term 0.0]
+  dict set hung $index [list $term $tap [hang_macro $index $term $tap] 0.0]
   incr index
 }
 global_connect
 detailed_placement
+estimate_parasitics -placement
+
+# Each macro's arrival is measured on every tap it has been hung on. One outside the tolerance is moved with its
+# own error, for a few rounds at most, and each ends on the best tap it was measured on.
+proc measure_macros {} {
+  global hung measured
+  dict for {index entry} $hung {
+    lassign $entry term tap
+    dict set measured $index [[lindex $tap 0] getName] [pin_arrival [$term getInst] [[$term getMTerm] getName]]
+  }
+}
+
+proc named_tap {term name} {
+  global taps
+  foreach tap $taps {
+    lassign $tap net half arrival points
+    if {[$net getName] ne $name} continue
+    lassign [tap_reach $term $points] reach x y
+    return [list $net $arrival $reach $x $y]
+  }
+  error "cts: no clock tap named $name"
+}
+
+proc move_macro {index tap error} {
+  global hung
+  lassign [dict get $hung $index] term old_tap cells
+  unhang_macro $term $cells [lindex $old_tap 0]
+  dict set hung $index [list $term $tap [hang_macro $index $term $tap] $error]
+}
+
+for {set round 0} {$round <= $correction_rounds} {incr round} {
+  measure_macros
+  set moved 0
+  dict for {index entry} $hung {
+    lassign $entry term tap
+    lassign $tap net arrival reach
+    set pin_arrival [dict get $measured $index [$net getName]]
+    if {abs($pin_arrival - $target) <= $macro_tolerance} continue
+    if {$round == $correction_rounds} {
+      set best [lindex [lsort -real -index 1 [lmap {name time} [dict get $measured $index] {
+        list $name [expr {abs($time - $target)}]
+      }]] 0 0]
+      if {$best eq [$net getName]} continue
+      move_macro $index [named_tap $term $best] 0.0
+    } else {
+      set error [expr {$pin_arrival - [foretold_arrival $arrival $reach]}]
+      dict incr taken [$net getName] -1
+      set tap [choose_tap $index $term $error]
+      dict incr taken [$net getName]
+      if {[[lindex $tap 0] getName] eq [$net getName]} continue
+      move_macro $index $tap $error
+    }
+    incr moved
+  }
+  puts "MACRO CLOCK round [expr {$round + 1}]: $moved macros moved"
+  if {!$moved} break
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+dict for {index entry} $hung {
+  lassign $entry term tap cells error
+  lassign $tap net arrival reach
+  set leaf [lindex $cells 0]
+  lassign [$term getAvgXY] found pin_x pin_y
+  set box [$leaf getBBox]
+  set buffer_distance [ord::dbu_to_microns [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]]
+  set name [[$term getInst] getName]/[[$term getMTerm] getName]
+  puts [format "MACRO CLOCK %-30s %-5s on %-24s %6.1f ps, %5.1f um, %s, buffer %4.1f um from the pin, %6.1f ps" \
+    $name [macro_half $term] [$net getName] $arrival [ord::dbu_to_microns $reach] \
+    [expr {[llength $cells] > 1 ? "driven" : "direct"}] $buffer_distance \
+    [pin_arrival [$term getInst] [[$term getMTerm] getName]]]
+  if {$buffer_distance > $buffer_reach} { error "cts: the leaf buffer of $name lies $buffer_distance um from its pin" }
+}
 
 # SCAN CHAIN ORDER
 source flow/scan_order.tcl
