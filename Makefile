@@ -60,7 +60,8 @@ $(OUT)/floorplan.odb: $(OUT)/floorplan.stamp
 
 # PLACEMENT AND SCAN CHAINS
 $(OUT)/place.stamp: $(OUT)/floorplan.odb FORCE
-	$(call stamp,$(OUT)/floorplan.odb flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc)
+	$(call stamp,$(OUT)/floorplan.odb flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
+	  constraints/func.sdc)
 
 $(OUT)/place.odb: $(OUT)/place.stamp
 	$(call run_logged,place,$(LAYOUT) flow/place.tcl)

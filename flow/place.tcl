@@ -25,6 +25,9 @@ repair_timing -setup -setup_margin $placed_setup_margin
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
+
+# SPARE CELLS
+source flow/spares.tcl
 check_placement -verbose
 
 # REPORTS

@@ -23,14 +23,15 @@ proc is_repeater {inst} {
   return [regexp {^(BUF|INV)x} [[$inst getMaster] getName]]
 }
 
-# Repeaters left without a load are removed, back to the first cell that still drives something.
+# Repeaters left without a load are removed, back to the first cell that still drives something. Spare buffers
+# and inverters have no load either, and are kept by their dont_touch.
 proc remove_unloaded_repeaters {block} {
   set removed 0
   set again 1
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![is_repeater $inst] || [[$inst getMaster] isBlock]} continue
+      if {![is_repeater $inst] || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
       set output [$inst findITerm Y]
       set net [$output getNet]
       if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue

@@ -74,4 +74,23 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* D
 set place_density 0.70
 set placed_setup_margin 0
 set scan_chain_count 16
+
+# SPARE CELLS
+# One cluster on a 20 um grid over the rows, and one every 10 um up the spine. AO22 stands in for a MUX2, which
+# the kit lacks; with a spare inverter it makes one. The flop is the scan flop that the swap uses.
+set spare_prefix spare_
+set spare_pitch 20.0               ;# um
+set spare_spine_pitch 10.0         ;# um, cluster rows in the spine
+set spare_reach {9.0 4.0}          ;# um each way from a cluster's centre, x and y
+set spare_cluster {
+  TIELOx1_ASAP7_75t_R tielo 1
+  SDFHx1_ASAP7_75t_R flop 1
+  AOI22x1_ASAP7_75t_R aoi 2
+  AO22x1_ASAP7_75t_R ao 2
+  NAND2x1_ASAP7_75t_R nand 3
+  NOR2x1_ASAP7_75t_R nor 3
+  BUFx2_ASAP7_75t_R buf 1
+  INVx1_ASAP7_75t_R inv 3
+  TIEHIx1_ASAP7_75t_R tiehi 1
+}
 set ::scan_en_free 1
