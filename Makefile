@@ -20,7 +20,7 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(foreach macro,fakeregfile_128x64 fakeram_256x128 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
 
-.PHONY: synth floorplan place early picture check-floorplan check-floorplan-bad clean FORCE
+.PHONY: synth floorplan place early picture check-floorplan check-floorplan-bad check-floorplan-spare-bad clean FORCE
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/floorplan.odb
 place: $(OUT)/place.odb
@@ -289,6 +289,16 @@ check-floorplan-bad: $(OUT)/place.odb
 	  grep -E '^(FAIL|ERROR)' $(OUT)/place_pin_moved.txt; grep -q '^FAIL chain_pairs' $(OUT)/place_pin_moved.txt; \
 	fi
 
+# A spare flop renamed without the prefix must fail the scan check: it is on no chain and its enable is tied.
+SPARE_FLOP ?= spare_00_flop0
+check-floorplan-spare-bad: $(OUT)/place.odb
+	$(PYTHON) tests/cases/rename_instance.py $(OUT)/place.def $(OUT)/place_spare_renamed.def $(SPARE_FLOP) extra_flop
+	@if $(FLOORPLAN_CHECK) --def $(OUT)/place_spare_renamed.def > $(OUT)/place_spare_renamed.txt; then \
+	  cat $(OUT)/place_spare_renamed.txt; echo "the check passed a spare flop without the prefix"; exit 1; \
+	else \
+	  grep -E '^(FAIL|ERROR)' $(OUT)/place_spare_renamed.txt; grep -q '^FAIL scan_chains: .*extra_flop' $(OUT)/place_spare_renamed.txt; \
+	fi
+
 # Constraints and taps before routing, on the placed DEF
 early: $(OUT)/place.odb
 	$(SIGNOFF) signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --early $(OUT)/place.def
@@ -499,7 +509,7 @@ check-vt-bad:
 
 # The steps that every landing must pass. The flow comes first, since it is the longest chain, and the other
 # steps run beside it under make -j.
-ci: gds early check-floorplan check-floorplan-bad signoff-function test-model test-seq test-lane test-smoke \
+ci: gds early check-floorplan check-floorplan-bad check-floorplan-spare-bad signoff-function test-model test-seq test-lane test-smoke \
     test-chain test-reset-x signoff-layout equivalence eco-layout signoff-eco-function eco-equivalence eco-bench \
     eco-bench-bad
 
@@ -508,7 +518,7 @@ ci: gds early check-floorplan check-floorplan-bad signoff-function test-model te
 # other, since side by side they outgrew the machine's memory (run r18).
 .PHONY: signoff-base-run signoff-eco-run
 signoff: gds views handoff check-views check-views-bad check-stack check-stack-bad check-floorplan check-floorplan-bad \
-    check-vt check-vt-bad test-scan test-reset-x test-chain check-clock check-clock-bad clock-corners equivalence \
+    check-floorplan-spare-bad check-vt check-vt-bad test-scan test-reset-x test-chain check-clock check-clock-bad clock-corners equivalence \
     eco-checks eco-equivalence eco-equivalence-unpatched eco-bench eco-bench-bad
 	$(MAKE) --no-print-directory -j1 -k signoff-base-run signoff-eco-run
 

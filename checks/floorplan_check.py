@@ -8,7 +8,7 @@ import sys
 
 ORIENTATIONS = {"N": "R0", "FN": "MY"}
 WANTED_SETTINGS = ["target_utilization", "aspect_ratio", "macro_halo", "min_routing_layer",
-                   "max_routing_layer", "scan_chain_count"]
+                   "max_routing_layer", "scan_chain_count", "spare_prefix"]
 
 
 class CannotRun(Exception):
@@ -148,9 +148,22 @@ def check_outline(check, design, settings, cell_area, macro_sizes, macros):
     check.item("utilization", abs(utilization - target) <= 0.005,
                f"{100 * utilization:.2f}% from {cell_area:.0f} um2 of cells and {halo_area:.0f} um2 of macros "
                f"with halos in {width:.2f} x {height:.2f} um (target {100 * target:.0f}%)")
-    placed = sum(macro_sizes[c["master"]][0] * macro_sizes[c["master"]][1]
-                 for c in design["components"].values() if c["master"] in macro_sizes and not c["master"].startswith(("fake", "TAPCELL")))
-    print(f"NOTE placed standard cells {placed:.0f} um2, {100 * (placed + halo_area) / (width * height):.1f}% of the die with macro halos")
+    # The target is judged on the synthesized cells, which hold no spares. The placed figure is given with and
+    # without them.
+    prefix = settings["spare_prefix"]
+    placed, spare_area, spares = 0.0, 0.0, 0
+    for name, c in design["components"].items():
+        if c["master"] not in macro_sizes or c["master"].startswith(("fake", "TAPCELL")):
+            continue
+        area = macro_sizes[c["master"]][0] * macro_sizes[c["master"]][1]
+        placed += area
+        if name.startswith(prefix):
+            spare_area += area
+            spares += 1
+    die = width * height
+    print(f"NOTE placed standard cells {placed:.0f} um2, {100 * (placed + halo_area) / die:.2f}% of the die with macro "
+          f"halos; without the {spares} spares ({spare_area:.1f} um2) {placed - spare_area:.0f} um2, "
+          f"{100 * (placed - spare_area + halo_area) / die:.2f}%")
     ratio = height / width
     wanted = float(settings["aspect_ratio"])
     check.item("aspect_ratio", abs(ratio / wanted - 1) <= 0.005, f"height / width = {ratio:.4f} (target {wanted})")
@@ -275,6 +288,7 @@ def check_layers(check, design, settings):
 
 def check_chains(check, design, settings):
     components, nets = design["components"], design["nets"]
+    prefix = settings["spare_prefix"]
     pins_of = collections.defaultdict(dict)
     for net, pins in nets.items():
         for owner, pin in pins:
@@ -303,7 +317,10 @@ def check_chains(check, design, settings):
                     found += reached(output, seen)
         return found
 
-    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDF")}
+    # Spare flops stay off the chains, with SI and SE tied low, until a fix takes one, so they are counted
+    # apart. Only the prefix sets them apart: a flop without it must be on a chain.
+    spare_flops = {name for name, c in components.items() if c["master"].startswith("SDF") and name.startswith(prefix)}
+    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDF")} - spare_flops
     count = int(settings["scan_chain_count"])
     lengths, chained, faults = [], set(), []
     for chain in range(count):
@@ -335,7 +352,8 @@ def check_chains(check, design, settings):
         faults.append(f"{len(loose)} scan flops on no chain, as {sorted(loose)[0]}")
     if lengths and max(lengths) - min(lengths) > 1:
         faults.append(f"lengths {min(lengths)} to {max(lengths)}")
-    detail = f"{len(lengths)} of {count} chains, {min(lengths) if lengths else 0} to {max(lengths) if lengths else 0} flops"
+    detail = (f"{len(lengths)} of {count} chains, {min(lengths) if lengths else 0} to {max(lengths) if lengths else 0} flops, "
+              f"{len(spare_flops)} spare flops left out")
     check.item("scan_chains", not faults and len(lengths) == count, detail + (": " + "; ".join(faults[:4]) if faults else ""))
 
     enable = port_net.get("scan_en")
