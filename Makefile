@@ -85,7 +85,7 @@ $(OUT)/final_%.png: $(OUT)/final.def flow/picture.tcl
 picture: $(OUT)/place.png $(OUT)/final.png $(OUT)/final_units.png $(OUT)/final_clock.png
 
 # CLOCK TREE, ROUTING, ECO AND FINAL DATABASE
-.PHONY: cts route final gds eco check-clock check-clock-bad clock-corners
+.PHONY: cts route final gds eco check-clock check-clock-bad check-clock-spare-bad clock-corners
 cts: $(OUT)/cts.odb
 route: $(OUT)/route.odb
 eco: $(OUT)/eco.odb
@@ -266,6 +266,17 @@ check-clock-bad: $(LAYOUT_OUT)/final.def
 	  grep -E '^(FIGURE|PASS)' $(LAYOUT_OUT)/clock_bad.txt; echo "the clock check passed a skew limit of 0 ps"; exit 1; \
 	else \
 	  grep -E '^(FIGURE|FAIL|ERROR)' $(LAYOUT_OUT)/clock_bad.txt; grep -q '^FAIL clock_insertion: skew' $(LAYOUT_OUT)/clock_bad.txt; \
+	fi
+
+# A spare flop renamed without the prefix has no clock arrival and must fail the check.
+check-clock-spare-bad: $(LAYOUT_OUT)/final.def
+	$(PYTHON) tests/cases/rename_instance.py $(LAYOUT_OUT)/final.def $(LAYOUT_OUT)/final_spare_renamed.def $(SPARE_FLOP) extra_flop
+	@if CLOCK_DATABASE=$(LAYOUT_OUT)/final_spare_renamed.def $(CLOCK_CHECK) > $(LAYOUT_OUT)/clock_spare_bad.txt 2>&1; then \
+	  grep -E '^(CLOCK (spare|flops)|FIGURE|PASS)' $(LAYOUT_OUT)/clock_spare_bad.txt; \
+	  echo "the clock check passed a spare flop without the prefix"; exit 1; \
+	else \
+	  grep -E '^(CLOCK (spare|flop)|FAIL|ERROR)' $(LAYOUT_OUT)/clock_spare_bad.txt; \
+	  grep -q '^FAIL clock_insertion: 1 flop clock pins have no clock arrival' $(LAYOUT_OUT)/clock_spare_bad.txt; \
 	fi
 
 # EQUIVALENCE OF THE LAST LAYOUT NETLIST WITH THE RTL
@@ -518,7 +529,8 @@ ci: gds early check-floorplan check-floorplan-bad check-floorplan-spare-bad sign
 # other, since side by side they outgrew the machine's memory (run r18).
 .PHONY: signoff-base-run signoff-eco-run
 signoff: gds views handoff check-views check-views-bad check-stack check-stack-bad check-floorplan check-floorplan-bad \
-    check-floorplan-spare-bad check-vt check-vt-bad test-scan test-reset-x test-chain check-clock check-clock-bad clock-corners equivalence \
+    check-floorplan-spare-bad check-vt check-vt-bad test-scan test-reset-x test-chain check-clock check-clock-bad \
+    check-clock-spare-bad clock-corners equivalence \
     eco-checks eco-equivalence eco-equivalence-unpatched eco-bench eco-bench-bad
 	$(MAKE) --no-print-directory -j1 -k signoff-base-run signoff-eco-run
 

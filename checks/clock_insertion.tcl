@@ -80,10 +80,18 @@ set macro_names {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { dict set macro_names [$inst getName] 1 }
 }
+# Spare flops have their clock pin tied low until a fix takes one, so they are counted apart and not timed. Only
+# the prefix sets them apart: any other flop without a clock arrival fails.
 set flop_times {}
 set flops_off_tree {}
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[dict exists $macro_names [get_full_name [get_cells -of_objects $pin]]]} continue
+  set cell_name [get_full_name [get_cells -of_objects $pin]]
+  if {[dict exists $macro_names $cell_name]} continue
+  if {[string match $spare_prefix* $cell_name]} {
+    incr spare_flops
+    continue
+  }
   set time [arrival $pin]
   if {$time eq ""} {
     lappend flops_off_tree [get_full_name $pin]
@@ -113,6 +121,7 @@ foreach inst [$block getInsts] {
 # REPORT
 set failures {}
 puts "CLOCK database $database, clocks $parasitics, $corner"
+puts "CLOCK spare flops $spare_flops, off the tree and not counted"
 foreach entry [lsort -real -index 0 $macro_times] {
   puts [format "CLOCK macro %-36s %7.1f ps" [lindex $entry 1] [lindex $entry 0]]
 }

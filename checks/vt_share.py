@@ -15,8 +15,9 @@ def flavour(master):
     return None
 
 
-def count(path):
+def count(path, spare_prefix):
     counts = {"slvt": 0, "lvt": 0, "rvt": 0, "sram": 0, "macro": 0, "physical": 0}
+    spares = {"slvt": 0, "lvt": 0, "rvt": 0, "sram": 0}
     inside = False
     seen = None
     with open(path) as handle:
@@ -40,18 +41,22 @@ def count(path):
                 continue
             kind = flavour(master)
             counts[kind if kind else "macro"] += 1
+            if kind and words[1].startswith(spare_prefix):
+                spares[kind] += 1
     if seen is None:
         raise SystemExit(f"{path}: no COMPONENTS section")
-    return counts
+    return counts, spares
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--limit", type=float, default=35.0)
+    parser.add_argument("--spare-prefix", default="spare_", help="instance prefix of the spare cells")
     args = parser.parse_args()
 
-    counts = count(args.def_file)
+    # Spares are logic cells of the layout and count in the share. The share without them is printed too.
+    counts, spares = count(args.def_file, args.spare_prefix)
     logic = counts["slvt"] + counts["lvt"] + counts["rvt"] + counts["sram"]
     if logic == 0:
         print(f"FAIL {args.def_file}: no logic cells found")
@@ -60,6 +65,13 @@ def main():
     print(f"logic cells {logic}: slvt {counts['slvt']}, lvt {counts['lvt']}, rvt {counts['rvt']}, "
           f"sram {counts['sram']}; macros {counts['macro']}, physical {counts['physical']}")
     print(f"slvt share {share:.1f}% (limit {args.limit:.1f}%)")
+    spare_count = sum(spares.values())
+    if spare_count:
+        without = 100.0 * (counts["slvt"] - spares["slvt"]) / (logic - spare_count)
+        print(f"spares {spare_count} of the logic cells: slvt {spares['slvt']}, lvt {spares['lvt']}, rvt {spares['rvt']}; "
+              f"slvt share without them {without:.1f}%")
+    else:
+        print("spares none")
     if share > args.limit:
         print("FAIL slvt share above the limit")
         return 1

@@ -78,6 +78,7 @@ def main():
     parser.add_argument("--chains", type=int, required=True, help="number of scan chains")
     parser.add_argument("--include", required=True, help="SystemVerilog parameters for the shift testbench")
     parser.add_argument("--list", required=True, help="chain, position and flop, one a line")
+    parser.add_argument("--spare-prefix", default="spare_", help="instance prefix of the spare cells")
     args = parser.parse_args()
 
     outputs, modules = model_outputs(args.models)
@@ -170,13 +171,17 @@ def main():
                           f"{'inverting' if inverting else 'not inverting'}")
 
     # COVERAGE
+    # Spare flops are on no chain until a fix takes one, and are left out here by their prefix alone.
     state_cells = {name for name, (master, _) in instances.items()
                    if VT_SUFFIX.sub("_ASAP7_75t_R", master) in state_masters}
+    spares = {name for name in state_cells if name.startswith(args.spare_prefix)}
+    state_cells -= spares
     stitched = [flop for flops, _ in chains for flop in flops]
     repeated = len(stitched) - len(set(stitched))
     missing = sorted(state_cells - set(stitched))
     report("every state cell in one chain", not repeated and not missing,
-           f"{len(state_cells)} state cells, {len(stitched)} chain positions, {repeated} repeated, {len(missing)} missing"
+           f"{len(state_cells)} state cells, {len(stitched)} chain positions, {repeated} repeated, {len(missing)} missing, "
+           f"{len(spares)} spare flops left out"
            + (f" (first {missing[0]})" if missing else ""))
 
     lengths = [len(flops) for flops, _ in chains]
