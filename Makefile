@@ -226,12 +226,13 @@ $(LAYOUT_OUT)/views/$(DESIGN)_%.lib: $(LAYOUT_OUT)/final.def flow/views.tcl cons
 	@env VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(LAYOUT_OUT)/views_$*.log 2>&1 || { tail -20 $(LAYOUT_OUT)/views_$*.log; exit 1; }
 
 # TABLES FOR THE INTEGRATION NOTES
-# The pin table comes from the abstract and the chain table from the scan order of the routed block; both are
-# committed under doc/.
+# The pin table comes from the abstract, the chain table from the scan order and the spare table from the DEF
+# of the routed block; all are committed under doc/.
 .PHONY: doc-tables
 doc-tables: $(OUT)/views/$(DESIGN)_SS.lib
 	$(PYTHON) flow/pin_table.py $(OUT)/views/$(DESIGN).lef --out doc/pins.rst
 	$(PYTHON) flow/chain_table.py $(OUT)/scan_order.txt --chains 16 --out doc/chains.rst
+	$(PYTHON) flow/spare_table.py $(OUT)/final.def --settings flow/settings.tcl --rst doc/spares.rst
 
 # HAND-OFF FOLDER
 # The routed GDS and every view (one LEF, three Liberty, the netlist, three SPEF and two SDC), with a manifest
@@ -242,7 +243,7 @@ handoff: views $(LAYOUT_OUT)/final.gds
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(LAYOUT_OUT)/final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(addprefix $(LAYOUT_OUT)/views/$(DESIGN),.lef .v _*.lib _*.spef _*.sdc) $(HANDOFF)/
-	$(PYTHON) flow/handoff_manifest.py $(HANDOFF) --expect 11 \
+	$(PYTHON) flow/handoff_manifest.py $(HANDOFF) --expect 11 --spares $(LAYOUT_OUT)/final.def --settings flow/settings.tcl \
 	  --commit "$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" > $(HANDOFF)/MANIFEST
 	@cat $(HANDOFF)/MANIFEST
 
