@@ -30,11 +30,13 @@ CLASSES = (
     ("hold_cells", "hold delay cells"),
     ("clock_gates", "clock gates"),
     ("tie_physical", "tie and physical cells"),
+    ("spares", "spare cells, ties included"),
     ("macros", "macros"),
 )
 
 UNIT_PREFIXES = ("u_seq", "u_sched", "u_rf", "u_ib", "u_issue", "u_cfg", "u_state", "u_cst", "u_out", "u_reset")
-UNIT_LABELS = {"u_reset": "reset", "clock_tree": "clock tree", "unassigned": "no unit", "physical": "physical"}
+UNIT_LABELS = {"u_reset": "reset", "clock_tree": "clock tree", "spares": "spares", "unassigned": "no unit",
+               "physical": "physical"}
 LANE = re.compile(r"^g_lane\[(\d+)\]\.")
 
 # Power values of a row carry single-precision sums.
@@ -338,7 +340,7 @@ def unit_of(name):
     return None
 
 
-def assign_units(netlist, drivers, loads, clock_cells, clock_nets, physical):
+def assign_units(netlist, drivers, loads, clock_cells, clock_nets, physical, spare_prefix):
     """Named cells keep their unit. Every other cell takes the unit of the first named cell that its outputs
     reach, or else of the cell that drives it, as in the unit picture. Unlike the picture, the clock tree passes
     its unit to no other cell, so a clock gate's enable logic stays with the unit that drives it."""
@@ -348,6 +350,9 @@ def assign_units(netlist, drivers, loads, clock_cells, clock_nets, physical):
             continue
         if name in clock_cells:
             label[name] = "clock_tree"
+            continue
+        if name.startswith(spare_prefix):
+            label[name] = "spares"
             continue
         unit = unit_of(name)
         if unit:
@@ -373,7 +378,7 @@ def assign_units(netlist, drivers, loads, clock_cells, clock_nets, physical):
                 if name in label or name in physical:
                     continue
                 for neighbour in neighbours:
-                    if neighbour in label and label[neighbour] != "clock_tree":
+                    if neighbour in label and label[neighbour] not in ("clock_tree", "spares"):
                         label[name] = label[neighbour]
                         changed = True
                         break
@@ -421,10 +426,12 @@ def read_table(path):
     return rows
 
 
-def classify(name, master, lef, clock_cells, clock_gates):
+def classify(name, master, lef, clock_cells, clock_gates, spare_prefix):
     cell = lef.get(master)
     if cell is None:
         raise BreakdownError(f"instance {name}: cell {master} is in no LEF file, so it cannot be classified")
+    if name.startswith(spare_prefix):
+        return "spares"
     kind = cell["class"] or ""
     base, _ = split_master(master)
     if kind.startswith("BLOCK"):
@@ -497,7 +504,7 @@ def breakdown(arguments):
     tree_cells, gates, clock_nets = clock_tree(netlist, drivers, loads, arguments.clock)
     physical = {name for name, (master, _) in netlist.instances.items()
                 if (lef[master]["class"] or "") in ("CORE SPACER", "CORE WELLTAP")}
-    label = assign_units(netlist, drivers, loads, tree_cells | gates, clock_nets, physical)
+    label = assign_units(netlist, drivers, loads, tree_cells | gates, clock_nets, physical, arguments.spare_prefix)
 
     # Every instance of the netlist is in the table, and every row not in the netlist is a filler.
     in_table = {name for name, _, _ in rows}
@@ -513,7 +520,7 @@ def breakdown(arguments):
     by_flavour = collections.defaultdict(lambda: [0, 0.0])
     macro_count = collections.Counter()
     for name, master, values in rows:
-        kind = classify(name, master, lef, tree_cells, gates)
+        kind = classify(name, master, lef, tree_cells, gates, arguments.spare_prefix)
         if name in netlist.instances:
             if netlist.instances[name][0] != master:
                 raise BreakdownError(f"instance {name} is {master} in the table but "
@@ -568,8 +575,13 @@ def breakdown(arguments):
     out.append(f"POWER table {arguments.table}\nPOWER netlist {arguments.netlist}\n")
 
     # TOTALS
+    # Spares count among the standard cells, and are also given apart, with the standard cells without them.
+    spare = by_class["spares"]
+    without_spares = [standard[index] - spare[index] for index in range(4)]
     rows_out = []
-    for key, title, values in (("std", "standard cells", standard), ("macro", "macros (Liberty)", macro)):
+    for key, title, values in (("std", "standard cells", standard), ("spares", "spare cells", spare),
+                               ("std_without_spares", "standard cells without spares", without_spares),
+                               ("macro", "macros (Liberty)", macro)):
         rows_out.append([title] + [milliwatts(value) for value in values])
         for part, value in zip(PARTS, values):
             figure(f"{key}_{part}_mw", milliwatts(value))
@@ -605,7 +617,7 @@ def breakdown(arguments):
     figure("clock_gates_reached", len(gates))
 
     # UNITS
-    order = list(UNIT_PREFIXES[:-1]) + [f"lane{lane}" for lane in range(8)] + ["u_reset", "clock_tree",
+    order = list(UNIT_PREFIXES[:-1]) + [f"lane{lane}" for lane in range(8)] + ["u_reset", "clock_tree", "spares",
                                                                                  "unassigned", "physical"]
     extra = sorted(set(by_unit) - set(order))
     if extra:
@@ -661,6 +673,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--limits", required=True, help="limits file with [power] macro_mw")
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--spare-prefix", default="spare_", help="instance prefix of the spare cells")
     arguments = parser.parse_args()
     try:
         report = breakdown(arguments)
