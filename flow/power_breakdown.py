@@ -587,6 +587,9 @@ def breakdown(arguments):
             figure(f"{key}_{part}_mw", milliwatts(value))
     rows_out.append(["table total"] + [milliwatts(value) for value in grand])
     out.append(table("TOTALS (mW)", ["", "internal", "switching", "leakage", "total"], rows_out))
+    out.append(f"The {class_count['spares']} spare cells leak {spare[2] * 1e6:.3f} uW and draw {spare[3] * 1e6:.3f} uW in all.\n")
+    figure("spares_leakage_uw", f"{spare[2] * 1e6:.3f}")
+    figure("spares_total_uw", f"{spare[3] * 1e6:.3f}")
     estimate_rows = [[master, count, f"{estimates[master]:.3f}", f"{estimates[master] * count:.4f}"]
                      for master, count in sorted(macro_count.items())]
     estimate_rows.append(["sum", sum(macro_count.values()), "", f"{estimate_mw:.4f}"])
