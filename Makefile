@@ -77,12 +77,13 @@ $(OUT)/final.png: $(OUT)/final.def flow/picture.tcl
 	$(call run_logged,picture_final,env STAGE=final IMAGE=$(OUT)/final_full.png $(PICTURE) flow/picture.tcl)
 	@$(SHRINK) $(OUT)/final_full.png $@
 
-# The routed block with its units in colour and its macros with their halos, and the clock nets alone
+# The routed block with its units in colour and its macros with their halos, the clock nets alone, and the
+# spare cells alone
 $(OUT)/final_%.png: $(OUT)/final.def flow/picture.tcl
 	$(call run_logged,picture_$*,env STAGE=final VIEW=$* IMAGE=$(OUT)/final_$*_full.png $(PICTURE) flow/picture.tcl)
 	@$(SHRINK) $(OUT)/final_$*_full.png $@
 
-picture: $(OUT)/place.png $(OUT)/final.png $(OUT)/final_units.png $(OUT)/final_clock.png
+picture: $(OUT)/place.png $(OUT)/final.png $(OUT)/final_units.png $(OUT)/final_clock.png $(OUT)/final_spares.png
 
 # CLOCK TREE, ROUTING, ECO AND FINAL DATABASE
 .PHONY: cts route final gds eco check-clock check-clock-bad check-clock-spare-bad clock-corners

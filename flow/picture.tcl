@@ -16,8 +16,26 @@ foreach net [$block getNets] {
   }
 }
 
-if {$view eq "layout"} {
-  save_image -resolution $resolution $::env(IMAGE)
+# SPARES
+# The spare cells are drawn in a colour of their own: over the whole layout, and alone with the cells and
+# macros, where the wires would hide them.
+if {$view in {layout spares}} {
+  set spare_names {}
+  foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]]} { lappend spare_names [$inst getName] }
+  }
+  puts "PICTURE [llength $spare_names] spare cells"
+  proc draw_spares {} {
+    global spare_names resolution view
+    if {$view eq "spares"} {
+      gui::set_display_controls "Layers/*" visible false
+      gui::set_display_controls "Nets/*" visible false
+      gui::set_display_controls "Instances/Physical/*" visible false
+    }
+    foreach name $spare_names { gui::highlight_inst $name 1 }
+    save_image -resolution $resolution $::env(IMAGE)
+  }
+  gui::show draw_spares false
   exit
 }
 
