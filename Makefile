@@ -20,7 +20,7 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(foreach macro,fakeregfile_128x64 fakeram_256x128 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
 
-.PHONY: synth floorplan place early picture check-floorplan check-floorplan-bad clean FORCE
+.PHONY: synth floorplan place early picture check-floorplan check-floorplan-bad check-floorplan-spare-bad clean FORCE
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/floorplan.odb
 place: $(OUT)/place.odb
@@ -60,7 +60,8 @@ $(OUT)/floorplan.odb: $(OUT)/floorplan.stamp
 
 # PLACEMENT AND SCAN CHAINS
 $(OUT)/place.stamp: $(OUT)/floorplan.odb FORCE
-	$(call stamp,$(OUT)/floorplan.odb flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc)
+	$(call stamp,$(OUT)/floorplan.odb flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
+	  constraints/func.sdc)
 
 $(OUT)/place.odb: $(OUT)/place.stamp
 	$(call run_logged,place,$(LAYOUT) flow/place.tcl)
@@ -76,15 +77,16 @@ $(OUT)/final.png: $(OUT)/final.def flow/picture.tcl
 	$(call run_logged,picture_final,env STAGE=final IMAGE=$(OUT)/final_full.png $(PICTURE) flow/picture.tcl)
 	@$(SHRINK) $(OUT)/final_full.png $@
 
-# The routed block with its units in colour and its macros with their halos, and the clock nets alone
+# The routed block with its units in colour and its macros with their halos, the clock nets alone, and the
+# spare cells alone
 $(OUT)/final_%.png: $(OUT)/final.def flow/picture.tcl
 	$(call run_logged,picture_$*,env STAGE=final VIEW=$* IMAGE=$(OUT)/final_$*_full.png $(PICTURE) flow/picture.tcl)
 	@$(SHRINK) $(OUT)/final_$*_full.png $@
 
-picture: $(OUT)/place.png $(OUT)/final.png $(OUT)/final_units.png $(OUT)/final_clock.png
+picture: $(OUT)/place.png $(OUT)/final.png $(OUT)/final_units.png $(OUT)/final_clock.png $(OUT)/final_spares.png
 
 # CLOCK TREE, ROUTING, ECO AND FINAL DATABASE
-.PHONY: cts route final gds eco check-clock check-clock-bad clock-corners
+.PHONY: cts route final gds eco check-clock check-clock-bad check-clock-spare-bad clock-corners
 cts: $(OUT)/cts.odb
 route: $(OUT)/route.odb
 eco: $(OUT)/eco.odb
@@ -136,12 +138,13 @@ $(LAYOUT_OUT)/views/$(DESIGN)_%.lib: $(LAYOUT_OUT)/final.def flow/views.tcl cons
 	@env VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(LAYOUT_OUT)/views_$*.log 2>&1 || { tail -20 $(LAYOUT_OUT)/views_$*.log; exit 1; }
 
 # TABLES FOR THE INTEGRATION NOTES
-# The pin table comes from the abstract and the chain table from the scan order of the routed block; both are
-# committed under doc/.
+# The pin table comes from the abstract, the chain table from the scan order and the spare table from the DEF
+# of the routed block; all are committed under doc/.
 .PHONY: doc-tables
 doc-tables: $(OUT)/views/$(DESIGN)_SS.lib
 	$(PYTHON) flow/pin_table.py $(OUT)/views/$(DESIGN).lef --out doc/pins.rst
 	$(PYTHON) flow/chain_table.py $(OUT)/scan_order.txt --chains 16 --out doc/chains.rst
+	$(PYTHON) flow/spare_table.py $(OUT)/final.def --settings flow/settings.tcl --rst doc/spares.rst
 
 # HAND-OFF FOLDER
 # The routed GDS and every view (one LEF, three Liberty, the netlist, three SPEF and two SDC), with a manifest
@@ -152,7 +155,7 @@ handoff: views $(LAYOUT_OUT)/final.gds
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(LAYOUT_OUT)/final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(addprefix $(LAYOUT_OUT)/views/$(DESIGN),.lef .v _*.lib _*.spef _*.sdc) $(HANDOFF)/
-	$(PYTHON) flow/handoff_manifest.py $(HANDOFF) --expect 11 \
+	$(PYTHON) flow/handoff_manifest.py $(HANDOFF) --expect 11 --spares $(LAYOUT_OUT)/final.def --settings flow/settings.tcl \
 	  --commit "$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" > $(HANDOFF)/MANIFEST
 	@cat $(HANDOFF)/MANIFEST
 
@@ -178,6 +181,17 @@ check-clock-bad: $(LAYOUT_OUT)/final.def
 	  grep -E '^(FIGURE|FAIL|ERROR)' $(LAYOUT_OUT)/clock_bad.txt; grep -q '^FAIL clock_insertion: skew' $(LAYOUT_OUT)/clock_bad.txt; \
 	fi
 
+# A spare flop renamed without the prefix has no clock arrival and must fail the check.
+check-clock-spare-bad: $(LAYOUT_OUT)/final.def
+	$(PYTHON) tests/cases/rename_instance.py $(LAYOUT_OUT)/final.def $(LAYOUT_OUT)/final_spare_renamed.def $(SPARE_FLOP) extra_flop
+	@if CLOCK_DATABASE=$(LAYOUT_OUT)/final_spare_renamed.def $(CLOCK_CHECK) > $(LAYOUT_OUT)/clock_spare_bad.txt 2>&1; then \
+	  grep -E '^(CLOCK (spare|flops)|FIGURE|PASS)' $(LAYOUT_OUT)/clock_spare_bad.txt; \
+	  echo "the clock check passed a spare flop without the prefix"; exit 1; \
+	else \
+	  grep -E '^(CLOCK (spare|flop)|FAIL|ERROR)' $(LAYOUT_OUT)/clock_spare_bad.txt; \
+	  grep -q '^FAIL clock_insertion: 1 flop clock pins have no clock arrival' $(LAYOUT_OUT)/clock_spare_bad.txt; \
+	fi
+
 # EQUIVALENCE OF THE LAST LAYOUT NETLIST WITH THE RTL
 # equivalence-bad swaps two inputs of one gate in a copy of the netlist and must find the difference.
 .PHONY: equivalence equivalence-bad
@@ -197,6 +211,16 @@ check-floorplan-bad: $(OUT)/place.odb
 	  cat $(OUT)/place_pin_moved.txt; echo "the check passed a DEF with a moved pin"; exit 1; \
 	else \
 	  grep -E '^(FAIL|ERROR)' $(OUT)/place_pin_moved.txt; grep -q '^FAIL chain_pairs' $(OUT)/place_pin_moved.txt; \
+	fi
+
+# A spare flop renamed without the prefix must fail the scan check: it is on no chain and its enable is tied.
+SPARE_FLOP ?= spare_00_flop0
+check-floorplan-spare-bad: $(OUT)/place.odb
+	$(PYTHON) tests/cases/rename_instance.py $(OUT)/place.def $(OUT)/place_spare_renamed.def $(SPARE_FLOP) extra_flop
+	@if $(FLOORPLAN_CHECK) --def $(OUT)/place_spare_renamed.def > $(OUT)/place_spare_renamed.txt; then \
+	  cat $(OUT)/place_spare_renamed.txt; echo "the check passed a spare flop without the prefix"; exit 1; \
+	else \
+	  grep -E '^(FAIL|ERROR)' $(OUT)/place_spare_renamed.txt; grep -q '^FAIL scan_chains: .*extra_flop' $(OUT)/place_spare_renamed.txt; \
 	fi
 
 # Constraints and taps before routing, on the placed DEF
@@ -409,14 +433,15 @@ check-vt-bad:
 
 # The steps that every landing must pass. The flow comes first, since it is the longest chain, and the other
 # steps run beside it under make -j.
-ci: gds early check-floorplan check-floorplan-bad signoff-function test-model test-seq test-lane test-smoke \
-    test-chain test-reset-x signoff-layout equivalence
+ci: gds early check-floorplan check-floorplan-bad check-floorplan-spare-bad signoff-function test-model test-seq \
+    test-lane test-smoke test-chain test-reset-x signoff-layout equivalence
 
 # Every result from the RTL to GDS, the project's own checks on the layout, and the whole sign-off run.
 # SIGNOFF_FLAGS=--release applies the release bars.
 .PHONY: signoff-run
 signoff: gds views handoff check-views check-views-bad check-stack check-stack-bad check-floorplan check-floorplan-bad \
-    check-vt check-vt-bad test-scan test-reset-x test-chain check-clock check-clock-bad clock-corners equivalence
+    check-floorplan-spare-bad check-vt check-vt-bad test-scan test-reset-x test-chain check-clock check-clock-bad \
+    check-clock-spare-bad clock-corners equivalence
 	$(MAKE) --no-print-directory signoff-run
 
 signoff-run:
