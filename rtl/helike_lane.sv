@@ -171,8 +171,9 @@ module helike_lane (
   assign alpha_wb = alpha_pipe[8];
 
   // SATURATE
-  // NaN and every negative value, -0 included, go to +0. The clamp decision is
-  // taken from the FMA result in parallel with the constants it selects.
+  // NaN and every negative value, -0 included, go to +0. Only 0, 1.0 and the FMA result can leave the
+  // clamp, so the compare and the packs below work on all three side by side and the clamp decision
+  // selects among their outputs, which keeps the decision out of series with the pack.
   assign fma_nan = (fma_result[30:23] == 8'hFF) && (fma_result[22:0] != 23'd0);
   assign saturate_zero = saturate_wb & (fma_nan | fma_result[31]);
   assign saturate_one = saturate_wb & ~fma_nan & ~fma_result[31] & (fma_result[30:0] > ONE[30:0]);
@@ -187,22 +188,65 @@ module helike_lane (
     end
   end
 
-  // ALPHA TEST AND PACK
-  // Only exports are packed or alpha tested, and no export saturates (the
-  // sequencer asserts it), so both read the FMA result.
-  logic        pass_wb;
-  logic [7:0]  unorm8_fma;
-  logic [15:0] fp16_fma;
-  logic [10:0] float11_fma;
-  logic [9:0]  float10_fma;
-  logic [15:0] packed_wb;
+  // ALPHA TEST
+  logic pass_fma;
+  logic pass_zero;
+  logic pass_one;
+  logic pass_wb;
 
   helike_fp_compare u_alpha_compare (
     .value     (fma_result),
     .reference (alpha_wb.reference),
     .func      (alpha_wb.func),
-    .pass      (pass_wb)
+    .pass      (pass_fma)
   );
+
+  helike_fp_compare u_alpha_compare_zero (
+    .value     (32'd0),
+    .reference (alpha_wb.reference),
+    .func      (alpha_wb.func),
+    .pass      (pass_zero)
+  );
+
+  helike_fp_compare u_alpha_compare_one (
+    .value     (ONE),
+    .reference (alpha_wb.reference),
+    .func      (alpha_wb.func),
+    .pass      (pass_one)
+  );
+
+  assign pass_wb = saturate_zero ? pass_zero : (saturate_one ? pass_one : pass_fma);
+
+  // PACK
+  logic [7:0]  unorm8_fma;
+  logic [15:0] fp16_fma;
+  logic [10:0] float11_fma;
+  logic [9:0]  float10_fma;
+  logic [7:0]  unorm8_one;
+  logic [15:0] fp16_one;
+  logic [10:0] float11_one;
+  logic [9:0]  float10_one;
+  logic [15:0] packed_wb;
+
+  function automatic logic [15:0] select_format(
+    input format_t     format,
+    input logic [7:0]  unorm8,
+    input logic [15:0] fp16,
+    input logic [10:0] float11,
+    input logic [9:0]  float10
+  );
+    if (format.out_format == FORMAT_FP16) begin
+      return fp16;
+    end else if (format.out_format == FORMAT_FLOAT11) begin
+      case (format.out_comp)
+        2'd0,
+        2'd1:    return 16'(float11);
+        2'd2:    return 16'(float10);
+        default: return 16'd0;
+      endcase
+    end
+    return 16'(unorm8);
+  endfunction
 
   helike_pack_unorm8 u_pack_unorm8 (
     .value  (fma_result),
@@ -228,18 +272,38 @@ module helike_lane (
     .result (float10_fma)
   );
 
+  helike_pack_unorm8 u_pack_unorm8_one (
+    .value  (ONE),
+    .result (unorm8_one)
+  );
+
+  helike_pack_fp16 u_pack_fp16_one (
+    .value  (ONE),
+    .result (fp16_one)
+  );
+
+  helike_pack_float11 #(
+    .MANTISSA_WIDTH (6)
+  ) u_pack_float11_one (
+    .value  (ONE),
+    .result (float11_one)
+  );
+
+  helike_pack_float11 #(
+    .MANTISSA_WIDTH (5)
+  ) u_pack_float10_one (
+    .value  (ONE),
+    .result (float10_one)
+  );
+
+  // Every format packs +0 to zero.
   always_comb begin
-    if (format_wb.out_format == FORMAT_FP16) begin
-      packed_wb = fp16_fma;
-    end else if (format_wb.out_format == FORMAT_FLOAT11) begin
-      case (format_wb.out_comp)
-        2'd0,
-        2'd1:    packed_wb = 16'(float11_fma);
-        2'd2:    packed_wb = 16'(float10_fma);
-        default: packed_wb = 16'd0;
-      endcase
+    if (saturate_zero) begin
+      packed_wb = 16'd0;
+    end else if (saturate_one) begin
+      packed_wb = select_format(format_wb, unorm8_one, fp16_one, float11_one, float10_one);
     end else begin
-      packed_wb = 16'(unorm8_fma);
+      packed_wb = select_format(format_wb, unorm8_fma, fp16_fma, float11_fma, float10_fma);
     end
   end
 
