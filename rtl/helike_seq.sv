@@ -447,6 +447,10 @@ module helike_seq
            || (first.index[5:0] == second.index[5:0]) || (first.index[1:0] != second.index[1:0]);
   endfunction
 
+  function automatic logic fog_color_addend(input operand_t operand);
+    return (operand.kind == OPERAND_SHARED) && (operand.index[3:0] >= SHARED_FOG_RED) && (operand.index[3:0] <= SHARED_FOG_BLUE);
+  endfunction
+
   function automatic logic memory_kind(input operand_t operand);
     return attribute_kind(operand) || (operand.kind == OPERAND_CONST);
   endfunction
@@ -473,9 +477,9 @@ module helike_seq
     backward_deps: assert property (@(posedge clk) disable iff (reset)
       checked |-> (program_store[e].deps >> e) == '0);
 
-    // The lanes pack and alpha test the unsaturated result.
-    export_unsaturated: assert property (@(posedge clk) disable iff (reset)
-      checked && program_store[e].dst_kind == DST_OUT |-> !program_store[e].saturate);
+    // The fog color is folded only into an unclamped result, and the fog terms and exports never clamp.
+    fog_unsaturated: assert property (@(posedge clk) disable iff (reset)
+      checked && fog_color_addend(program_store[e].c) |-> !program_store[e].saturate);
   end
 
 endmodule

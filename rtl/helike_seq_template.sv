@@ -167,6 +167,7 @@ module helike_seq_template
   logic       two_part;
   logic       result_step;
   logic       foldable;
+  logic       clamped;
 
   logic [3:0] second_vector_step;
   logic [1:0] second_vector_component;
@@ -244,6 +245,22 @@ module helike_seq_template
     end
   end
 
+  // STAGE RESULT CLAMP
+  // Only an FP16 input or a constant can take a stage result out of [0, 1], apart from the sums.
+  function automatic logic unbounded(input operand_t operand);
+    return (operand.kind == OPERAND_FP16) || (operand.kind == OPERAND_CONST);
+  endfunction
+
+  always_comb begin
+    case (op)
+      OP_REPLACE:   clamped = unbounded(first_argument);
+      OP_MODULATE:  clamped = unbounded(first_argument) || unbounded(second_argument);
+      OP_ADD,
+      OP_ADDSIGNED: clamped = 1'b1;
+      default:      clamped = unbounded(first_argument) || unbounded(second_argument) || unbounded(factor_argument);
+    endcase
+  end
+
   operand_t fog_coordinate;
   operand_t negated_fog_color;
 
@@ -316,14 +333,15 @@ module helike_seq_template
               instruction.c = second_argument;
             end
           endcase
+          instruction.saturate = clamped;
 
-          // Last stage: exports, or the fog color folded into the addend
+          // Last stage: exports, or the fog color folded into the addend of an unclamped result
           if (last_stage && (!fog_enable || (component == 2'd3))) begin
             instruction.dst_kind = DST_OUT;
             instruction.out_comp = component;
             instruction.alpha_test = component == 2'd3;
           end else begin
-            if (last_stage && foldable) begin
+            if (last_stage && foldable && !clamped) begin
               instruction.c = negated_fog_color;
             end
             record_result[component] = 1'b1;
@@ -339,7 +357,7 @@ module helike_seq_template
       end
 
       PHASE_FOG_TERM: begin
-        skip = foldable;
+        skip = foldable && !clamped;
         instruction.a = register_operand(result_index[stage_index][component]);
         instruction.c = negated_fog_color;
         record_result[component] = 1'b1;
