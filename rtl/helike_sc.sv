@@ -484,12 +484,13 @@ module helike_sc
   // ---------------------------------------------------------------------------
 
   // Idle is registered to keep it off the apply path. It cannot go stale, because nothing can start
-  // once the pixel port has closed for a waiting packet.
+  // once the pixel port has closed for a waiting packet, and the sequencer starts only from the decoder
+  // or from reset. An expansion counts as busy, so that no packet changes the state it reads.
   always_ff @(posedge clk) begin
     if (reset[RESET_CFG]) begin
       core_idle <= 1'b0;
     end else begin
-      core_idle <= ib_empty & groups_empty & pipeline_empty & out_empty;
+      core_idle <= ib_empty & groups_empty & pipeline_empty & out_empty & ~seq_busy;
     end
   end
 
@@ -504,5 +505,9 @@ module helike_sc
 
   assert property (@(posedge clk) disable iff (reset[RESET_SCHED] !== 1'b0)
     export_valid && export_alpha_test |-> $past(alpha_stage[7], 2));
+
+  // No packet is applied while the sequencer expands a program.
+  assert property (@(posedge clk) disable iff (reset[RESET_CFG] !== 1'b0)
+    (state_write || const_write) |-> !seq_busy);
 
 endmodule
