@@ -6,6 +6,7 @@ package helike_pkg;
   localparam int PROGRAM_SIZE = 16;        // instruction store entries
   localparam int ATTRIBUTES = 8;           // attributes per pixel
   localparam int REGISTERS = 64;           // FP32 temporaries per pixel
+  localparam int SEARCH_STEPS = 32;        // slot search limit, the reference model's
 
   // OPERANDS
   localparam logic [2:0] OPERAND_REG = 3'd0;

@@ -1,7 +1,9 @@
 // Sequencer: expands the combine, fog and alpha-test state into the instruction store.
 module helike_seq
   import helike_pkg::*;
-(
+#(
+  parameter int SEARCH_STEPS = helike_pkg::SEARCH_STEPS
+) (
   input  logic                            clk,
   input  logic                            reset,
   input  logic                            scan_en,
@@ -15,17 +17,24 @@ module helike_seq
   output logic                            overflow
 );
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     DECODE,
     SELECT,
     GENERATE,
     CHECK,
     EMIT,
-    FETCH,
-    SCAN,
-    COMMIT,
+    SEARCH,
+    NUMBER,
     DONE
   } state_t;
+
+  localparam int STEP_WIDTH = $clog2(SEARCH_STEPS + 1);
+  localparam int PAIRS = PROGRAM_SIZE * (PROGRAM_SIZE - 1) / 2;
+
+  // Instruction i and an earlier instruction k share bit i * (i - 1) / 2 + k of the bank constraints.
+  function automatic int pair(input int later, input int earlier);
+    return later * (later - 1) / 2 + earlier;
+  endfunction
 
   function automatic logic [PROGRAM_SIZE-1:0] one_hot(input logic [3:0] position);
     return PROGRAM_SIZE'(1) << position;
@@ -85,15 +94,15 @@ module helike_seq
   endfunction
 
   // CONTROL REGISTERS
-  state_t     state;
-  logic [2:0] phase;
-  logic       stage_index;
-  logic [3:0] step;
-  logic [3:0] slot_index;      // instruction being placed
-  logic [4:0] scan_index;      // later instruction being searched for partners
-  logic [3:0] partner_banks;
-  logic [1:0] previous_slot;
-  logic [3:0] bank_count [4];
+  state_t                  state;
+  logic [2:0]              phase;
+  logic                    stage_index;
+  logic [3:0]              step;
+  logic [3:0]              position;        // instruction being placed or numbered
+  logic [1:0]              first_slot;      // first candidate of position
+  logic [2:0]              first_untried;   // offset from first_slot of the next candidate to try
+  logic [STEP_WIDTH-1:0]   steps;
+  logic [3:0][3:0]         bank_count;
 
   // CLOCK GATES
   // Apart from the store, every register here and in the template loads only while an expansion
@@ -162,47 +171,69 @@ module helike_seq
   logic store_full;
   logic move_b;
   logic move_c;
+  logic emit;
 
   assign store_full = length == 5'(PROGRAM_SIZE);
-  assign advance = ((state == GENERATE) && template_skip) || ((state == EMIT) && !store_full && !move_b && !move_c);
+  assign emit = (state == EMIT) && !store_full;
+  assign advance = ((state == GENERATE) && template_skip) || (emit && !move_b && !move_c);
 
-  // BANK SEARCH
-  logic [3:0]              slot_bank [PROGRAM_SIZE];
-  instruction_t            reader;
-  instruction_t            current;
-  logic [PROGRAM_SIZE-1:0] earlier_mask;
-  logic [3:0]              reader_banks;
-  logic [3:0]              current_banks;
-  instruction_t            fetched;
-  logic [3:0]              source_banks;
-  logic [3:0]              blocked_banks;
-  logic                    writes_register;
-  logic                    scan_active;
+  // BANK CONSTRAINTS
+  // Which earlier instructions an instruction must keep out of its bank is known at emission, so it is
+  // collected then and the search only looks up their present slots.
+  logic [PAIRS-1:0]        avoided;
+  logic [PROGRAM_SIZE-1:0] emitted_reads;
+
+  // SEARCH
+  logic [PROGRAM_SIZE-1:0][1:0] slots;
+  logic [PROGRAM_SIZE-1:0]      avoided_row;
+  logic [3:0]                   blocked_banks;
+  logic [1:0]                   chosen_slot;
+  logic                         slot_found;
+  logic                         last_position;
+  logic                         step_limit;
+  logic [1:0]                   back_first_slot;
+  logic [1:0]                   back_offset;
 
   always_comb begin
-    for (int k = 0; k < PROGRAM_SIZE; k++) begin
-      slot_bank[k] = 4'd1 << program_store[k].slot;
+    avoided_row = '0;
+    for (int i = 1; i < PROGRAM_SIZE; i++) begin
+      for (int k = 0; k < i; k++) begin
+        if (position == 4'(i)) avoided_row[k] = avoided[pair(i, k)];
+      end
     end
   end
 
-  assign reader = program_store[scan_index[3:0]];
-  assign current = program_store[slot_index];
-  assign earlier_mask = one_hot(slot_index) - PROGRAM_SIZE'(1);
-
   always_comb begin
-    reader_banks = 4'd0;
-    current_banks = 4'd0;
+    blocked_banks = 4'd0;
     for (int k = 0; k < PROGRAM_SIZE; k++) begin
-      if (reader.deps[k] && earlier_mask[k]) reader_banks |= slot_bank[k];
-      if (current.deps[k]) current_banks |= slot_bank[k];
+      if (avoided_row[k]) blocked_banks |= 4'd1 << slots[k];
     end
   end
 
-  assign writes_register = fetched.dst_kind == DST_REG;
-  assign scan_active = writes_register && (scan_index < length);
-  assign blocked_banks = source_banks | partner_banks;
+  // The candidates run from first_slot, and an instruction that is gone back to skips those up to its
+  // present slot.
+  always_comb begin
+    chosen_slot = first_slot;
+    slot_found = 1'b0;
+    for (int offset = 3; offset >= 0; offset--) begin
+      logic [1:0] candidate;
+      candidate = first_slot + 2'(offset);
+      if (3'(offset) >= first_untried && !blocked_banks[candidate]) begin
+        chosen_slot = candidate;
+        slot_found = 1'b1;
+      end
+    end
+  end
 
-  // Producers are placed before their readers, so their register numbers are final here.
+  assign last_position = {1'b0, position} + 5'd1 == length;
+  assign step_limit = steps == STEP_WIDTH'(SEARCH_STEPS - 1);
+
+  // Going back to position - 1 restores its first candidate and the offset of its present slot.
+  assign back_first_slot = (position == 4'd1) ? 2'd0 : slots[position - 4'd2] + 2'd1;
+  assign back_offset = slots[position - 4'd1] - back_first_slot;
+
+  // NUMBERING
+  // Producers are numbered before their readers, so their register numbers are final here.
   function automatic operand_t renamed(input operand_t operand);
     operand_t result;
     result = operand;
@@ -212,43 +243,23 @@ module helike_seq
     return result;
   endfunction
 
-  always_ff @(posedge expansion_clk) begin
-    if (state == FETCH) begin
-      fetched <= current;
-      fetched.a <= renamed(current.a);
-      fetched.b <= renamed(current.b);
-      fetched.c <= renamed(current.c);
-      source_banks <= current_banks;
-    end
-  end
+  instruction_t current;
+  instruction_t numbered;
+  logic [1:0]   numbered_slot;
+  logic         writes_register;
 
-  // SLOT CHOICE
-  logic [1:0] first_slot;
-  logic [1:0] chosen_slot;
-  logic       slot_found;
-
-  assign first_slot = previous_slot + 2'd1;
+  assign current = program_store[position];
+  assign numbered_slot = slots[position];
+  assign writes_register = current.dst_kind == DST_REG;
 
   always_comb begin
-    chosen_slot = first_slot;
-    slot_found = 1'b0;
-    for (int offset = 3; offset >= 0; offset--) begin
-      logic [1:0] candidate;
-      candidate = first_slot + 2'(offset);
-      if (!blocked_banks[candidate]) begin
-        chosen_slot = candidate;
-        slot_found = 1'b1;
-      end
-    end
-  end
-
-  instruction_t placed;
-
-  always_comb begin
-    placed = fetched;
-    placed.slot = chosen_slot;
+    numbered = current;
+    numbered.slot = numbered_slot;
+    numbered.a = renamed(current.a);
+    numbered.b = renamed(current.b);
+    numbered.c = renamed(current.c);
     if (writes_register) begin
-      placed.dst_reg = {bank_count[chosen_slot], chosen_slot};
+      numbered.dst_reg = {bank_count[numbered_slot], numbered_slot};
     end
   end
 
@@ -263,7 +274,7 @@ module helike_seq
     write_data = pending;
     write_data.deps = register_reads(pending);
 
-    if (state == EMIT && !store_full) begin
+    if (emit) begin
       write_enable = 1'b1;
       if (move_b) begin
         write_data = move(pending.b);
@@ -272,10 +283,10 @@ module helike_seq
       end
     end
 
-    if (state == COMMIT && slot_found) begin
+    if (state == NUMBER) begin
       write_enable = 1'b1;
-      write_address = slot_index;
-      write_data = placed;
+      write_address = position;
+      write_data = numbered;
     end
   end
 
@@ -307,7 +318,7 @@ module helike_seq
       pending_result <= template_result;
     end
 
-    if (state == EMIT && !store_full) begin
+    if (emit) begin
       if (move_b) begin
         pending.b <= moved(pending.b, length[3:0]);
       end else if (move_c) begin
@@ -323,6 +334,30 @@ module helike_seq
     end
   end
 
+  // A new entry avoids the producers it reads, and each of those producers also avoids the other
+  // producers that the new entry reads with it.
+  assign emitted_reads = write_data.deps;
+
+  always_ff @(posedge expansion_clk) begin
+    if (emit) begin
+      for (int i = 1; i < PROGRAM_SIZE; i++) begin
+        for (int k = 0; k < i; k++) begin
+          if (length[3:0] == 4'(i)) begin
+            avoided[pair(i, k)] <= emitted_reads[k];
+          end else if (emitted_reads[i]) begin
+            avoided[pair(i, k)] <= avoided[pair(i, k)] | emitted_reads[k];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge expansion_clk) begin
+    if (state == SEARCH && slot_found) begin
+      slots[position] <= chosen_slot;
+    end
+  end
+
   // CONTROL
   always_ff @(posedge expansion_clk) begin
     if (reset || start) begin
@@ -332,13 +367,11 @@ module helike_seq
       step <= 4'd0;
       move_b <= 1'b0;
       move_c <= 1'b0;
-      slot_index <= 4'd0;
-      scan_index <= 5'd1;
-      partner_banks <= 4'd0;
-      previous_slot <= 2'd3;
-      for (int b = 0; b < 4; b++) begin
-        bank_count[b] <= 4'd0;
-      end
+      position <= 4'd0;
+      first_slot <= 2'd0;
+      first_untried <= 3'd0;
+      steps <= '0;
+      bank_count <= '0;
       busy <= 1'b1;
       length <= 5'd0;
       overflow <= 1'b0;
@@ -359,7 +392,7 @@ module helike_seq
             phase <= next_phase;
             stage_index <= next_stage_index;
             step <= next_step;
-            state <= finished ? FETCH : SELECT;
+            state <= finished ? SEARCH : SELECT;
           end
         end
 
@@ -387,42 +420,39 @@ module helike_seq
               phase <= next_phase;
               stage_index <= next_stage_index;
               step <= next_step;
-              state <= finished ? FETCH : SELECT;
+              state <= finished ? SEARCH : SELECT;
             end
           end
         end
 
-        FETCH: begin
-          state <= SCAN;
-        end
-
-        SCAN: begin
-          if (scan_active) begin
-            if (reader.deps[slot_index]) partner_banks <= partner_banks | reader_banks;
-            scan_index <= scan_index + 5'd1;
-          end else begin
-            state <= COMMIT;
-          end
-        end
-
-        COMMIT: begin
-          if (!slot_found) begin
+        // One step a cycle: place the instruction and go on, or go back when it has no candidate left.
+        SEARCH: begin
+          steps <= steps + STEP_WIDTH'(1);
+          if (slot_found && last_position) begin
+            position <= 4'd0;
+            state <= NUMBER;
+          end else if (step_limit || (!slot_found && position == 4'd0)) begin
             state <= DONE;
             busy <= 1'b0;
             length <= 5'd0;
             overflow <= 1'b1;
+          end else if (slot_found) begin
+            position <= position + 4'd1;
+            first_slot <= chosen_slot + 2'd1;
+            first_untried <= 3'd0;
           end else begin
-            previous_slot <= chosen_slot;
-            if (writes_register) bank_count[chosen_slot] <= bank_count[chosen_slot] + 4'd1;
-            slot_index <= slot_index + 4'd1;
-            scan_index <= {1'b0, slot_index} + 5'd2;
-            partner_banks <= 4'd0;
-            if ({1'b0, slot_index} + 5'd1 == length) begin
-              state <= DONE;
-              busy <= 1'b0;
-            end else begin
-              state <= FETCH;
-            end
+            position <= position - 4'd1;
+            first_slot <= back_first_slot;
+            first_untried <= {1'b0, back_offset} + 3'd1;
+          end
+        end
+
+        NUMBER: begin
+          if (writes_register) bank_count[numbered_slot] <= bank_count[numbered_slot] + 4'd1;
+          position <= position + 4'd1;
+          if (last_position) begin
+            state <= DONE;
+            busy <= 1'b0;
           end
         end
 
@@ -454,6 +484,25 @@ module helike_seq
   function automatic logic memory_kind(input operand_t operand);
     return attribute_kind(operand) || (operand.kind == OPERAND_CONST);
   endfunction
+
+  // The longest expansion: decode, four cycles an instruction and one a move for the templates, two for
+  // each of the three fog terms that a fold skips, the search, and one cycle an entry for the numbering.
+  // With I instructions and M moves in at most PROGRAM_SIZE entries, 5 * I + 2 * M is largest for M = 0.
+  localparam int EXPANSION_CYCLES = 1 + 5 * PROGRAM_SIZE + 2 * 3 + SEARCH_STEPS;
+
+  // Only the assertion reads the count, so synthesis removes it.
+  logic [7:0] expansion_count;
+
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      expansion_count <= 8'd0;
+    end else if (busy && expansion_count != 8'hFF) begin
+      expansion_count <= expansion_count + 8'd1;
+    end
+  end
+
+  expansion_time: assert property (@(posedge clk) disable iff (reset)
+    busy && !start |-> expansion_count < 8'(EXPANSION_CYCLES));
 
   two_memory_operands: assert property (@(posedge clk) disable iff (reset)
     state == CHECK |-> !(memory_kind(pending.a) && memory_kind(pending.b) && memory_kind(pending.c)));
