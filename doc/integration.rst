@@ -163,7 +163,7 @@ the second clock edge after it falls and leave it at the third edge after it
 rises, so it needs no timing at the top beyond the 300 ps input budget.
 During reset ``pix_ready``, ``cfg_in_ready``, ``res_valid`` and
 ``cfg_out_valid`` are low. After reset ``cfg_in_ready`` rises first, and
-``pix_ready`` rises once the reset state has been expanded (at most 240
+``pix_ready`` rises once the reset state has been expanded (at most 119
 cycles). doc/interface.rst ("Reset") gives what a reset of one instance does
 to its neighbours.
 

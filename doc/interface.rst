@@ -231,13 +231,22 @@ Framing and forwarding
   boundary (never between ``pix_first`` and ``pix_last``) and stays low until
   the new program has been expanded.
 - A state packet is applied in one cycle, and the sequencer then expands the
-  new state before ``pix_ready`` rises again. The expansion takes at most
-  EXPANSION_CYCLES cycles: the templates and moves, then the slot search at
-  one step a cycle (plan, section "Slots and registers"). While it runs,
-  ``pix_ready`` is low, ``res_valid`` is low because the core was idle, the
-  packet's fifth word waits in the decoder's gather flops, and ``cfg_in_ready``
-  falls once the skid buffer holds two words. A
-  constant packet writes its four rows in four cycles and starts no
+  new state before ``pix_ready`` rises again. The expansion takes at most 119
+  cycles, counted from the cycle after the sequencer is started, which is the
+  cycle after the packet is applied. One cycle decodes the state. The
+  templates take four cycles an instruction and one a move, and two for each
+  of the at most three fog subtractions that a fold skips. The slot search
+  takes one step a cycle, at most ``SEARCH_STEPS`` (32) steps (plan, section
+  "Slots and registers"), and the registers are then numbered at one entry a
+  cycle. With at most 16 entries, templates and numbering take at most 80
+  cycles, so the bound is 1 + 80 + 6 + 32, and an assertion in the sequencer
+  checks it. In the sequencer's unit test (``make test-seq``, seed 1) the
+  longest expansion is 103 cycles (16 instructions placed by greedy, three
+  skipped subtractions), and the state with the longest search, 24 steps,
+  expands in 96. While it runs, ``pix_ready`` is low, ``res_valid`` is low
+  because the core was idle, the packet's fifth word waits in the decoder's
+  gather flops, and ``cfg_in_ready`` falls once the skid buffer holds two
+  words. A constant packet writes its four rows in four cycles and starts no
   expansion, since programs read constants at run time, so ``pix_ready`` can
   rise again once the fourth row is written.
 - The first four words of a held packet are forwarded while it waits.
@@ -394,7 +403,7 @@ leaves that constant unspecified. After reset:
 - ``cfg_in_ready`` rises in the first cycle after the internal reset ends. The
   decoder is out of frame until a word with ``cfg_in_first``.
 - ``pix_ready`` rises once the sequencer has expanded the reset state (at
-  most EXPANSION_CYCLES cycles). A state packet that arrives meanwhile is
+  most 119 cycles, as for a state packet). A state packet that arrives meanwhile is
   gathered and waits until that expansion has ended. Beats are dropped until one with ``pix_first``.
 - ``res_valid`` and ``cfg_out_valid`` stay low until there is a result or a
   word to forward.
