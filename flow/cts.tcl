@@ -37,12 +37,13 @@ set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 
 # MACRO CLOCK TAPS
-# Each macro clock pin gets a leaf buffer of its own at the pin, fed from an ungated net of the tree in its own
-# half: the branch that clocks the south lanes' gate for the A macros, the north one for the B macros, either for
-# the spine's macros. Sharing that branch with the lanes keeps the derates of the lane-to-macro paths on a common
-# path. The north lanes sit behind their gate, so the ungated north branch ends at the register file's gates at
-# the B macros' read pins, 70 to 90 um below their clock pins. A tap that far away gets a drive buffer of its own
-# beside it, so that the long wire loads neither the tap nor the gates on it.
+# Each macro clock pin gets a leaf buffer of its own at the pin, fed from an ungated net of the tree that lies
+# wholly in its own half: south for the A macros, north for the B macros, either for the spine's macros. The tree
+# builder does not split the tree by half (on one placement the south lanes' gate had a buffer of its own off a
+# four-way split), so a half is told by where a net lies. The lanes sit behind their gates, so the ungated nets of
+# the north half end at the register file's gates by the B macros' read pins, 70 to 100 um below their clock pins.
+# A tap that far away gets a drive buffer of its own beside it, so that the long wire loads neither the tap nor
+# the gates on it.
 proc net_driver {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} { return [$term getInst] }
@@ -72,16 +73,16 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 set flop_arrivals [lsort -real $flop_arrivals]
 set target [expr {([lindex $flop_arrivals 0] + [lindex $flop_arrivals end]) / 2.0}]
 
-# Half branches
+# Halves
 set die [$block getDieArea]
 set spine_south [expr {[$die yCenter] - [ord::microns_to_dbu [expr {$spine_height / 2}]]}]
 set spine_north [expr {[$die yCenter] + [ord::microns_to_dbu [expr {$spine_height / 2}]]}]
-set branches {}
-foreach half {south north} {
-  set gates [get_cells u_lane_gate_$half*]
-  if {[llength $gates] != 1} { error "cts: [llength $gates] lane gates of the $half half, 1 expected" }
-  set gate [$block findInst [get_full_name $gates]]
-  dict set branches [[[$gate findITerm CLK] getNet] getName] $half
+
+proc half_of {y_values} {
+  global spine_south spine_north
+  if {[tcl::mathfunc::max {*}$y_values] < $spine_south} { return south }
+  if {[tcl::mathfunc::min {*}$y_values] > $spine_north} { return north }
+  return spine
 }
 
 # Taps: every net of the tree that the clock port reaches through tree buffers alone
@@ -91,15 +92,14 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [net_driver $net]
   if {$driver eq "NULL" || [[$driver getMaster] getName] ni $tree_cells} continue
-  set half ""
+  set ungated 1
   set upstream $net
   while {[llength [$upstream getBTerms]] == 0} {
-    if {$half eq "" && [dict exists $branches [$upstream getName]]} { set half [dict get $branches [$upstream getName]] }
     set parent [net_driver $upstream]
-    if {$parent eq "NULL" || [[$parent getMaster] getName] ni $tree_cells} { set half gated; break }
+    if {$parent eq "NULL" || [[$parent getMaster] getName] ni $tree_cells} { set ungated 0; break }
     set upstream [[$parent findITerm A] getNet]
   }
-  if {$half eq "gated"} continue
+  if {!$ungated} continue
   set points [list [$driver getLocation]]
   set flop_arrival ""
   foreach term [$net getITerms] {
@@ -111,18 +111,19 @@ foreach net [$block getNets] {
     }
   }
   if {$flop_arrival ne ""} { lappend leaf_stages [expr {$flop_arrival - [pin_arrival $driver A]}] }
-  lappend taps [list $net $half [pin_arrival $driver Y] $points]
+  lappend taps [list $net [half_of [lmap point $points {lindex $point 1}]] [pin_arrival $driver Y] $points]
 }
 if {![llength $leaf_stages]} { error "cts: no leaf of ungated flops found" }
 set leaf_stage [median $leaf_stages]
-puts [format "MACRO CLOCK %d taps, flops %.1f to %.1f ps, target %.1f ps, leaf stage %.1f ps" [llength $taps] \
+puts [format "MACRO CLOCK %d taps, %d south and %d north, flops %.1f to %.1f ps, target %.1f ps, leaf stage %.1f ps" \
+  [llength $taps] [llength [lsearch -all -index 1 $taps south]] [llength [lsearch -all -index 1 $taps north]] \
   [lindex $flop_arrivals 0] [lindex $flop_arrivals end] $target $leaf_stage]
 
 # Choice of tap
 # A macro's arrival is foretold as the tap's, one leaf stage for its buffer, a second one for a drive buffer, and
 # a price for the wire. Once all are hung, each macro's own error is measured and its tap chosen again with it.
 set macro_buffer BUFx12_ASAP7_75t_L  ;# the macro pin alone is 25 fF
-set drive_reach 20.0                 ;# um; a tap further away gets a drive buffer
+set drive_reach 20.0                 ;# um; a tap further away is taken only with a drive buffer
 set wire_price 0.2                   ;# ps per um, foretold
 set arrival_band 8.0                 ;# ps either side of the target that cost nothing
 set reach_price 0.1                  ;# ps per um, so that a near tap wins inside the band
@@ -132,11 +133,8 @@ set correction_rounds 3
 set buffer_reach 10.0                ;# um from the pin to its leaf buffer
 
 proc macro_half {term} {
-  global spine_south spine_north
   lassign [$term getAvgXY] found x y
-  if {$y < $spine_south} { return south }
-  if {$y > $spine_north} { return north }
-  return spine
+  return [half_of [list $y]]
 }
 
 proc tap_reach {term points} {
@@ -150,15 +148,14 @@ proc tap_reach {term points} {
   return $nearest
 }
 
-proc foretold_arrival {arrival reach} {
-  global drive_reach wire_price leaf_stage
-  set microns [ord::dbu_to_microns $reach]
-  set stages [expr {$microns > $drive_reach ? 2 : 1}]
-  return [expr {$arrival + $stages * $leaf_stage + $wire_price * $microns}]
+proc foretold_arrival {arrival reach stages} {
+  global wire_price leaf_stage
+  return [expr {$arrival + $stages * $leaf_stage + $wire_price * [ord::dbu_to_microns $reach]}]
 }
 
+# A tap is taken with a drive buffer, or without one where it lies within the drive reach.
 proc choose_tap {index term error} {
-  global taps target taken taps_per_net arrival_band reach_price measured
+  global taps target taken taps_per_net arrival_band reach_price measured drive_reach
   set half [macro_half $term]
   set best ""
   foreach tap $taps {
@@ -166,19 +163,22 @@ proc choose_tap {index term error} {
     if {$half ne "spine" && $tap_half ne $half} continue
     if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $taps_per_net} continue
     lassign [tap_reach $term $points] reach x y
-    set foretold [expr {[foretold_arrival $arrival $reach] + $error}]
-    if {[dict exists $measured $index [$net getName]]} { set foretold [dict get $measured $index [$net getName]] }
-    set miss [expr {abs($foretold - $target)}]
-    set score [expr {max(0.0, $miss - $arrival_band) + $reach_price * [ord::dbu_to_microns $reach]}]
-    if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $net $arrival $reach $x $y] }
+    foreach stages {1 2} {
+      if {$stages == 1 && [ord::dbu_to_microns $reach] > $drive_reach} continue
+      set foretold [expr {[foretold_arrival $arrival $reach $stages] + $error}]
+      if {[dict exists $measured $index [$net getName]/$stages]} { set foretold [dict get $measured $index [$net getName]/$stages] }
+      set miss [expr {abs($foretold - $target)}]
+      set score [expr {max(0.0, $miss - $arrival_band) + $reach_price * [ord::dbu_to_microns $reach]}]
+      if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $net $arrival $reach $x $y $stages] }
+    }
   }
   if {$best eq ""} { error "cts: no clock tap in the $half half for [[$term getInst] getName]" }
   return [lrange $best 1 end]
 }
 
 proc hang_macro {index term tap} {
-  global block macro_buffer drive_reach taken
-  lassign $tap net arrival reach tap_x tap_y
+  global block macro_buffer taken
+  lassign $tap net arrival reach tap_x tap_y stages
   set master [[ord::get_db] findMaster $macro_buffer]
   lassign [$term getAvgXY] found pin_x pin_y
   set leaf [odb::dbInst_create $block $master macro_clkbuf_$index]
@@ -189,7 +189,7 @@ proc hang_macro {index term tap} {
   $leaf setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
   $leaf setPlacementStatus PLACED
   set cells [list $leaf]
-  if {[ord::dbu_to_microns $reach] > $drive_reach} {
+  if {$stages == 2} {
     set drive [odb::dbInst_create $block $master macro_clkdrive_$index]
     set drive_net [odb::dbNet_create $block macro_clkdrivenet_$index]
     $drive_net setSigType CLOCK
@@ -239,17 +239,18 @@ proc measure_macros {} {
   global hung measured
   dict for {index entry} $hung {
     lassign $entry term tap
-    dict set measured $index [[lindex $tap 0] getName] [pin_arrival [$term getInst] [[$term getMTerm] getName]]
+    dict set measured $index [[lindex $tap 0] getName]/[lindex $tap 5] [pin_arrival [$term getInst] [[$term getMTerm] getName]]
   }
 }
 
 proc named_tap {term name} {
   global taps
+  lassign [split $name /] net_name stages
   foreach tap $taps {
     lassign $tap net half arrival points
-    if {[$net getName] ne $name} continue
+    if {[$net getName] ne $net_name} continue
     lassign [tap_reach $term $points] reach x y
-    return [list $net $arrival $reach $x $y]
+    return [list $net $arrival $reach $x $y $stages]
   }
   error "cts: no clock tap named $name"
 }
@@ -266,21 +267,21 @@ for {set round 0} {$round <= $correction_rounds} {incr round} {
   set moved 0
   dict for {index entry} $hung {
     lassign $entry term tap
-    lassign $tap net arrival reach
-    set pin_arrival [dict get $measured $index [$net getName]]
+    lassign $tap net arrival reach x y stages
+    set pin_arrival [dict get $measured $index [$net getName]/$stages]
     if {abs($pin_arrival - $target) <= $macro_tolerance} continue
     if {$round == $correction_rounds} {
       set best [lindex [lsort -real -index 1 [lmap {name time} [dict get $measured $index] {
         list $name [expr {abs($time - $target)}]
       }]] 0 0]
-      if {$best eq [$net getName]} continue
+      if {$best eq "[$net getName]/$stages"} continue
       move_macro $index [named_tap $term $best] 0.0
     } else {
-      set error [expr {$pin_arrival - [foretold_arrival $arrival $reach]}]
+      set error [expr {$pin_arrival - [foretold_arrival $arrival $reach $stages]}]
       dict incr taken [$net getName] -1
       set tap [choose_tap $index $term $error]
       dict incr taken [$net getName]
-      if {[[lindex $tap 0] getName] eq [$net getName]} continue
+      if {[[lindex $tap 0] getName] eq [$net getName] && [lindex $tap 5] == $stages} continue
       move_macro $index $tap $error
     }
     incr moved
