@@ -293,6 +293,36 @@ for {set round 0} {$round <= $correction_rounds} {incr round} {
   estimate_parasitics -placement
 }
 
+# Trim by buffer size
+# A tap moves a macro by a whole buffer stage, about 37 ps, so the taps leave macros up to 25 ps off the target.
+# The leaf and drive buffers are then sized from the clock buffers, each pair measured, and the pair with the
+# least miss is kept. A step of size moves the arrival by 1 to 23 ps.
+set macro_slew_limit 45.0            ;# ps at SS; sign-off bounds clock pins at 60 ps at TT, and a BUFx4 leaf gives 64 at SS
+set db [ord::get_db]
+dict for {index entry} $hung {
+  lassign $entry term tap cells
+  lassign $cells leaf drive
+  set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+  set drive_sizes [expr {$drive eq "" ? {{}} : $clock_buffers}]
+  set best ""
+  foreach leaf_size $clock_buffers {
+    $leaf swapMaster [$db findMaster $leaf_size]
+    foreach drive_size $drive_sizes {
+      if {$drive ne ""} { $drive swapMaster [$db findMaster $drive_size] }
+      estimate_parasitics -placement
+      if {[get_property $pin slew_max] > $macro_slew_limit} continue
+      set miss [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+      if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $leaf_size $drive_size] }
+    }
+  }
+  if {$best eq ""} { error "cts: no buffer size keeps the slew at [get_full_name $pin] within $macro_slew_limit ps" }
+  lassign $best miss leaf_size drive_size
+  $leaf swapMaster [$db findMaster $leaf_size]
+  if {$drive ne ""} { $drive swapMaster [$db findMaster $drive_size] }
+}
+detailed_placement
+estimate_parasitics -placement
+
 dict for {index entry} $hung {
   lassign $entry term tap cells error
   lassign $tap net arrival reach
@@ -301,9 +331,10 @@ dict for {index entry} $hung {
   set box [$leaf getBBox]
   set buffer_distance [ord::dbu_to_microns [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]]
   set name [[$term getInst] getName]/[[$term getMTerm] getName]
-  puts [format "MACRO CLOCK %-30s %-5s on %-24s %6.1f ps, %5.1f um, %s, buffer %4.1f um from the pin, %6.1f ps" \
+  set sizes [join [lmap cell $cells { string map {BUF "" _ASAP7_75t_L ""} [[$cell getMaster] getName] }] /]
+  puts [format "MACRO CLOCK %-30s %-5s on %-24s %6.1f ps, %5.1f um, %-6s %-7s buffer %4.1f um from the pin, %6.1f ps" \
     $name [macro_half $term] [$net getName] $arrival [ord::dbu_to_microns $reach] \
-    [expr {[llength $cells] > 1 ? "driven" : "direct"}] $buffer_distance \
+    [expr {[llength $cells] > 1 ? "driven" : "direct"}] $sizes $buffer_distance \
     [pin_arrival [$term getInst] [[$term getMTerm] getName]]]
   if {$buffer_distance > $buffer_reach} { error "cts: the leaf buffer of $name lies $buffer_distance um from its pin" }
 }
