@@ -240,6 +240,61 @@ registers, as the top's registers see it:
 Inputs are driven by a BUFx4 (RVT) and outputs load 4 fF. In shift mode
 every port has the 300 ps chain budget, against the 10 ns shift clock.
 
+Spare cells
+-----------
+
+The block carries spare cells, so that a late fix can be made in metal
+alone. They are placed after detailed placement, in rows that it left
+free, by ``flow/spares.tcl``. Each of the 80 clusters holds 17 RVT cells:
+
+- three ``NAND2x1``, three ``NOR2x1`` and three ``INVx1``;
+- two ``AOI22x1`` and two ``AO22x1`` (the kit has no MUX2, and an AO22
+  with a spare inverter makes one);
+- one ``BUFx2`` and one ``SDFHx1``, the scan flop of the design;
+- one ``TIELOx1``, which holds every input of the cluster low, and one
+  ``TIEHIx1`` with its output open, as the constant one for a fix.
+
+Clusters stand on a 20 um grid over the lane halves and every 10 um up the
+spine, and none stands inside a macro halo. The spare flops have their
+clock, scan input and scan enable tied low, so they are on no clock tree
+and no scan chain. A fix that takes one joins its clock pin to a leaf net
+of the tree. Every spare is named ``spare_NN_...``, is fixed, and is kept
+out of every repair by dont_touch. The project's clock, floorplan and scan
+checks leave the prefix out, and each fails on a spare flop renamed
+without it (``make check-clock-spare-bad``, ``make
+check-floorplan-spare-bad``).
+
+.. include:: spares.rst
+
+The spares add 1.5% to the cells and little else (run r19):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - with spares
+     - without spares
+   * - logic cells of the routed block
+     - 92,139
+     - 90,779
+   * - placed standard-cell area
+     - 13,380 um2, 68.06% of the die with macro halos
+     - 13,241 um2, 67.75%
+   * - SLVT share
+     - 6.0%
+     - 6.1%
+   * - standard-cell power, idle at TT
+     - 2.8147 mW (spares 0.118 uW, all leakage)
+     - 2.8146 mW
+   * - standard-cell leakage at SS
+     - 0.6521 mW (spares 1.048 uW)
+     - 0.6510 mW
+
+The floorplan check judges its 64% target on the synthesized cells, which
+hold no spares, and gives the placed area both ways. The threshold share
+and the power breakdown count the spares with the other cells and give
+them apart as well.
+
 Views and how they were checked
 -------------------------------
 

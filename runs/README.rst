@@ -201,3 +201,13 @@ which the command's record check compares later runs with.
      - 0 router violations, sign-off DRC passed
      - as r17
      - r18_release.rst
+   * - r19
+     - 6227f72
+     - GDS with spare cells; sign-off slack and electrical
+     - +30.8 (sign-off), +23.2 (flow)
+     - 0
+     - +11.1 (sign-off), +12.4 (flow)
+     - none
+     - 0 router violations; sign-off's port_buffers fails at pix_first
+     - 92,139 cells with 1,360 spares, SLVT 6.0%
+     - r19_spares.rst
