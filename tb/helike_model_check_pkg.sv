@@ -120,6 +120,49 @@ package helike_model_check_pkg;
     state.expand();
     expect_word("interpolate twice overflow", 32'(state.overflow), 32'd1);
 
+    // ADD of two RGBA8 inputs saturates, and the MODULATE of stage 1 on RGBA8 and CURRENT exports unsaturated.
+    state.registers[0] = 32'h0043_0043;
+    state.registers[1] = 32'h0082_0082;
+    state.registers[2] = 32'h0700_3210;
+    state.expand();
+    expect_word("clamp length", 32'(state.length), 32'd8);
+    for (int i = 0; i < 8; i++)
+      expect_word($sformatf("clamp saturate %0d", i), 32'(state.saturate[i]), 32'(i < 4));
+
+    // An FP16 TEXTURE1 saturates stage 1, which then takes no fog fold: three t_c are appended.
+    state.registers[0] = 32'h0042_0042;
+    state.registers[2] = 32'h0410_3a10;
+    state.expand();
+    expect_word("FP16 fog length", 32'(state.length), 32'd15);
+    expect_word("FP16 alpha export saturate", 32'(state.saturate[7]), 32'd1);
+    expect_word("FP16 alpha export", 32'(state.alpha_test[7]), 32'd1);
+    expect_word("FP16 fog fold", 32'(state.operands[4][2].index), 32'd0);
+
+    // REPLACE of a constant saturates its exports.
+    state.registers[0] = 32'h0831_0031;
+    state.registers[1] = 32'h0;
+    state.registers[2] = 32'h0700_3210;
+    state.expand();
+    expect_word("constant length", 32'(state.length), 32'd4);
+    for (int i = 0; i < 4; i++)
+      expect_word($sformatf("constant export saturate %0d", i), 32'(state.saturate[i]), 32'd1);
+
+    // The greedy descent takes one step an instruction. The search places this 12-instruction state, which
+    // greedy could not.
+    state.registers[0] = 32'h0042_0042;
+    state.registers[1] = 32'h0082_0082;
+    state.registers[2] = 32'h0410_3210;
+    state.expand();
+    expect_word("standard steps", 32'(state.search_steps), 32'd12);
+    expect_word("standard greedy", 32'(state.greedy), 32'd1);
+    state.registers[0] = 32'h0004_0001;
+    state.registers[1] = 32'h0001_0285;
+    state.registers[2] = 32'h0700_3000;
+    state.expand();
+    expect_word("search example overflow", 32'(state.overflow), 32'd0);
+    expect_word("search example greedy", 32'(state.greedy), 32'd0);
+    expect_word("search example length", 32'(state.length), 32'd12);
+
     // TEXTURE0 at attribute 0 and DIFFUSE at 4 share every macro.
     state.registers[0] = 32'h0042_0042;
     state.registers[1] = 32'h0;

@@ -3,6 +3,7 @@ package helike_model_pkg;
   localparam logic [31:0] CANONICAL_NAN = 32'h7FC0_0000;
   localparam logic [31:0] ONE_F32 = 32'h3F80_0000;
   localparam int MAX_PROGRAM = 64;
+  localparam int SEARCH_STEPS = 256;
 
   // OPERAND KINDS
   localparam int KIND_REG = 0;
@@ -354,6 +355,9 @@ package helike_model_pkg;
     int          move_count;
     bit          overflow;
     bit          slot_failure;
+    bit          search_limited;      // stopped by SEARCH_STEPS
+    int          search_steps;
+    bit          greedy;              // placed by the first descent
     int          dst_kind [MAX_PROGRAM];
     int          out_comp [MAX_PROGRAM];
     bit          saturate [MAX_PROGRAM];
@@ -527,27 +531,43 @@ package helike_model_pkg;
       return result;
     endfunction
 
+    // An FP16 input or a constant can hold any value, so a stage result that reads one is clamped.
+    function bit unbounded(operand_t x);
+      return x.kind == KIND_FP16 || x.kind == KIND_CONST;
+    endfunction
+
+    function bit stage_saturates(int op, operand_t a1, operand_t a2, operand_t factor);
+      case (op)
+        OP_ADD, OP_ADDSIGNED: return 1;
+        OP_MODULATE: return unbounded(a1) || unbounded(a2);
+        OP_INTERPOLATE: return unbounded(a1) || unbounded(a2) || unbounded(factor);
+        default: return unbounded(a1);
+      endcase
+    endfunction
+
     function int emit_component(int op, operand_t a1, operand_t a2, operand_t factor);
       int x;
+      bit sat;
       operand_t one;
       operand_t minus_zero;
       one = make_operand(KIND_SHARED, 0, 1);
       minus_zero = make_operand(KIND_SHARED, 1, 0);
+      sat = stage_saturates(op, a1, a2, factor);
       case (op)
         OP_MODULATE:
-          return emit(a1, a2, minus_zero);
+          return emit(a1, a2, minus_zero, sat);
         OP_ADD:
-          return emit(a1, one, a2);
+          return emit(a1, one, a2, sat);
         OP_ADDSIGNED: begin
           x = emit(a1, one, a2);
-          return emit(reg_operand(x, 0), one, make_operand(KIND_SHARED, 1, 2));
+          return emit(reg_operand(x, 0), one, make_operand(KIND_SHARED, 1, 2), sat);
         end
         OP_INTERPOLATE: begin
           x = emit(a1, one, negated(a2));
-          return emit(reg_operand(x, 0), factor, a2);
+          return emit(reg_operand(x, 0), factor, a2, sat);
         end
         default:
-          return emit(a1, one, minus_zero);
+          return emit(a1, one, minus_zero, sat);
       endcase
     endfunction
 
@@ -585,6 +605,9 @@ package helike_model_pkg;
       move_count = 0;
       overflow = 0;
       slot_failure = 0;
+      search_limited = 0;
+      search_steps = 0;
+      greedy = 0;
       control = registers[2];
       one = make_operand(KIND_SHARED, 0, 1);
       minus_zero = make_operand(KIND_SHARED, 1, 0);
@@ -714,39 +737,75 @@ package helike_model_pkg;
       return 0;
     endfunction
 
+    // Banks that instruction i must avoid, from the slots of instructions 0 to i - 1
+    function bit [3:0] blocked_banks(int i);
+      bit [3:0] blocked;
+      blocked = 4'b0;
+      for (int k = 0; k < 3; k++)
+        if (operands[i][k].kind == KIND_REG)
+          blocked[slot[operands[i][k].index]] = 1;
+      if (dst_kind[i] == DST_REG)
+        for (int later = i + 1; later < length; later++)
+          if (reads(later, i))
+            for (int k = 0; k < 3; k++)
+              if (operands[later][k].kind == KIND_REG && int'(operands[later][k].index) < i)
+                blocked[slot[operands[later][k].index]] = 1;
+      return blocked;
+    endfunction
+
+    // DEPTH-FIRST SLOT SEARCH
+    // One step either places instruction i on its next untried candidate and
+    // moves on, or goes back to i - 1.
     function void allocate_slots();
       int used [4];
+      bit [3:0] tried [MAX_PROGRAM];
       bit [3:0] blocked;
+      int i;
       int start;
       int chosen;
-      for (int b = 0; b < 4; b++)
-        used[b] = 0;
-      for (int i = 0; i < length; i++) begin
-        blocked = 4'b0;
-        for (int k = 0; k < 3; k++)
-          if (operands[i][k].kind == KIND_REG)
-            blocked[slot[operands[i][k].index]] = 1;
-        if (dst_kind[i] == DST_REG)
-          for (int later = i + 1; later < length; later++)
-            if (reads(later, i))
-              for (int k = 0; k < 3; k++)
-                if (operands[later][k].kind == KIND_REG && int'(operands[later][k].index) < i)
-                  blocked[slot[operands[later][k].index]] = 1;
-        start = i == 0 ? 0 : (slot[i - 1] + 1) % 4;
-        chosen = -1;
-        for (int step = 0; step < 4; step++)
-          if (chosen < 0 && !blocked[(start + step) % 4])
-            chosen = (start + step) % 4;
-        if (chosen < 0) begin
+      search_steps = 0;
+      search_limited = 0;
+      greedy = 1;
+      i = 0;
+      tried[0] = 4'b0;
+      while (i < length) begin
+        if (search_steps >= SEARCH_STEPS) begin
           overflow = 1;
           slot_failure = 1;
+          search_limited = 1;
           return;
         end
-        slot[i] = chosen;
-        register_number[i] = -1;
-        if (dst_kind[i] == DST_REG) begin
-          register_number[i] = 4 * used[chosen] + chosen;
-          used[chosen]++;
+        search_steps++;
+        blocked = blocked_banks(i);
+        start = i == 0 ? 0 : (slot[i - 1] + 1) % 4;
+        chosen = -1;
+        for (int offset = 0; offset < 4; offset++)
+          if (chosen < 0 && !blocked[(start + offset) % 4] && !tried[i][(start + offset) % 4])
+            chosen = (start + offset) % 4;
+        if (chosen >= 0) begin
+          slot[i] = chosen;
+          tried[i][chosen] = 1;
+          i++;
+          if (i < length)
+            tried[i] = 4'b0;
+        end else begin
+          greedy = 0;
+          if (i == 0) begin
+            overflow = 1;
+            slot_failure = 1;
+            return;
+          end
+          i--;
+        end
+      end
+
+      for (int b = 0; b < 4; b++)
+        used[b] = 0;
+      for (int n = 0; n < length; n++) begin
+        register_number[n] = -1;
+        if (dst_kind[n] == DST_REG) begin
+          register_number[n] = 4 * used[slot[n]] + slot[n];
+          used[slot[n]]++;
         end
       end
     endfunction
@@ -851,9 +910,15 @@ package helike_model_pkg;
 
     function string describe();
       string text;
-      text = $sformatf("STAGE0=%08h STAGE1=%08h CONTROL=%08h ALPHA_REF=%08h length=%0d moves=%0d overflow=%0d%s",
-                       registers[0], registers[1], registers[2], registers[3], length, move_count, overflow,
-                       slot_failure ? " (no free slot)" : "");
+      string outcome;
+      outcome = "";
+      if (search_limited)
+        outcome = " (search limit)";
+      else if (slot_failure)
+        outcome = " (no slot assignment)";
+      text = $sformatf("STAGE0=%08h STAGE1=%08h CONTROL=%08h ALPHA_REF=%08h length=%0d moves=%0d overflow=%0d%s steps=%0d",
+                       registers[0], registers[1], registers[2], registers[3], length, move_count, overflow, outcome,
+                       search_steps);
       return text;
     endfunction
   endclass
