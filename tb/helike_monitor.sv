@@ -76,6 +76,14 @@ module helike_monitor
   int receiving_beats = 0;
   int last_version_used = 0;
   int completion_cycle [$];
+  logic [255:0] last_data [2];       // beats of the group checked last
+  logic [7:0]  last_kill [2];
+  int          last_beats = 0;
+  int          header_cycle = -1;     // latest word with cfg_in_first taken
+  int          fifth_word_cycle = -1; // last word of the latest addressed packet taken
+  int          fifth_forward_cycle = -1;
+  int          pix_ready_rise_cycle = -1;
+  int          reset_release_cycle = -1;
   string case_name = "";             // named in failure messages while a directed case runs
 
   // MODEL STATE
@@ -108,6 +116,7 @@ module helike_monitor
   bit  cfg_ready_seen;
   bit  pix_ready_seen;
   bit  started = 0;
+  bit  pix_ready_before = 0;
   logic         held_res_valid = 0;
   logic [255:0] held_res_data;
   logic [7:0]   held_res_kill;
@@ -254,19 +263,22 @@ module helike_monitor
       end
     end
     if (found < 0) begin
+      report_mismatch(versions[lower <= upper ? lower : upper], group);
       if (lower > upper)
         fail($sformatf({"group %0d accepted at cycle %0d: no state can apply (versions %0d to %0d, ",
                         "bounds %0d to %0d, previous group %s)"}, group.id, group.first_cycle, lower, upper,
                        group.lower, group.upper, group.same_as_previous ? "outstanding" : "done"));
       else
         fail($sformatf("group %0d result differs from the model (states %0d to %0d)", group.id, lower, upper));
-      report_mismatch(versions[lower <= upper ? lower : upper], group);
     end else begin
       chosen_version = found;
       chosen_upper = last_found;
       last_version_used = found;
       groups_checked++;
     end
+    last_data = observed_data;
+    last_kill = observed_kill;
+    last_beats = collected;
     collected = 0;
     completion_cycle.push_back(cycle);
   endfunction
@@ -305,6 +317,7 @@ module helike_monitor
     if (!(cfg_in_valid === 1'b1 && cfg_in_ready === 1'b1))
       return;
     if (cfg_in_first) begin
+      header_cycle = cycle;
       in_frame = 1;
       word_count = 1;
       packet_words[0] = cfg_in_data;
@@ -321,6 +334,7 @@ module helike_monitor
           packet.version = versions.size() - 1;
           packet.fifth_cycle = cycle;
           packets.push_back(packet);
+          fifth_word_cycle = cycle;
           if ($test$plusargs("trace"))
             $display("%m: state %0d complete at cycle %0d", packet.version, cycle);
           forward(0, cfg_in_data, packet.version);
@@ -347,6 +361,7 @@ module helike_monitor
     end
     if (forwards[0].version >= 0 && !forwards[0].announced) begin
       forwards[0].announced = 1;
+      fifth_forward_cycle = cycle;
       if ($test$plusargs("trace"))
         $display("%m: last word of state %0d forwarded at cycle %0d", forwards[0].version, cycle);
       if (idle_version < forwards[0].version)
@@ -431,8 +446,10 @@ module helike_monitor
       end
       held_res_valid = 0;
       held_cfg_valid = 0;
+      pix_ready_before = 0;
     end else begin
       if (low_edges > 0) begin
+        reset_release_cycle = cycle;
         restart();
         started = 1;
         cfg_ready_seen = 0;
@@ -451,6 +468,8 @@ module helike_monitor
           cfg_ready_seen = 1;
         if (pix_ready === 1'b1)
           pix_ready_seen = 1;
+        if (pix_ready === 1'b1 && !pix_ready_before)
+          pix_ready_rise_cycle = cycle;
         if (high_edges == CFG_READY_LIMIT && !cfg_ready_seen)
           fail("cfg_in_ready did not rise after reset");
         if (high_edges == PIX_READY_LIMIT && !pix_ready_seen)
@@ -474,6 +493,7 @@ module helike_monitor
         observe_pixel();
         observe_cfg_in();
       end
+      pix_ready_before = pix_ready === 1'b1;
       held_res_valid = res_valid === 1'b1 && res_ready !== 1'b1;
       held_res_data = res_data;
       held_res_kill = res_kill;

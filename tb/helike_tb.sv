@@ -22,6 +22,9 @@ module helike_tb;
   localparam logic [31:0] F32_ONE = 32'h3F80_0000;
   localparam logic [31:0] F32_MINUS_ONE = 32'hBF80_0000;
 
+  // REPLACE / ADDSIGNED in stage 0, INTERPOLATE(TEXTURE, CURRENT, CURRENT alpha) in stage 1
+  localparam logic [31:0] SEARCH_EXAMPLE [3] = '{32'h0004_0001, 32'h0001_0285, 32'h0700_3000};
+
   // CLOCK AND RESET
   real  period_ns = 0.851;
   logic clk = 0;
@@ -139,7 +142,7 @@ module helike_tb;
   end
 
   // WATCHDOG
-  int cycle_limit = 60000;
+  int cycle_limit = 150000;
 
   always @(posedge clk)
     if (monitor.cycle > cycle_limit)
@@ -262,6 +265,39 @@ module helike_tb;
     end
   endfunction
 
+  // Every pixel gets the same four input words, and the other attributes are random.
+  function automatic void uniform_attributes(output attributes_t attributes, input logic [31:0] texture0,
+                                             input logic [31:0] diffuse, input logic [31:0] texture1,
+                                             input logic [31:0] fog);
+    stimulus::random_attributes(attributes, 0, 0);
+    for (int p = 0; p < 8; p++) begin
+      attributes[p][0] = texture0;
+      attributes[p][1] = diffuse;
+      attributes[p][2] = texture1;
+      attributes[p][3] = fog;
+    end
+  endfunction
+
+  int literal_checks = 0;
+
+  // Runs one group alone and compares its beats with written values, on top of the monitor's model check.
+  task automatic expect_literal(string name, attributes_t attributes, logic [7:0] mask, logic [255:0] beat0,
+                                logic [255:0] beat1, logic [7:0] kill);
+    int checked;
+    drain();
+    checked = monitor.groups_checked;
+    pixels.queue.push_group(attributes, mask);
+    drain();
+    if (monitor.groups_checked != checked + 1)
+      fail($sformatf("%s: the group was not checked", name));
+    if (monitor.last_kill[0] !== kill || monitor.last_data[0] !== beat0)
+      fail($sformatf("%s: beat 0 kill %02h data %064h, expected kill %02h data %064h", name, monitor.last_kill[0],
+                     monitor.last_data[0], kill, beat0));
+    if (monitor.last_beats == 2 && monitor.last_data[1] !== beat1)
+      fail($sformatf("%s: beat 1 data %064h, expected %064h", name, monitor.last_data[1], beat1));
+    literal_checks++;
+  endtask
+
   function automatic logic [31:0] standard_stage0();
     return stimulus::stage_word(OP_MODULATE, ARG_TEXTURE, ARG_DIFFUSE, 0, OP_MODULATE, ARG_TEXTURE, ARG_DIFFUSE, 0,
                                 0);
@@ -353,6 +389,107 @@ module helike_tb;
       push_random_groups(2, 50, 5);
     end
     drain();
+    clamp_literals();
+    clamp_cases();
+  endtask
+
+  // STAGE RESULTS CLAMPED TO [0, 1]
+
+  task automatic clamp_literals();
+    attributes_t attributes;
+    logic [31:0] add_current;
+
+    // ADD of 0.8 and 0.8 gives 1.0, not 1.6, before the stage 1 product with 128/255
+    monitor.case_name = "ADD stage clamped before MODULATE";
+    set_state(32'h0043_0043, 32'h0082_0082, 32'h0700_3210, F32_ZERO, F32_ZERO, F32_ZERO, 32'h0);
+    uniform_attributes(attributes, 32'hCCCC_CCCC, 32'hCCCC_CCCC, 32'h8080_8080, $urandom);
+    expect_literal("clamped ADD, RGBA8", attributes, 8'hFF, {8{32'h8080_8080}}, '0, 8'h00);
+    set_state(32'h0043_0043, 32'h0082_0082, 32'h0400_3210, 32'h3F40_0000, F32_ZERO, F32_ZERO, 32'h0);
+    expect_literal("clamped ADD, alpha GREATER 0.75", attributes, 8'hFF, '0, '0, 8'hFF);
+
+    // Fog on the standard program: the fold keeps t_c unclamped, so 64/255 blended half way to 0.8 packs to 0x86.
+    monitor.case_name = "fog of the standard program";
+    set_state(standard_stage0(), standard_stage1(), standard_control(), F32_QUARTER, F32_ZERO, F32_HALF,
+              32'h00CC_CCCC);
+    uniform_attributes(attributes, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h4040_4040, $urandom);
+    expect_literal("standard fog", attributes, 8'hFF, {8{32'h4086_8686}}, '0, 8'h00);
+
+    // Stage 1 ADD of 0.25 and 1.0 is clamped to 1.0 before the fog blend, so it packs to 0xE5 where 1.25
+    // would give 0xFF.
+    monitor.case_name = "fog after a clamped ADD";
+    add_current = stimulus::stage_word(OP_ADD, ARG_TEXTURE, ARG_CURRENT, 0, OP_ADD, ARG_TEXTURE, ARG_CURRENT, 0, 0);
+    set_state(standard_stage0(), add_current, standard_control(), F32_QUARTER, F32_ZERO, F32_HALF, 32'h00CC_CCCC);
+    expect_literal("fog after clamp", attributes, 8'hFF, {8{32'hFFE5_E5E5}}, '0, 8'h00);
+    monitor.case_name = "";
+  endtask
+
+  // Pixel p of a clamp case has TEXTURE0, DIFFUSE and TEXTURE1 bytes clamp_bytes[p] in r, g and b, and those of
+  // pixel p + 1 in alpha. The pairs above 1 (ADD of 0xFF and 0xCC), below 0 (ADDSIGNED of 0x10 and 0x10) and at
+  // the ends of the range (0x00 and 0xFF) occur in every stage and component.
+  logic [7:0] clamp_bytes [8][3] = '{'{8'hFF, 8'hFF, 8'hFF}, '{8'hCC, 8'hCC, 8'h80}, '{8'h10, 8'h10, 8'h40},
+                                     '{8'h00, 8'h00, 8'h00}, '{8'h80, 8'h80, 8'h80}, '{8'hFF, 8'h00, 8'h10},
+                                     '{8'h40, 8'h30, 8'hC0}, '{8'h00, 8'hFF, 8'hFF}};
+
+  task automatic clamp_group();
+    attributes_t attributes;
+    stimulus::random_attributes(attributes, 0, 0);
+    for (int p = 0; p < 8; p++)
+      for (int k = 0; k < 3; k++)
+        attributes[p][k] = {clamp_bytes[(p + 1) % 8][k], {3{clamp_bytes[p][k]}}};
+    pixels.queue.push_group(attributes, 8'hFF);
+  endtask
+
+  function automatic logic [31:0] same_ops(int op, int arg1, int arg2, int factor, int constant = 0);
+    return stimulus::stage_word(op, arg1, arg2, factor, op, arg1, arg2, factor, constant);
+  endfunction
+
+  task automatic clamp_cases();
+    logic [31:0] stages [14][2];
+    logic [31:0] controls [3];
+    logic [31:0] references [3];
+    int target;
+    // ADD and ADDSIGNED, alone and followed by a stage that reads CURRENT
+    stages[0] = '{same_ops(OP_ADD, ARG_TEXTURE, ARG_DIFFUSE, 0), 32'h0};
+    stages[1] = '{same_ops(OP_ADD, ARG_TEXTURE, ARG_DIFFUSE, 0), same_ops(OP_MODULATE, ARG_TEXTURE, ARG_CURRENT, 0)};
+    stages[2] = '{same_ops(OP_ADDSIGNED, ARG_TEXTURE, ARG_DIFFUSE, 0), 32'h0};
+    stages[3] = '{same_ops(OP_ADDSIGNED, ARG_TEXTURE, ARG_DIFFUSE, 0), same_ops(OP_ADD, ARG_TEXTURE, ARG_CURRENT, 0)};
+    stages[4] = '{same_ops(OP_REPLACE, ARG_TEXTURE, 0, 0), same_ops(OP_ADD, ARG_TEXTURE, ARG_CURRENT, 0)};
+    stages[5] = '{same_ops(OP_MODULATE, ARG_TEXTURE, ARG_DIFFUSE, 0),
+                  same_ops(OP_ADDSIGNED, ARG_TEXTURE, ARG_CURRENT, 0)};
+    stages[6] = '{same_ops(OP_ADDSIGNED, ARG_TEXTURE, ARG_DIFFUSE, 0),
+                  same_ops(OP_ADDSIGNED, ARG_TEXTURE, ARG_CURRENT, 0)};
+    // DOT3 and INTERPOLATE at the ends of the range
+    stages[7] = '{same_ops(OP_DOT3, ARG_TEXTURE, ARG_DIFFUSE, 0), 32'h0};
+    stages[8] = '{same_ops(OP_ADD, ARG_TEXTURE, ARG_DIFFUSE, 0), same_ops(OP_DOT3, ARG_TEXTURE, ARG_CURRENT, 0)};
+    stages[9] = '{same_ops(OP_INTERPOLATE, ARG_TEXTURE, ARG_DIFFUSE, ARG_TEXTURE), 32'h0};
+    stages[10] = '{same_ops(OP_ADDSIGNED, ARG_TEXTURE, ARG_DIFFUSE, 0),
+                   same_ops(OP_INTERPOLATE, ARG_TEXTURE, ARG_CURRENT, ARG_TEXTURE)};
+    stages[11] = '{same_ops(OP_INTERPOLATE, ARG_CONSTANT, ARG_DIFFUSE, ARG_CONSTANT, 60), 32'h0};
+    stages[12] = '{same_ops(OP_REPLACE, ARG_TEXTURE, 0, 0),
+                   same_ops(OP_INTERPOLATE, ARG_TEXTURE, ARG_CONSTANT, ARG_DIFFUSE, 61)};
+    stages[13] = '{same_ops(OP_MODULATE, ARG_TEXTURE, ARG_CONSTANT, 0, 62),
+                   same_ops(OP_MODULATE, ARG_CURRENT, ARG_CONSTANT, 0, 61)};
+    // RGBA16F shows the exported value itself, and the compares sit on the clamp bounds.
+    controls[0] = stimulus::control_word(0, 0, 1, 0, 2, 0, 3, 0, 1, 0, FUNC_ALWAYS);
+    controls[1] = stimulus::control_word(0, 0, 1, 0, 2, 0, 3, 0, 0, 0, FUNC_GREATER);
+    controls[2] = stimulus::control_word(0, 0, 1, 0, 2, 0, 3, 0, 2, 0, 1);
+    references = '{F32_ZERO, F32_ONE, F32_ZERO};
+
+    target = monitor.packets_confirmed + 3;
+    send_constant(60, 32'h3FC0_0000, 32'hBF00_0000, F32_HALF, 32'h4000_0000);
+    send_constant(61, F32_MINUS_ONE, 32'h4000_0000, F32_HALF, 32'hBF80_0000);
+    send_constant(62, 32'h4040_0000, 32'hC000_0000, F32_ONE, 32'h3FC0_0000);
+    wait_confirmed(target);
+    foreach (stages[i])
+      for (int c = 0; c < 3; c++) begin
+        monitor.case_name = $sformatf("clamp case %0d, control %0d", i, c);
+        set_state(stages[i][0], stages[i][1], controls[c], references[c], F32_ZERO, F32_ZERO, 32'h0);
+        if (monitor.newest.overflow)
+          fail($sformatf("bench error: the clamp case is %s", monitor.newest.describe()));
+        clamp_group();
+        drain();
+      end
+    monitor.case_name = "";
   endtask
 
   task automatic run_alpha();
@@ -454,12 +591,117 @@ module helike_tb;
       push_random_groups(2, 0, 0);
     end
     drain();
+    format_literals();
     fog_cancellation();
     unorm8_sweep();
     product_cancellation();
     if (with_moves == 0)
       fail("no state of the formats run needed a move");
     $display("formats: %0d states with moves", with_moves);
+  endtask
+
+  // CLAMPED EXPORTS IN EVERY FORMAT
+
+  // Pixels 0 to 3 give 1.5 and pixels 4 to 7 give -0.5 in every component, both clamped.
+  function automatic void halves_attributes(output attributes_t attributes, input int input_slot);
+    stimulus::random_attributes(attributes, 0, 0);
+    for (int p = 0; p < 8; p++) begin
+      attributes[p][0] = p < 4 ? 32'hFFFF_FFFF : 32'h0;
+      attributes[p][input_slot] = p < 4 ? 32'hFFFF_FFFF : 32'h0;
+    end
+  endfunction
+
+  function automatic logic [255:0] halves(logic [31:0] upper, logic [31:0] lower);
+    return {{4{lower}}, {4{upper}}};
+  endfunction
+
+  // FP16 words of TEXTURE0: r and g in attribute 0, b and a in attribute 1
+  logic [15:0] special_pixels [4][4] = '{'{16'h7E00, 16'h7C00, 16'hFC00, 16'h8000},
+                                         '{16'h3E00, 16'hBC00, 16'h7C01, 16'h7BFF},
+                                         '{16'h8000, 16'hFE00, 16'h7C00, 16'hFC00},
+                                         '{16'h3800, 16'h4000, 16'h0001, 16'hFBFF}};
+  logic [31:0] special_rgba16f [4][2] = '{'{32'h3C00_0000, 32'h0000_0000}, '{32'h0000_3C00, 32'h3C00_0000},
+                                          '{32'h0000_0000, 32'h0000_3C00}, '{32'h3C00_3800, 32'h0000_0001}};
+  logic [31:0] special_float11 [4] = '{32'h001E_0000, 32'h0000_03C0, 32'h7800_0000, 32'h001E_0380};
+  logic [31:0] special_unorm8 [4] = '{32'h0000_FF00, 32'hFF00_00FF, 32'h00FF_0000, 32'h0000_FF80};
+
+  task automatic format_literals();
+    attributes_t attributes;
+    logic [255:0] beats [2];
+    logic [31:0] replace_texture;
+    int target;
+
+    // ADDSIGNED in stage 0, then in stage 1 after REPLACE
+    for (int format = 1; format <= 2; format++) begin
+      monitor.case_name = $sformatf("clamped ADDSIGNED exports, format %0d", format);
+      set_state(same_ops(OP_ADDSIGNED, ARG_TEXTURE, ARG_DIFFUSE, 0), 32'h0,
+                stimulus::control_word(0, 0, 1, 0, 2, 0, 3, 0, format, 0, FUNC_ALWAYS), F32_ZERO, F32_ZERO, F32_ZERO,
+                32'h0);
+      halves_attributes(attributes, 1);
+      if (format == 1)
+        expect_literal("stage 0, RGBA16F", attributes, 8'hFF, halves(32'h3C00_3C00, 32'h0), halves(32'h3C00_3C00, 32'h0),
+                       8'h00);
+      else
+        expect_literal("stage 0, R11G11B10F", attributes, 8'hFF, halves(32'h781E_03C0, 32'h0), '0, 8'h00);
+      set_state(same_ops(OP_REPLACE, ARG_TEXTURE, 0, 0), same_ops(OP_ADDSIGNED, ARG_TEXTURE, ARG_CURRENT, 0),
+                stimulus::control_word(0, 0, 1, 0, 2, 0, 3, 0, format, 0, FUNC_ALWAYS), F32_ZERO, F32_ZERO, F32_ZERO,
+                32'h0);
+      halves_attributes(attributes, 2);
+      if (format == 1)
+        expect_literal("stage 1, RGBA16F", attributes, 8'hFF, halves(32'h3C00_3C00, 32'h0), halves(32'h3C00_3C00, 32'h0),
+                       8'h00);
+      else
+        expect_literal("stage 1, R11G11B10F", attributes, 8'hFF, halves(32'h781E_03C0, 32'h0), '0, 8'h00);
+    end
+
+    // NaN, infinities, -0 and values outside [0, 1] from FP16 inputs, pixel p + 4 as pixel p
+    replace_texture = same_ops(OP_REPLACE, ARG_TEXTURE, 0, 0);
+    stimulus::random_attributes(attributes, 0, 0);
+    for (int p = 0; p < 8; p++) begin
+      attributes[p][0] = {special_pixels[p % 4][1], special_pixels[p % 4][0]};
+      attributes[p][1] = {special_pixels[p % 4][3], special_pixels[p % 4][2]};
+    end
+    for (int format = 0; format < 3; format++) begin
+      monitor.case_name = $sformatf("FP16 specials saturated, format %0d", format);
+      set_state(replace_texture, 32'h0, stimulus::control_word(0, 1, 2, 0, 4, 0, 5, 0, format, 0, FUNC_ALWAYS),
+                F32_ZERO, F32_ZERO, F32_ZERO, 32'h0);
+      for (int p = 0; p < 8; p++) begin
+        case (format)
+          0: beats[0][32 * p +: 32] = special_unorm8[p % 4];
+          1: beats[0][32 * p +: 32] = special_rgba16f[p % 4][0];
+          default: beats[0][32 * p +: 32] = special_float11[p % 4];
+        endcase
+        beats[1][32 * p +: 32] = special_rgba16f[p % 4][1];
+      end
+      expect_literal("FP16 specials", attributes, 8'hFF, beats[0], format == 1 ? beats[1] : '0, 8'h00);
+    end
+
+    // The same through constants, and the alpha test on the saturated value: NaN is 0 and so equals 0, and
+    // +inf is 1.0 and so not above 1.0.
+    target = monitor.packets_confirmed + 4;
+    send_constant(8, 32'h7FC0_0000, 32'h7F80_0000, 32'hFF80_0000, 32'h8000_0000);
+    send_constant(9, 32'h3FC0_0000, 32'hC000_0000, 32'h7F7F_FFFF, 32'h0000_0001);
+    send_constant(10, F32_HALF, F32_HALF, F32_HALF, 32'hFFC0_0000);
+    send_constant(11, F32_HALF, F32_HALF, F32_HALF, 32'h7F80_0000);
+    wait_confirmed(target);
+    uniform_attributes(attributes, $urandom, $urandom, $urandom, $urandom);
+    monitor.case_name = "constant specials saturated";
+    set_state(same_ops(OP_REPLACE, ARG_CONSTANT, 0, 0, 8), 32'h0,
+              stimulus::control_word(0, 0, 1, 0, 2, 0, 3, 0, 1, 0, FUNC_ALWAYS), F32_ZERO, F32_ZERO, F32_ZERO, 32'h0);
+    expect_literal("NaN, +inf, -inf, -0", attributes, 8'hFF, {8{32'h3C00_0000}}, '0, 8'h00);
+    set_state(same_ops(OP_REPLACE, ARG_CONSTANT, 0, 0, 9), 32'h0,
+              stimulus::control_word(0, 0, 1, 0, 2, 0, 3, 0, 1, 0, FUNC_ALWAYS), F32_ZERO, F32_ZERO, F32_ZERO, 32'h0);
+    expect_literal("1.5, -2, largest, denormal", attributes, 8'hFF, {8{32'h0000_3C00}}, {8{32'h0000_3C00}}, 8'h00);
+    set_state(same_ops(OP_REPLACE, ARG_CONSTANT, 0, 0, 10), 32'h0,
+              stimulus::control_word(0, 0, 1, 0, 2, 0, 3, 0, 0, 0, 5), F32_ZERO, F32_ZERO, F32_ZERO, 32'h0);
+    expect_literal("NaN alpha NOTEQUAL 0", attributes, 8'hFF, '0, '0, 8'hFF);
+    set_state(same_ops(OP_REPLACE, ARG_CONSTANT, 0, 0, 11), 32'h0,
+              stimulus::control_word(0, 0, 1, 0, 2, 0, 3, 0, 0, 0, FUNC_GREATER), F32_ONE, F32_ZERO, F32_ZERO, 32'h0);
+    expect_literal("+inf alpha GREATER 1.0", attributes, 8'hFF, '0, '0, 8'hFF);
+    set_state(same_ops(OP_REPLACE, ARG_CONSTANT, 0, 0, 11), 32'h0,
+              stimulus::control_word(0, 0, 1, 0, 2, 0, 3, 0, 0, 0, 6), F32_ONE, F32_ZERO, F32_ZERO, 32'h0);
+    expect_literal("+inf alpha GREATEREQUAL 1.0", attributes, 8'hFF, {8{32'hFF80_8080}}, '0, 8'h00);
+    monitor.case_name = "";
   endtask
 
   // The fog factor FOG * FOG_SCALE + FOG_OFFSET is exported alone. FOG_OFFSET
@@ -505,9 +747,10 @@ module helike_tb;
   endtask
 
   // Every UNORM8 byte through the operand a unpacker of every lane. Stage 0
-  // subtracts the exact n / 255 held in a constant and stage 1 scales the
-  // difference by 2^20, so an unpack off by one unit in the last place shows
-  // in the RGBA16F result.
+  // subtracts the float just below n / 255, held in a constant, and stage 1
+  // scales the difference of one unit in the last place by 2^20, so an unpack
+  // off by one unit shows in the RGBA16F result. The difference is kept
+  // positive because both stages are clamped to [0, 1].
   task automatic sweep_bytes(int constant, int first_byte);
     attributes_t attributes;
     set_state(stimulus::stage_word(OP_ADD, ARG_TEXTURE, ARG_CONSTANT, 0, OP_ADD, ARG_TEXTURE, ARG_CONSTANT, 0,
@@ -526,6 +769,8 @@ module helike_tb;
   function automatic logic [31:0] minus_unorm8(int value);
     logic [31:0] result;
     result = unorm8_to_f32(8'(value));
+    if (result != 32'h0)
+      result = result - 1;
     result[31] = 1;
     return result;
   endfunction
@@ -546,13 +791,17 @@ module helike_tb;
     drain();
   endtask
 
-  // The addend cancels the product down to j * k, fewer than 11 bits at the
-  // bottom of the 75-bit sum, so the normalize shift exceeds 63 and needs the
-  // low half of the leading-zero tree. Stage 0 gives -k * 2^23, stage 1
-  // subtracts the addend -(2^46 + (j + k) * 2^23) and scales the difference
-  // by 1 + k * 2^-23 before adding the addend back.
+  // The addend cancels the product down to j * k units of the product's last
+  // place, fewer than 11 bits at the bottom of the 75-bit sum, so the
+  // normalize shift exceeds 63 and needs the low half of the leading-zero
+  // tree. With E = 24 - log2(k) rounded up, stage 0 gives k * 2^(E-24), and
+  // stage 1 subtracts the addend -(2^E - (j + k) * 2^(E-24)), scales the
+  // difference 2^E - j * 2^(E-24) by 1 - k * 2^-24 and adds the addend back.
+  // Every term is chosen so that the result, j * k * 2^(E-48), is positive
+  // and survives the clamp of both stages.
   task automatic product_cancellation();
     int          k_values [2] = '{1, 37};
+    int          exponents [2] = '{24, 18};
     int          j_values [2][3] = '{'{1, 2, 3}, '{17, 29, 53}};
     logic [31:0] current [4];
     logic [31:0] addend [4];
@@ -561,18 +810,22 @@ module helike_tb;
     logic [31:0] exact;
     attributes_t attributes;
     int          target;
+    int          e;
     for (int round = 0; round < 2; round++) begin
-      factor = {1'b0, 8'd127, 23'(k_values[round])};
-      for (int c = 0; c < 3; c++) begin
-        difference = {1'b0, 8'd173, 23'(j_values[round][c])};
-        addend[c] = {1'b1, 8'd173, 23'(j_values[round][c] + k_values[round])};
-        current[c] = fma32(difference, F32_ONE, addend[c]);
-        exact = fma32(difference, factor, addend[c]);
-        if (exact[31] || exact[30:23] < 8'd127 || exact[30:23] > 8'd137)
-          fail($sformatf("bench error: cancellation %0d.%0d leaves %08h", round, c, exact));
-      end
+      e = exponents[round];
+      factor = 32'h3F80_0000 - 32'(k_values[round]);
       current[3] = F32_HALF;
       addend[3] = factor;
+      for (int c = 0; c < 3; c++) begin
+        difference = {1'b0, 8'(126 + e), 23'h7F_FFFF - 23'(j_values[round][c] - 1)};
+        addend[c] = {1'b1, 8'(126 + e), 23'h7F_FFFF - 23'(j_values[round][c] + k_values[round] - 1)};
+        current[c] = fma32(difference, F32_ONE, addend[c]);
+        exact = fma32(difference, factor, addend[c]);
+        if (current[c][31] || current[c] == 32'h0 || current[c] > F32_ONE)
+          fail($sformatf("bench error: cancellation %0d.%0d starts from %08h", round, c, current[c]));
+        if (exact[31] || exact == 32'h0 || exact[30:23] > 8'd110)
+          fail($sformatf("bench error: cancellation %0d.%0d leaves %08h", round, c, exact));
+      end
 
       target = monitor.packets_confirmed + 2;
       send_constant(40, current[0], current[1], current[2], current[3]);
@@ -874,6 +1127,7 @@ module helike_tb;
     drain();
     if (monitor.last_version_used != monitor.versions.size() - 1)
       fail("groups sent after the last reserved packet did not use its state");
+    packet_during_expansion(0);
   endtask
 
   task automatic run_framing();
@@ -1096,6 +1350,8 @@ module helike_tb;
         end
     if (monitor.resets_seen < 7 + reserved_cases)
       fail($sformatf("only %0d resets seen", monitor.resets_seen));
+    reset_during_expansion();
+    packet_during_expansion(1);
   endtask
 
   task automatic run_overflow();
@@ -1143,17 +1399,197 @@ module helike_tb;
       fail("bench error: DOT3 in both stages with fog fits");
     push_random_groups(3, 0, 0);
 
-    // 12 instructions, one of which finds no free slot
-    set_state(32'h0004_0001, 32'h0001_0285, 32'h0700_3000, F32_ZERO, F32_ZERO, F32_ZERO, 32'h0);
-    if (!monitor.newest.slot_failure)
-      fail($sformatf("bench error: expected no free slot in %s", monitor.newest.describe()));
+    // 12 instructions that the greedy descent cannot place and the search can
+    monitor.case_name = "slot search example";
+    set_state(SEARCH_EXAMPLE[0], SEARCH_EXAMPLE[1], SEARCH_EXAMPLE[2], F32_ZERO, F32_ZERO, F32_ZERO, 32'h0);
+    if (monitor.newest.overflow || monitor.newest.greedy || monitor.newest.length != 12)
+      fail($sformatf("bench error: expected a searched 12-instruction program in %s", monitor.newest.describe()));
     push_random_groups(3, 0, 0);
+    drain();
+    monitor.case_name = "";
 
     // back to a state that fits
     set_standard_state();
     push_random_groups(3, 0, 0);
     drain();
     $display("overflow: lengths %0d, %0d, %0d, %0d", lengths[0], lengths[1], lengths[2], lengths[3]);
+  endtask
+
+  // EXPANSION WINDOW
+  // The search state, applied while the core is idle, expands for window
+  // cycles from its last word to pix_ready. Neither the start nor the length
+  // of its slot search is seen at the ports, so the second packet or the reset
+  // is moved one cycle at a time over the whole window and a little past it.
+  // The reset state's expansion after reset is swept in the same way.
+  // +greedy_window takes a state that the greedy descent places, whose
+  // program is the same in every release.
+  logic [31:0] search_words [3];
+  logic [31:0] other_words [3];
+
+  function automatic void choose_search_state();
+    search_words = SEARCH_EXAMPLE;
+    if ($test$plusargs("greedy_window")) begin
+      search_words[0] = standard_stage0();
+      search_words[1] = standard_stage1();
+      search_words[2] = standard_control();
+    end
+    other_words[0] = same_ops(OP_MODULATE, ARG_TEXTURE, ARG_DIFFUSE, 0);
+    other_words[1] = 32'h0;
+    other_words[2] = stimulus::control_word(0, 0, 1, 0, 2, 0, 3, 0, 0, 0, FUNC_ALWAYS);
+  endfunction
+
+  // Waits on falling edges, once the monitor has taken the rising edge in.
+  task automatic wait_until(string what, ref int value, input int above, input int limit = 3000);
+    int waited;
+    waited = 0;
+    while (value <= above) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%s not seen within %0d cycles", what, limit));
+    end
+  endtask
+
+  task automatic wait_cycle(int cycle);
+    while (monitor.cycle < cycle)
+      @(negedge clk);
+  endtask
+
+  // Sends the search state to an idle core and gives the cycle in which its last word was taken.
+  task automatic send_search_state(output int fifth);
+    drain();
+    @(negedge clk);
+    fifth = monitor.fifth_word_cycle;
+    send_state(0, search_words[0], search_words[1], search_words[2], F32_ZERO);
+    wait_until("last word of the search state", monitor.fifth_word_cycle, fifth);
+    fifth = monitor.fifth_word_cycle;
+  endtask
+
+  task automatic measure_window(output int window);
+    int fifth;
+    send_search_state(fifth);
+    wait_until("pix_ready after the search state", monitor.pix_ready_rise_cycle, fifth);
+    window = monitor.pix_ready_rise_cycle - fifth;
+    if (monitor.newest.overflow)
+      fail($sformatf("bench error: the search state is %s", monitor.newest.describe()));
+    push_random_groups(3, 0, 0);
+    drain();
+    $display("expansion window: %0d cycles from the last word to pix_ready, %0d search steps in the model",
+             window, monitor.newest.search_steps);
+  endtask
+
+  // Holds rst_n low for 8 cycles from the next rising edge and gives the cycle of its release.
+  task automatic pulse_reset(output int release_cycle);
+    release_cycle = monitor.reset_release_cycle;
+    rst_n = 0;
+    repeat (8)
+      @(negedge clk);
+    rst_n = 1;
+    wait_until("reset release", monitor.reset_release_cycle, release_cycle);
+    release_cycle = monitor.reset_release_cycle;
+  endtask
+
+  task automatic measure_settle(output int settle);
+    int release_cycle;
+    drain();
+    @(negedge clk);
+    pulse_reset(release_cycle);
+    wait_until("pix_ready after reset", monitor.pix_ready_rise_cycle, release_cycle);
+    settle = monitor.pix_ready_rise_cycle - release_cycle;
+  endtask
+
+  // A state packet whose header arrives during an expansion is applied only once the expansion has ended, so its
+  // last word leaves cfg_out in the same cycle whenever the header arrived. The expansion is the search state's,
+  // or with after_reset the reset state's.
+  task automatic packet_during_expansion(bit after_reset);
+    string what;
+    int window;
+    int origin;
+    int arrival;
+    int forward;
+    int held_forward;
+    int target;
+    int arrivals_hit;
+    int first_arrival;
+    bit hit [int];
+    choose_search_state();
+    set_standard_state();
+    what = after_reset ? "the reset state's" : "the search state's";
+    if (after_reset)
+      measure_settle(window);
+    else
+      measure_window(window);
+    held_forward = -1;
+    first_arrival = -1;
+    for (int offset = 1; offset <= window + 3; offset++) begin
+      monitor.case_name = $sformatf("state packet %0d cycles into %s expansion of %0d", offset, what, window);
+      if (after_reset) begin
+        drain();
+        @(negedge clk);
+        pulse_reset(origin);
+      end else begin
+        send_search_state(origin);
+      end
+      target = monitor.packets_confirmed + 1;
+      wait_cycle(origin + offset - 2);
+      send_state(0, other_words[0], other_words[1], other_words[2], F32_ZERO);
+      wait_until("header of the second packet", monitor.header_cycle, origin);
+      arrival = monitor.header_cycle - origin;
+      hit[arrival] = 1;
+      if (first_arrival < 0 || arrival < first_arrival)
+        first_arrival = arrival;
+      wait_confirmed(target + (after_reset ? 0 : 1));
+      forward = monitor.fifth_forward_cycle - origin;
+      // After reset nothing holds the second packet back, so it has arrived only once its last word is in.
+      if (after_reset)
+        arrival = monitor.fifth_word_cycle - origin;
+      if (arrival <= window - 3) begin
+        if (held_forward < 0)
+          held_forward = forward;
+        if (forward != held_forward || forward < window - 2)
+          fail($sformatf("packet taken %0d cycles into the expansion and forwarded after %0d, %0d for the earliest: applied during it",
+                         arrival, forward, held_forward));
+      end
+      push_random_groups(1, 0, 0);
+      drain();
+    end
+    arrivals_hit = 0;
+    for (int cycle = first_arrival; cycle <= window; cycle++)
+      if (hit.exists(cycle))
+        arrivals_hit++;
+    if (arrivals_hit != window - first_arrival + 1 || held_forward < 0)
+      fail($sformatf("headers arrived in %0d of the cycles from %0d to %0d of the expansion", arrivals_hit,
+                     first_arrival, window));
+    $display("state packet during %s expansion: %0d cycles, headers from cycle %0d, last word forwarded after %0d",
+             what, window, first_arrival, held_forward);
+    monitor.case_name = "";
+  endtask
+
+  // A reset during the expansion abandons it, so pix_ready rises as long after reset as with no expansion.
+  task automatic reset_during_expansion();
+    int window;
+    int fifth;
+    int settle;
+    int release_cycle;
+    int delay;
+    choose_search_state();
+    set_standard_state();
+    measure_settle(settle);
+    measure_window(window);
+    for (int offset = 0; offset <= window + 3; offset++) begin
+      monitor.case_name = $sformatf("reset %0d cycles into an expansion of %0d", offset, window);
+      send_search_state(fifth);
+      wait_cycle(fifth + offset);
+      pulse_reset(release_cycle);
+      wait_until("pix_ready after reset", monitor.pix_ready_rise_cycle, release_cycle);
+      delay = monitor.pix_ready_rise_cycle - release_cycle;
+      if (delay != settle)
+        fail($sformatf("pix_ready rose %0d cycles after reset, %0d with no expansion running", delay, settle));
+      push_random_groups(1, 0, 0);
+      drain();
+    end
+    $display("reset during expansion: %0d offsets, pix_ready %0d cycles after reset", window + 4, settle);
+    monitor.case_name = "";
   endtask
 
   // MAIN
@@ -1184,6 +1620,25 @@ module helike_tb;
         "framing": run_framing();
         "reset": run_reset();
         "overflow": run_overflow();
+        // the release 2.0 cases alone, outside the runs that hold them
+        "clamp": begin
+          clamp_literals();
+          clamp_cases();
+        end
+        "clamp_formats": begin
+          write_constants(0, 4);
+          format_literals();
+          product_cancellation();
+        end
+        "search": begin
+          set_state(SEARCH_EXAMPLE[0], SEARCH_EXAMPLE[1], SEARCH_EXAMPLE[2], F32_ZERO, F32_ZERO, F32_ZERO, 32'h0);
+          push_random_groups(3, 0, 0);
+        end
+        "packet_window": packet_during_expansion(0);
+        "reset_window": begin
+          reset_during_expansion();
+          packet_during_expansion(1);
+        end
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       drain();
