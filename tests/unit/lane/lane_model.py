@@ -210,19 +210,19 @@ def lane(vector):
     product_sum = fma(operand(vector, "a"), operand(vector, "b"), operand(vector, "c"))
     result = saturate(product_sum) if vector["saturate"] else product_sum
 
-    # Exports never saturate, so the alpha test and the pack read the unsaturated value.
-    passed = alpha_test(vector["alpha_func"], product_sum, vector["alpha_ref"])
+    # The alpha test and the pack read the result after saturate.
+    passed = alpha_test(vector["alpha_func"], result, vector["alpha_ref"])
     form = vector["out_format"]
     if form == 1:
-        packed = pack_fp16(product_sum)
+        packed = pack_fp16(result)
     elif form == 2:
         component = vector["out_comp"]
         if component < 2:
-            packed = pack_unsigned_float(product_sum, 6)
+            packed = pack_unsigned_float(result, 6)
         elif component == 2:
-            packed = pack_unsigned_float(product_sum, 5)
+            packed = pack_unsigned_float(result, 5)
         else:
             packed = 0
     else:
-        packed = pack_unorm8(product_sum)
+        packed = pack_unorm8(result)
     return result, int(passed), packed

@@ -165,6 +165,30 @@ def pack_vectors(rng, count):
         yield vector
 
 
+# NaN, infinities, zeros, values just above 1.0 and below 0, denormals and the largest floats
+SATURATE_WORDS = [
+    0x7FC00000, 0xFFC00000, 0x7F800001, 0xFFBFFFFF, 0x7F800000, 0xFF800000, 0x80000000, 0x00000000,
+    0x3F800000, 0x3F800001, 0x3F7FFFFF, 0x3FC00000, 0x40000000, 0x477FE000, 0x7F7FFFFF, 0xFF7FFFFF,
+    0xBF000000, 0xBF800000, 0x80000001, 0x807FFFFF, 0x00000001, 0x00800000, 0x3F000000, 0x33800000,
+]
+
+
+def saturate_vectors(rng):
+    """Saturated exports of every word above, in every format and component, under every alpha function."""
+    for word in SATURATE_WORDS:
+        for out_format in range(4):
+            for component in range(4):
+                for function in range(8):
+                    vector = base_vector(rng)
+                    place_operands(rng, vector, word, ONE, NEGATIVE_ZERO)
+                    vector["saturate"] = 1
+                    vector["out_format"] = out_format
+                    vector["out_comp"] = component
+                    vector["alpha_func"] = function
+                    choose_reference(rng, vector)
+                    yield vector
+
+
 def random_vectors(rng, count):
     for index in range(count):
         vector = base_vector(rng)
@@ -235,7 +259,8 @@ def main():
     rng = random.Random(arguments.seed)
 
     lines = []
-    groups = (unpack_vectors(rng), pack_vectors(rng, arguments.pack), random_vectors(rng, arguments.random))
+    groups = (unpack_vectors(rng), pack_vectors(rng, arguments.pack), saturate_vectors(rng),
+              random_vectors(rng, arguments.random))
     for group in groups:
         for vector in group:
             result, passed, packed = model.lane(vector)
