@@ -3,7 +3,7 @@ package helike_model_pkg;
   localparam logic [31:0] CANONICAL_NAN = 32'h7FC0_0000;
   localparam logic [31:0] ONE_F32 = 32'h3F80_0000;
   localparam int MAX_PROGRAM = 64;
-  localparam int SEARCH_STEPS = 256;
+  localparam int SEARCH_STEPS = 32;
 
   // OPERAND KINDS
   localparam int KIND_REG = 0;

@@ -24,6 +24,9 @@ module helike_tb;
 
   // REPLACE / ADDSIGNED in stage 0, INTERPOLATE(TEXTURE, CURRENT, CURRENT alpha) in stage 1
   localparam logic [31:0] SEARCH_EXAMPLE [3] = '{32'h0004_0001, 32'h0001_0285, 32'h0700_3000};
+  // the longest search of any state, 24 steps (doc/counts.rst)
+  localparam logic [31:0] SEARCH_WORST [3] = '{32'h0105_0001, 32'h0045_0285, 32'h0700_3404};
+  localparam int SEARCH_WORST_STEPS = 24;
 
   // CLOCK AND RESET
   real  period_ns = 0.851;
@@ -1406,6 +1409,13 @@ module helike_tb;
       fail($sformatf("bench error: expected a searched 12-instruction program in %s", monitor.newest.describe()));
     push_random_groups(3, 0, 0);
     drain();
+    monitor.case_name = "longest slot search";
+    set_state(SEARCH_WORST[0], SEARCH_WORST[1], SEARCH_WORST[2], F32_ZERO, F32_ZERO, F32_ZERO, 32'h0);
+    if (monitor.newest.overflow || monitor.newest.search_steps != SEARCH_WORST_STEPS)
+      fail($sformatf("bench error: expected a search of %0d steps in %s", SEARCH_WORST_STEPS,
+                     monitor.newest.describe()));
+    push_random_groups(3, 0, 0);
+    drain();
     monitor.case_name = "";
 
     // back to a state that fits
@@ -1427,7 +1437,7 @@ module helike_tb;
   logic [31:0] other_words [3];
 
   function automatic void choose_search_state();
-    search_words = SEARCH_EXAMPLE;
+    search_words = SEARCH_WORST;
     if ($test$plusargs("greedy_window")) begin
       search_words[0] = standard_stage0();
       search_words[1] = standard_stage1();
@@ -1632,6 +1642,8 @@ module helike_tb;
         end
         "search": begin
           set_state(SEARCH_EXAMPLE[0], SEARCH_EXAMPLE[1], SEARCH_EXAMPLE[2], F32_ZERO, F32_ZERO, F32_ZERO, 32'h0);
+          push_random_groups(3, 0, 0);
+          set_state(SEARCH_WORST[0], SEARCH_WORST[1], SEARCH_WORST[2], F32_ZERO, F32_ZERO, F32_ZERO, 32'h0);
           push_random_groups(3, 0, 0);
         end
         "packet_window": packet_during_expansion(0);
