@@ -11,6 +11,10 @@ module tb_seq;
   localparam logic [31:0] INTERPOLATE_ALPHA = 32'h0045_0042;
   localparam logic [31:0] INTERPOLATE_BY_CURRENT = 32'h0001_0285;
   localparam logic [31:0] STANDARD_CONTROL = 32'h0410_3210;
+  localparam logic [31:0] REPLACE_ADDSIGNED = 32'h0004_0001;
+  localparam logic [31:0] WORST_STAGE0 = 32'h0105_0001;   // the longest search, 24 steps
+  localparam logic [31:0] WORST_STAGE1 = 32'h0045_0285;
+  localparam logic [31:0] WORST_CONTROL = 32'h0700_3404;
 
   logic                            clk;
   logic                            dut_clk;
@@ -119,11 +123,14 @@ module tb_seq;
 
   // REFERENCE EXPANSION
   // Written as plain software from the expansion rules: programs are built as lists with producer
-  // indices, moves are found by claiming macros and the constant row, and slots are searched per
-  // instruction over its later readers.
+  // indices, moves are found by claiming macros and the constant row, and slots are found by a
+  // depth-first search over the instructions, each avoiding the banks of its sources and of its
+  // later readers' other sources.
   typedef struct {
     bit           overflow;
     bit           slot_overflow;
+    bit           searched;
+    int           steps;
     int           length;
     instruction_t entries[PROGRAM_SIZE];
   } expected_t;
@@ -148,6 +155,10 @@ module tb_seq;
       2: return stage == 0 ? input_component(state_control[7:4], component) : register(stage0_results[component]);
       default: return constant(constant_number * 4 + component);
     endcase
+  endfunction
+
+  function automatic bit unbounded(input operand_t operand);
+    return operand.kind == OPERAND_FP16 || operand.kind == OPERAND_CONST;
   endfunction
 
   function automatic void append(ref instruction_t instructions[$], input instruction_t instruction);
@@ -210,7 +221,9 @@ module tb_seq;
     bit fog;
     int banks[PROGRAM_SIZE];
     int counts[4];
-    int previous;
+    bit folded[4];
+    bit [3:0] tried[PROGRAM_SIZE];
+    int position;
 
     // effective state
     for (int s = 0; s < 2; s++) begin
@@ -266,6 +279,7 @@ module tb_seq;
           a1 = argument(state_control, s, term.arg1, c, results[0], constant_number[s]);
           a2 = argument(state_control, s, term.arg2, c, results[0], constant_number[s]);
           f = argument(state_control, s, term.factor, 3, results[0], constant_number[s]);
+          folded[c] = 1'b0;
           case (term.op)
             1: result = to_register(0, 0, a1, shared(SHARED_ONE), shared(SHARED_ZERO, 1'b1), deps());
             2: result = to_register(0, 0, a1, a2, shared(SHARED_ZERO, 1'b1), deps());
@@ -279,12 +293,20 @@ module tb_seq;
               result = to_register(0, 0, register(instructions.size() - 1), f, a2, deps());
             end
           endcase
+          // An FP16 input or a constant can leave [0, 1], and so can a sum.
+          case (term.op)
+            3, 4: result.saturate = 1'b1;
+            1: result.saturate = unbounded(a1);
+            2: result.saturate = unbounded(a1) || unbounded(a2);
+            default: result.saturate = unbounded(a1) || unbounded(a2) || unbounded(f);
+          endcase
           if (s == last && (!fog || c == 3)) begin
             result.dst_kind = DST_OUT;
             result.out_comp = 2'(c);
             result.alpha_test = c == 3;
-          end else if (s == last && (term.op == 1 || term.op == 2)) begin
+          end else if (s == last && (term.op == 1 || term.op == 2) && !result.saturate) begin
             result.c = shared(SHARED_FOG_RED + 4'(c), 1'b1);
+            folded[c] = 1'b1;
           end
           append(instructions, result);
           results[s][c] = instructions.size() - 1;
@@ -301,7 +323,7 @@ module tb_seq;
     if (fog) begin
       int factor;
       for (int c = 0; c < 3; c++) begin
-        if (color_op[last] == 6 || !(combine[last][c].op == 1 || combine[last][c].op == 2)) begin
+        if (color_op[last] == 6 || !folded[c]) begin
           append(instructions, to_register(0, 0, register(results[last][c]), shared(SHARED_ONE),
                                       shared(SHARED_FOG_RED + 4'(c), 1'b1), deps()));
           results[last][c] = instructions.size() - 1;
@@ -320,43 +342,65 @@ module tb_seq;
     expected.length = 0;
     if (expected.overflow) return expected;
 
-    // slots and registers
-    counts = '{0, 0, 0, 0};
-    previous = 3;
-    foreach (instructions[i]) begin
+    // slots: one step places instruction i on its next untried candidate, or goes back to i - 1
+    expected.steps = 0;
+    expected.searched = 1'b0;
+    position = 0;
+    tried[0] = 4'b0;
+    while (position < instructions.size()) begin
       bit blocked[4];
       int slot;
+      int start;
       operand_t sources[3];
-      blocked = '{0, 0, 0, 0};
-      sources = '{instructions[i].a, instructions[i].b, instructions[i].c};
-      foreach (sources[n]) if (sources[n].kind == OPERAND_REG) blocked[banks[sources[n].index]] = 1'b1;
-      if (instructions[i].dst_kind == DST_REG) begin
-        for (int j = i + 1; j < instructions.size(); j++) begin
-          operand_t reads[3];
-          bit reads_this;
-          reads = '{instructions[j].a, instructions[j].b, instructions[j].c};
-          reads_this = 1'b0;
-          foreach (reads[n]) if (reads[n].kind == OPERAND_REG && reads[n].index == i) reads_this = 1'b1;
-          if (reads_this) begin
-            foreach (reads[n]) if (reads[n].kind == OPERAND_REG && reads[n].index < i) blocked[banks[reads[n].index]] = 1'b1;
-          end
-        end
-      end
-      slot = -1;
-      for (int offset = 0; offset < 4 && slot < 0; offset++) begin
-        if (!blocked[(previous + 1 + offset) % 4]) slot = (previous + 1 + offset) % 4;
-      end
-      if (slot < 0) begin
+      if (expected.steps >= SEARCH_STEPS) begin
         expected.overflow = 1'b1;
         expected.slot_overflow = 1'b1;
         return expected;
       end
-      banks[i] = slot;
-      previous = slot;
-      instructions[i].slot = 2'(slot);
+      expected.steps++;
+      blocked = '{0, 0, 0, 0};
+      sources = '{instructions[position].a, instructions[position].b, instructions[position].c};
+      foreach (sources[n]) if (sources[n].kind == OPERAND_REG) blocked[banks[sources[n].index]] = 1'b1;
+      if (instructions[position].dst_kind == DST_REG) begin
+        for (int j = position + 1; j < instructions.size(); j++) begin
+          operand_t reads[3];
+          bit reads_this;
+          reads = '{instructions[j].a, instructions[j].b, instructions[j].c};
+          reads_this = 1'b0;
+          foreach (reads[n]) if (reads[n].kind == OPERAND_REG && reads[n].index == position) reads_this = 1'b1;
+          if (reads_this) begin
+            foreach (reads[n]) if (reads[n].kind == OPERAND_REG && reads[n].index < position) blocked[banks[reads[n].index]] = 1'b1;
+          end
+        end
+      end
+      start = position == 0 ? 0 : (banks[position - 1] + 1) % 4;
+      slot = -1;
+      for (int offset = 0; offset < 4 && slot < 0; offset++) begin
+        if (!blocked[(start + offset) % 4] && !tried[position][(start + offset) % 4]) slot = (start + offset) % 4;
+      end
+      if (slot >= 0) begin
+        banks[position] = slot;
+        tried[position][slot] = 1'b1;
+        position++;
+        if (position < instructions.size()) tried[position] = 4'b0;
+      end else begin
+        expected.searched = 1'b1;
+        if (position == 0) begin
+          expected.overflow = 1'b1;
+          expected.slot_overflow = 1'b1;
+          return expected;
+        end
+        position--;
+      end
+    end
+
+    // registers in program order
+    counts = '{0, 0, 0, 0};
+    foreach (instructions[i]) begin
+      instructions[i].slot = 2'(banks[i]);
       if (instructions[i].dst_kind == DST_REG) begin
-        instructions[i].dst_reg = 6'(4 * counts[slot] + slot);
-        counts[slot]++;
+        instructions[i].dst_reg = 6'(4 * counts[banks[i]] + banks[i]);
+        counts[banks[i]]++;
       end
     end
 
@@ -464,6 +508,19 @@ module tb_seq;
     tally(same(expected, reference(word0, word1, state_control), {name, " (reference)"}));
   endtask
 
+  // A state that the greedy descent cannot place, against the reference with its step count (0 for any).
+  task automatic searched(input string name, input logic [31:0] word0, input logic [31:0] word1,
+                          input logic [31:0] state_control, input int steps);
+    expected_t expected;
+    expected = reference(word0, word1, state_control);
+    expand(word0, word1, state_control);
+    tally(same(expected, observed(), {name, " (design)"}));
+    tally(!expected.overflow && expected.searched && (steps == 0 || expected.steps == steps));
+    if (expected.overflow || !expected.searched || (steps != 0 && expected.steps != steps))
+      $display("MISMATCH %s (reference): overflow %0d, searched %0d, %0d steps, expected %0d", name, expected.overflow,
+               expected.searched, expected.steps, steps);
+  endtask
+
   // DIRECTED PROGRAMS
   function automatic expected_t standard_program();
     expected_t e;
@@ -546,6 +603,8 @@ module tb_seq;
     e.entries[3] = to_output(3, 1, half(0, 2), register(2), shared(SHARED_ZERO, 1'b1), deps(2));
     e.entries[4] = to_output(0, 2, half(1, 0), unorm(1, 2), shared(SHARED_ZERO, 1'b1), deps());
     e.entries[5] = to_output(1, 3, half(1, 2), unorm(1, 3), shared(SHARED_ZERO, 1'b1), deps());
+    // An FP16 argument saturates every export.
+    for (int i = 1; i < 6; i++) if (e.entries[i].dst_kind == DST_OUT) e.entries[i].saturate = 1'b1;
     return e;
   endfunction
 
@@ -664,6 +723,7 @@ module tb_seq;
   int random_count;
   int overflow_count;
   int slot_overflow_count;
+  int searched_count;
 
   initial begin
     int seed;
@@ -705,8 +765,10 @@ module tb_seq;
     directed("overflow", INTERPOLATE_BOTH, INTERPOLATE_BOTH, STANDARD_CONTROL, overflow_outcome());
 
     // Stage 1 reads the stage 0 alpha with each of r, g and b (banks 0 to 2), and the alpha itself
-    // reads its temporary in bank 3, so it has no slot.
-    directed("no free slot", INTERPOLATE_ALPHA, INTERPOLATE_BY_CURRENT, RESET_CONTROL, overflow_outcome());
+    // reads its temporary in bank 3, so greedy finds no slot and the search goes back.
+    searched("search after greedy", INTERPOLATE_ALPHA, INTERPOLATE_BY_CURRENT, RESET_CONTROL, 0);
+    searched("search example", REPLACE_ADDSIGNED, INTERPOLATE_BY_CURRENT, 32'h0700_3000, 14);
+    searched("longest search", WORST_STAGE0, WORST_STAGE1, WORST_CONTROL, 24);
 
     // reset in the middle of an expansion
     stage0 <= INTERPOLATE_COLOR_MODULATE_ALPHA;
@@ -737,6 +799,7 @@ module tb_seq;
     // random states against the reference
     overflow_count = 0;
     slot_overflow_count = 0;
+    searched_count = 0;
     for (int n = 0; n < random_count; n++) begin
       logic [31:0] word0;
       logic [31:0] word1;
@@ -751,11 +814,13 @@ module tb_seq;
       expected = reference(word0, word1, state_control);
       if (expected.overflow) overflow_count++;
       if (expected.slot_overflow) slot_overflow_count++;
+      if (!expected.overflow && expected.searched) searched_count++;
       expand(word0, word1, state_control);
       tally(same(expected, observed(), $sformatf("random state %0d: %08h %08h %08h", n, word0, word1, state_control)));
     end
 
-    $display("random states %0d, overflow %0d (no free slot %0d)", random_count, overflow_count, slot_overflow_count);
+    $display("random states %0d, overflow %0d (no slot assignment %0d), placed only by the search %0d", random_count,
+             overflow_count, slot_overflow_count, searched_count);
     $display("worst expansion %0d cycles from start to busy low (%08h %08h %08h)",
              worst_cycles, worst_state[0], worst_state[1], worst_state[2]);
     $display("%0d passed, %0d failed", passed, failed);
