@@ -120,6 +120,139 @@ Makefile fails when the bad input passes.
      - the routed netlist against the RTL, scan outputs removed
      - two inputs of one gate swapped
 
+Bench cases of release 2.0
+--------------------------
+
+Release 2.0 clamps stage results to [0, 1] (F2), places slots by a
+depth-first search after the greedy descent (F3) and counts an expansion as
+busy for the decoder's idle rule (V3). The bench's own model follows all
+three: a stage result takes saturate by the rule of the plan's "Stage
+results", an export keeps it, the fog fold applies only to an unsaturated
+result, and the slots come from the search with its step count and a limit
+of ``SEARCH_STEPS`` (32). The model run compares its programs with all 430
+states of ``tests/cases/programs.txt``, slots and saturate bits included.
+
+The cases sit in the existing runs, so ``design.json`` still lists twelve.
+Every group goes through the monitor's model check, and the cases marked
+"literal" also compare the result beats with values written in the bench,
+so that a fault shared by the RTL and the bench's model still shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cases
+   * - combine
+     - The review's F2 case: ADD(TEXTURE, DIFFUSE) of 0xCC and 0xCC, then
+       MODULATE by 0x80, gives 0x80 in every channel, and is killed under
+       GREATER with a reference of 0.75 (literal). ADD and ADDSIGNED above
+       1 and ADDSIGNED below 0 in stage 0 and in stage 1, for color and
+       alpha, DOT3 and INTERPOLATE on the bytes 0x00 and 0xFF and on
+       constants outside [0, 1], each under RGBA16F, under GREATER with a
+       reference of 1.0 and under LESS with a reference of 0 (42 states).
+       The standard program with the fog color at 0.8 and a fog factor of
+       0.5 exports 0x86 from TEXTURE1 at 0x40, and a stage 1 ADD clamped to
+       1.0 before the fog blend exports 0xE5 (literal).
+   * - formats
+     - ADDSIGNED in either stage exports exactly 1.0 and +0 in RGBA16F and
+       R11G11B10F. FP16 inputs and constants of NaN, both infinities, -0,
+       denormals, the largest values and values above 1 and below 0 reach
+       saturated exports in every format. A NaN alpha is killed under
+       NOTEQUAL 0 and +inf under GREATER 1.0, since both are compared after
+       saturate (all literal).
+   * - overflow
+     - The 12-instruction state that greedy cannot place (REPLACE /
+       ADDSIGNED, then INTERPOLATE(TEXTURE, CURRENT, CURRENT alpha), 14
+       steps) and the worst case of ``doc/counts.rst`` (24 steps) run and
+       match the model.
+   * - state
+     - The worst-case state is applied to an idle core, and a second state
+       packet follows with its header taken 1 to ``w + 3`` cycles after the
+       first packet's last word, one cycle further each time, where ``w``
+       is the measured time from that word to ``pix_ready`` (104 cycles).
+       The second packet's last word must leave ``cfg_out`` in the same
+       cycle for every header taken before the end of the expansion, and
+       the group sent after it must match the second state.
+   * - reset
+     - A reset is asserted 0 to ``w + 3`` cycles after the worst-case
+       state's last word. ``pix_ready`` must rise as many cycles after the
+       reset as with no expansion running (30), and the group after it must
+       match the reset state. A state packet is then swept over the reset
+       state's own expansion in the same way as in the state run.
+
+Neither the start nor the length of the slot search is seen at the ports,
+so the sweeps cover the whole window from the last word to ``pix_ready``
+and a few cycles past it. Each sweep checks that the headers were taken in
+every cycle of that window.
+
+The lane unit test checks saturated exports as well: 3,072 directed vectors
+export NaN, infinities, zeros, denormals, the largest floats and values
+around 1.0 and below 0 in every format and component under every alpha
+function. The sequencer unit test's own reference expansion follows the
+same clamp, fold and search rules.
+
+Figures
+~~~~~~~
+
+Measured on the merge of the 2.0 model, lanes and sequencer (bench commit
+7daf9f9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``signoff run signoff/helike_sc.toml --only design,bench -j 4``
+     - design 14 of 14 items, bench 15 of 15 items, sustained rate 99.6%,
+       ``rtl_simulation_s`` 9.8 s. The state run takes 30,531 cycles and
+       the reset run 31,202, against 12,433 and 13,202 before.
+   * - ``make test-lane``
+     - 229,632 passed, 0 failed
+   * - ``make test-seq``
+     - 2,453 passed, 0 failed, with 430 states of ``programs.txt``
+   * - the new cases on release 1.2's RTL (``+test=clamp``,
+       ``clamp_formats``, ``search``, ``packet_window`` and
+       ``reset_window``, outside sign-off's runs)
+     - The F2 case gives 0xCD, the clamped ADDSIGNED gives 0x3E00 and
+       0xB800 in RGBA16F, and the searched state is killed. With the
+       bench's 1.2 model in place of the new one, which agrees with that
+       RTL, 18 of the literal beat comparisons fail in those cases.
+   * - the same on release 1.2's RTL with ``+greedy_window``, which sweeps
+       the standard state in place of the searched one
+     - The packet sweep after the standard state passes, because the
+       decoder of 1.2 already holds a second packet in its skid buffer
+       until the first one's expansion has ended. The packet sweep over the
+       reset state's expansion fails: a packet whose last word arrives 10
+       cycles after reset is forwarded after 45 cycles, against 44 for
+       one that arrived earlier.
+   * - the 2.0 RTL with the idle rule's sequencer term removed, and with a
+       sequencer that ignores a reset during an expansion (copies, not
+       kept)
+     - The reset run fails on the packet sweep and on the reset sweep
+       respectively.
+
+The lane unit test fails 24,154 of its vectors on release 1.2's lane, which
+packs and compares the unsaturated result.
+
+Limits of the 2.0 cases
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every stage result and every fog export now lies in [0, 1], so no
+  export reaching the packers or the alpha compare is NaN, infinite,
+  negative or above 1. Those paths of the lanes are driven only by the
+  lane unit test, and coverage and mutants of the 2.0 RTL were not run
+  with these cases.
+- ``doc/counts.rst`` finds an assignment of slots for every legal state and
+  no search longer than 24 steps, so neither a search that goes back from
+  the first instruction nor one that reaches ``SEARCH_STEPS`` can be driven
+  from the ports. The bench's model has both outcomes, but no run reaches
+  them.
+- The sweeps send state packets only. A constant packet during an
+  expansion is not swept.
+- The packet sweep after a state packet cannot tell the 2.0 idle rule from
+  1.2's, since 1.2's decoder already waits for its own expansion. Only the
+  sweep over the reset state's expansion does.
+
 Bench case of the 1.2 ECO
 -------------------------
 
