@@ -916,9 +916,9 @@ package helike_model_pkg;
         outcome = " (search limit)";
       else if (slot_failure)
         outcome = " (no slot assignment)";
-      text = $sformatf("STAGE0=%08h STAGE1=%08h CONTROL=%08h ALPHA_REF=%08h length=%0d moves=%0d overflow=%0d%s steps=%0d",
-                       registers[0], registers[1], registers[2], registers[3], length, move_count, overflow, outcome,
-                       search_steps);
+      text = $sformatf("STAGE0=%08h STAGE1=%08h CONTROL=%08h ALPHA_REF=%08h length=%0d moves=%0d overflow=%0d%s",
+                       registers[0], registers[1], registers[2], registers[3], length, move_count, overflow, outcome);
+      text = {text, $sformatf(" steps=%0d", search_steps)};
       return text;
     endfunction
   endclass

@@ -642,8 +642,8 @@ module helike_tb;
                 32'h0);
       halves_attributes(attributes, 1);
       if (format == 1)
-        expect_literal("stage 0, RGBA16F", attributes, 8'hFF, halves(32'h3C00_3C00, 32'h0), halves(32'h3C00_3C00, 32'h0),
-                       8'h00);
+        expect_literal("stage 0, RGBA16F", attributes, 8'hFF, halves(32'h3C00_3C00, 32'h0),
+                       halves(32'h3C00_3C00, 32'h0), 8'h00);
       else
         expect_literal("stage 0, R11G11B10F", attributes, 8'hFF, halves(32'h781E_03C0, 32'h0), '0, 8'h00);
       set_state(same_ops(OP_REPLACE, ARG_TEXTURE, 0, 0), same_ops(OP_ADDSIGNED, ARG_TEXTURE, ARG_CURRENT, 0),
@@ -651,8 +651,8 @@ module helike_tb;
                 32'h0);
       halves_attributes(attributes, 2);
       if (format == 1)
-        expect_literal("stage 1, RGBA16F", attributes, 8'hFF, halves(32'h3C00_3C00, 32'h0), halves(32'h3C00_3C00, 32'h0),
-                       8'h00);
+        expect_literal("stage 1, RGBA16F", attributes, 8'hFF, halves(32'h3C00_3C00, 32'h0),
+                       halves(32'h3C00_3C00, 32'h0), 8'h00);
       else
         expect_literal("stage 1, R11G11B10F", attributes, 8'hFF, halves(32'h781E_03C0, 32'h0), '0, 8'h00);
     end
@@ -1557,7 +1557,7 @@ module helike_tb;
         if (held_forward < 0)
           held_forward = forward;
         if (forward != held_forward || forward < window - 2)
-          fail($sformatf("packet taken %0d cycles into the expansion and forwarded after %0d, %0d for the earliest: applied during it",
+          fail($sformatf("packet taken %0d cycles into the expansion, forwarded after %0d (%0d for the earliest)",
                          arrival, forward, held_forward));
       end
       push_random_groups(1, 0, 0);

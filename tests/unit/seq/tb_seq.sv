@@ -369,7 +369,8 @@ module tb_seq;
           reads_this = 1'b0;
           foreach (reads[n]) if (reads[n].kind == OPERAND_REG && reads[n].index == position) reads_this = 1'b1;
           if (reads_this) begin
-            foreach (reads[n]) if (reads[n].kind == OPERAND_REG && reads[n].index < position) blocked[banks[reads[n].index]] = 1'b1;
+            foreach (reads[n])
+              if (reads[n].kind == OPERAND_REG && reads[n].index < position) blocked[banks[reads[n].index]] = 1'b1;
           end
         end
       end
