@@ -194,8 +194,8 @@ same clamp, fold and search rules.
 Figures
 ~~~~~~~
 
-Measured on the merge of the 2.0 model, lanes and sequencer (bench commit
-7daf9f9).
+Measured on the merge of the 2.0 model, lanes and sequencer, with the bench
+as committed in the branch that adds these notes.
 
 .. list-table::
    :header-rows: 1
@@ -204,8 +204,13 @@ Measured on the merge of the 2.0 model, lanes and sequencer (bench commit
      - result
    * - ``signoff run signoff/helike_sc.toml --only design,bench -j 4``
      - design 14 of 14 items, bench 15 of 15 items, sustained rate 99.6%,
-       ``rtl_simulation_s`` 9.8 s. The state run takes 30,531 cycles and
+       ``rtl_simulation_s`` 9.3 s. The state run takes 30,531 cycles and
        the reset run 31,202, against 12,433 and 13,202 before.
+   * - ``signoff run signoff/helike_sc.toml --only coverage -j 4``
+     - lines 98.70%, branches 97.92%. Among the points not reached are the
+       sequencer's overflow on the step limit or an exhausted search
+       (``helike_seq.sv`` 434) and the then-arm of ``finished ? SEARCH``
+       (``helike_seq.sv`` 395). Mutants were not run.
    * - ``make test-lane``
      - 229,632 passed, 0 failed
    * - ``make test-seq``
