@@ -210,7 +210,41 @@ function NEVER, and every later pixel leaves killed.
 Release 1.2 fixes this. There such a packet writes nothing, but is held and
 forwarded like any other, and the unchanged state is expanded again.
 A driver for 1.0 and 1.1 must never send a state packet with an index
-above 3. Indices 2 and 3 are harmless on every release.
+above 3. Indices 2 and 3 are harmless on every release. Release 2.0 has the
+fix in its RTL.
+
+What a driver sees change in release 2.0
+----------------------------------------
+
+Pins, packets, registers and timing at the ports are those of 1.x. The
+function changes in four ways:
+
+- Reserved state indices. A state packet with an index of 4 to 63 writes
+  nothing, as in 1.2, and the unchanged state is expanded again.
+- Clamped stage results. Every texture stage's result is clamped to [0, 1]
+  per channel before the next stage, the fog blend, the alpha test and the
+  pack read it (doc/plan.rst, "Stage results"). Output changes for states
+  whose stage results could leave [0, 1]: ADD and ADDSIGNED above 1 or
+  below 0, a later stage (DOT3 among them) that reads such a result, and
+  any stage on an FP16 input or a constant. For example,
+  ADD(TEXTURE, DIFFUSE) then MODULATE(TEXTURE, CURRENT) with 0xCC texels and
+  a 0x80 second texture exported 0xCD in 1.x and exports 0x80 now, and the
+  alpha test reads the clamped alpha. An FP16 or R11G11B10F export of a
+  clamped result is exactly 1.0 or +0. States with fog whose last stage is
+  REPLACE or MODULATE on an FP16 input or a constant take three instructions
+  more, and those that then need more than 16 are killed (doc/counts.rst
+  counts them).
+- Newly accepted states. The sequencer searches for an issue-slot
+  assignment where the greedy allocation found none, so 605,242,152 states
+  that 1.x killed now run, such as REPLACE / ADDSIGNED in stage 0 with
+  INTERPOLATE(TEXTURE, CURRENT, CURRENT alpha) in stage 1. Every state of
+  16 instructions or fewer now runs. States that 1.x ran keep their
+  programs.
+- Expansion time. A state packet or a reset is followed by an expansion of
+  at most 119 cycles (240 in 1.x), during which ``pix_ready`` is low and a
+  further state packet waits (doc/interface.rst).
+
+The spare cells below are new as well. They change no function and no pin.
 
 Port budgets
 ------------
