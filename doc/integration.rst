@@ -127,33 +127,34 @@ to every flop and to the 17 macro clock pins. The insertion delay from the
      - skew (ps)
      - limit
    * - SS
-     - 274.2
-     - 325.3
-     - 51.1
+     - 268.3
+     - 298.8
+     - 30.5
      - at most 380 ps and 60 ps of skew
    * - TT
-     - 205.5
-     - 244.4
-     - 38.8
+     - 202.8
+     - 227.5
+     - 24.7
      - none
    * - FF
-     - 166.3
-     - 198.6
-     - 32.3
+     - 165.8
+     - 189.8
+     - 24.0
      - none
 
 These are ``make check-clock`` and ``make clock-corners`` on the routed
-database of release 1.1 (run r14), and the ECO layout of release 1.2 gives
-the same figures (run r17). Release 1.0 (run r08) gave 279.4 to
-318.4 ps at SS, 212.6 to 240.5 ps at TT and 173.1 to 200.1 ps at FF; a chip
-balanced to 1.0 sees 1.1's latest arrival 6.9 ps later at SS, 3.9 ps later
-at TT and 1.5 ps earlier at FF. The latest and earliest pins are register
-file macros; the flops alone span 283.9 to 314.3 ps at SS. The figures
-include the flops behind the 100 clock gates. The chain outputs leave from
-flops, so the
-array's clock must reach abutted neighbours within a few tens of
-picoseconds of each other: a north instance clocked 150 ps late fails hold
-on the scan chains (``make check-stack-bad``).
+database of release 2.0 (run r20). Each macro clock pin has a leaf buffer
+2.6 to 3.4 um from it, fed from a tap of its own half, and the 17 macro pins
+arrive at 274.9 to 294.7 ps at SS, inside the flops' window, so the flops
+set the figures. Releases 1.1 and 1.2 gave 274.2 to 325.3 ps at SS (51.1 ps
+of skew), 205.5 to 244.4 ps at TT and 166.3 to 198.6 ps at FF (runs r14 and
+r17); a chip balanced to 1.1 sees 2.0's latest arrival 26.5 ps earlier at
+SS, 16.9 ps earlier at TT and 8.8 ps earlier at FF. The figures include the
+flops behind the 100 clock gates and leave out the 80 spare flops, whose
+clock pins are tied. The chain outputs leave from flops, so the array's
+clock must reach abutted neighbours within a few tens of picoseconds of
+each other: a north instance clocked 150 ps late fails hold on the scan
+chains (``make check-stack-bad``).
 
 Reset
 -----
@@ -170,7 +171,8 @@ to its neighbours.
 Scan
 ----
 
-Every flop is a scan flop on one of 16 chains of 1055 or 1056 flops, from
+Every flop but the spares is a scan flop on one of 16 chains of 1061 or 1062
+flops, from
 ``scan_in[k]`` to ``scan_out[k]``, all on ``clk``. ``scan_en`` high selects
 the scan inputs and opens every clock gate. Shift runs at 100 MHz on the
 same ``clk`` pin, with the 300 ps chain budget on ``scan_in`` and
@@ -300,7 +302,8 @@ check-floorplan-spare-bad``).
 
 .. include:: spares.rst
 
-The spares add 1.5% to the cells and little else (run r19):
+The spares add 1.5% to the cells and little else (release 2.0, runs r20
+and r21):
 
 .. list-table::
    :header-rows: 1
@@ -309,20 +312,23 @@ The spares add 1.5% to the cells and little else (run r19):
      - with spares
      - without spares
    * - logic cells of the routed block
-     - 92,139
-     - 90,779
+     - 93,702
+     - 92,342
    * - placed standard-cell area
-     - 13,380 um2, 68.06% of the die with macro halos
-     - 13,241 um2, 67.75%
+     - 13,627 um2, 68.61% of the die with macro halos
+     - 13,488 um2, 68.30%
    * - SLVT share
-     - 6.0%
-     - 6.1%
+     - 7.3%
+     - 7.4%
+   * - standard-cell power on the workload at TT
+     - 42.3927 mW (spares 0.116 uW, all leakage)
+     - 42.3926 mW
    * - standard-cell power, idle at TT
-     - 2.8147 mW (spares 0.118 uW, all leakage)
-     - 2.8146 mW
+     - 2.9526 mW (spares 0.118 uW, all leakage)
+     - 2.9525 mW
    * - standard-cell leakage at SS
-     - 0.6521 mW (spares 1.048 uW)
-     - 0.6510 mW
+     - 0.6508 mW (spares 1.048 uW)
+     - 0.6497 mW
 
 The floorplan check judges its 64% target on the synthesized cells, which
 hold no spares, and gives the placed area both ways. The threshold share
@@ -334,10 +340,8 @@ Views and how they were checked
 
 ``make views`` writes the views of the routed block, one corner a session,
 and ``make handoff`` gathers them with the GDS into ``build/handoff/`` with
-a manifest of sizes and SHA-256 sums. For release 1.2, ``make eco-handoff``
-writes the same set from the ECO layout into ``build/handoff_eco1/``. Its
-pins, abstract, clock tree and figures are release 1.1's, and its netlist,
-parasitics, GDS and models differ by the three gates of the fix (run r17):
+a manifest of sizes and SHA-256 sums. The manifest also counts the spare
+cells by type and region and checks that the hand-off netlist holds as many.
 
 .. list-table::
    :header-rows: 1
@@ -365,20 +369,28 @@ The corners are SS (0.63 V, 100 C), TT and FF. The models count no OCV
 derate and no driving cell on ``clk``, so the top applies its own 5% derate
 to the block's arcs as to any cell.
 
+The port budgets of both modes' SDC count from one register clock pin: the
+one whose arrival at SS lies nearest the mean arrival of all register clock
+pins, ties going to the first full name in sorted order, so the same netlist
+and parasitics always give the same pin. ``make views`` prints it. For
+release 2.0 it is ``u_seq.dot_index[24]$_DFFE_PP_/CLK`` in both modes (run
+r20). Releases 1.1 and 1.2 named other pins.
+
 - ``make check-views`` times every boundary path of the routed block flat
   and through each model, with zero port delays and a 4 fF load, and fails
-  when a port's setup or hold slack differs by more than 10 ps. Run
-  r14: worst difference 0.56 ps at SS, 0.48 at TT and 0.35 at FF, over
-  641 ports (r08: 0.50, 0.40 and 0.34). Only that slew and load point
-  of the tables is compared.
+  when a port's setup or hold slack differs by more than 10 ps. Release
+  2.0: worst difference VIEWS_SS ps at SS, 0.39 at TT and 0.35 at FF, over 641
+  ports (run r20; 1.1 in run r14: 0.56, 0.48 and 0.35). Only that slew and
+  load point of the tables is compared.
 - ``make check-stack`` builds two instances, south and north, joined only at
   their chain pins, and times the 51 nets between them flat, each instance
   with its own copy of the parasitics, at SS for setup and FF for hold in
-  both modes. Run r14: setup +170.3 ps in func mode (+9319.3 ps in shift) at
-  SS and hold +84.5 ps in both modes at FF (r08: +184.3, +9333.3 and
-  +97.4 ps). The resistance of a net across the boundary is
-  not joined to its driver in this analysis, so wire delay on those nets is
-  left out (at most 3.2 ps on an output and 0.8 ps on an input).
+  both modes. Release 2.0: setup +134.9 ps in func mode (+9283.9 ps in
+  shift) at SS and hold +95.4 ps in both modes at FF (run r20; 1.1 in run
+  r14: +170.3, +9319.3 and +84.5 ps). The resistance of a net across the
+  boundary is not joined to its driver in this analysis, so wire delay on
+  those nets is left out (at most 3.2 ps on an output and 0.8 ps on an
+  input).
 
 What rests on estimates
 -----------------------
