@@ -1418,11 +1418,60 @@ module helike_tb;
     drain();
     monitor.case_name = "";
 
+    // every listed state that the search places beyond entry 8
+    write_constants(0, 64);
+    run_listed_states(9);
+
     // back to a state that fits
     set_standard_state();
     push_random_groups(3, 0, 0);
     drain();
     $display("overflow: lengths %0d, %0d, %0d, %0d", lengths[0], lengths[1], lengths[2], lengths[3]);
+  endtask
+
+
+  // LISTED STATES
+  // Runs every fitting state of programs.txt with at least min_length instructions, two groups each, with the
+  // alpha reference changed from state to state. A misplaced slot shows only as a wrong result, never at the ports.
+  task automatic run_listed_states(int min_length);
+    int fd;
+    int sent;
+    int length;
+    int overflow;
+    string line;
+    string word;
+    logic [31:0] words [3];
+    fd = $fopen("tests/cases/programs.txt", "r");
+    if (fd == 0)
+      fail("cannot read tests/cases/programs.txt");
+    sent = 0;
+    while ($fgets(line, fd) > 0) begin
+      if ($sscanf(line, "%s", word) != 1)
+        continue;
+      if (word == "state") begin
+        if ($sscanf(line, "state %h %h %h", words[0], words[1], words[2]) != 3)
+          fail({"unreadable line ", line});
+      end else if (word == "end") begin
+        if ($sscanf(line, "end %h %h", length, overflow) != 2)
+          fail({"unreadable line ", line});
+        if (overflow != 0 || length < min_length)
+          continue;
+        monitor.case_name = $sformatf("listed state %08h %08h %08h", words[0], words[1], words[2]);
+        set_state(words[0], words[1], words[2], (sent % 2) ? F32_QUARTER : 32'h3F40_0000, F32_MINUS_ONE, F32_ONE,
+                  32'h0030_6090);
+        if (monitor.newest.overflow || monitor.newest.length != length)
+          fail($sformatf("bench error: listed with %0d instructions, model gives %s", length,
+                         monitor.newest.describe()));
+        push_random_groups(2, 30, 10);
+        sent++;
+      end
+    end
+    $fclose(fd);
+    drain();
+    monitor.case_name = "";
+    if (sent < 100)
+      fail($sformatf("only %0d listed states of %0d or more instructions", sent, min_length));
+    $display("listed states: %0d of %0d or more instructions", sent, min_length);
   endtask
 
   // EXPANSION WINDOW
