@@ -230,6 +230,13 @@ as committed in the branch that adds these notes.
        reset state's expansion fails: a packet whose last word arrives 10
        cycles after reset is forwarded after 45 cycles, against 44 for
        one that arrived earlier.
+   * - ``signoff run signoff/helike_sc.toml -j 4 --only
+       design,bench,coverage,mutants`` with the listed states in the
+       overflow run
+     - design 14 of 14 items, bench 15 of 15 items, ``rtl_simulation_s``
+       16.5 s (the overflow run 55,921 cycles), lines 98.70% (1140 of
+       1155), branches 97.92% (423 of 432), mutants 27 of 30 (90%) and 18
+       of 20 (90%) with survivors 6, 7, 20, 93 and 109 as before
    * - the 2.0 RTL with the idle rule's sequencer term removed, and with a
        sequencer that ignores a reset during an expansion (copies, not
        kept)
@@ -239,14 +246,105 @@ as committed in the branch that adds these notes.
 The lane unit test fails 24,154 of its vectors on release 1.2's lane, which
 packs and compares the unsaturated result.
 
+Mutants and coverage of the 2.0 RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutants check of main at commit 05d075f left five survivors. We applied
+each one by hand to a scratch copy of the RTL, outside the repository, with
+the RTL's assertions compiled out as in the mutated netlist, and ran the
+bench on it. Besides the twelve runs, the scratch bench ran every fitting
+state of ``programs.txt`` (345 states, two groups each) with the alpha
+reference changed from state to state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - outcome
+   * - 7, ``helike_seq.sv`` 201, ``position[3]`` stuck at 1 in
+       ``avoided_row``
+     - Not killed (a miss). The mutant acts on the comparator of one entry
+       ``i`` only. Below entry 8 that entry then takes no bank constraints,
+       and from entry 8 up the constraints of entry ``i`` replace those of
+       entry ``i - 8``. With bit 3 stuck in the comparators of every entry,
+       the scratch bench failed on a result mismatch within the first
+       three listed states, because an instruction landed in the bank of a producer that
+       it reads. The overflow run now runs every fitting state of
+       ``programs.txt`` with 9 or more instructions (200 states), but the
+       single-comparator mutant of sign-off still survives it, and we have
+       not found which entry it acts on.
+   * - 93, ``helike_seq.sv`` 348, ``emitted_reads[14]`` inverted in the
+       row-14 update
+     - Not killed, and not proved (a miss). Only the emission of entry 15
+       changes row 14 after entry 14 is written, so only 16-instruction
+       programs differ. If entry 15 does not read entry 14, its producers
+       are added to row 14, an extra constraint that can only move the
+       search to another legal assignment. If it does, they are left out,
+       and entry 14 can share a bank with another producer of entry 15.
+       None of the 17 listed 16-instruction states, nor any other listed
+       state, showed a difference on the mutant.
+   * - 6, ``helike_pack_fp16.sv`` 10, NaN test inverted
+     - No legal input shows it. The mutant swaps NaN and infinity in the
+       sign rule only, so only an input with exponent 0xFF and its sign set
+       packs differently. The lane packs the FMA result only when the clamp
+       leaves it alone, and then it lies in [0, 1]: stage results by the
+       plan's rule "Stage results", fog exports because ``t_c``, ``f`` and
+       ``FC_c`` do. Clamped NaN and infinities select the packs of 0 and
+       1.0. The 345 listed states pass on the mutant.
+   * - 20, ``helike_sc.sv`` 384, alpha-test kind bit inverted
+     - No legal input shows it. The lanes' alpha pipeline holds only the
+       alpha function and reference from the state registers. With the bit
+       inverted, each entry loads for every instruction in flight but the
+       alpha-tested one, so that export reads the value sampled one cycle before it
+       reached stage 3, not in that cycle. The state changes only while the
+       core is idle, and every program issues other instructions before its
+       alpha export, so the value is already the new one. The 345 listed
+       states pass on the mutant. The RTL's assertion on the kind bits
+       fires, but the mutated netlist carries none.
+   * - 109, ``helike_seq.sv`` 434, overflow on the step limit or an
+       exhausted search stuck at 0
+     - No legal input shows it. ``doc/counts.rst`` places every legal state
+       of 16 instructions or fewer in at most 24 steps, against a limit of
+       32, so the search neither reaches the limit nor goes back from entry
+       0.
+
+Against release 1.1 (``git diff 9a8ce19 -- rtl/``), two places are newly
+uncovered. The others were already uncovered in 1.1 at other line numbers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - reason
+   * - ``helike_lane.sv`` 238 to 245, the FP16 and R11G11B10F arms of
+       ``select_format``
+     - Reached, but not counted. Each arm ends in ``return``, and the
+       simulator's line coverage counts no hit for such an arm. A
+       small function with a ``return`` in both arms, driven through
+       both, also reads zero there. The formats run's literal RGBA16F and
+       R11G11B10F exports pass through these arms.
+   * - ``helike_seq.sv`` 434 to 438, overflow on the step limit or an
+       exhausted search
+     - Not reachable from the ports, as for mutant 109.
+   * - ``helike_seq.sv`` 395, then-arm of ``finished ? SEARCH`` (1.1: 362)
+     - A template step is skipped only among the fog terms, and the last
+       step of a program is never one of them.
+   * - ``helike_seq.sv`` 459, ``default`` (1.1: 429)
+     - The sequencer's clock is gated off in ``DONE``, the only state
+       without its own item.
+   * - ``helike_seq.sv`` 469 to 471, the failing arms of the assertion
+       function ``sources_outside_slot``
+     - Taken only on a broken program.
+   * - ``helike_cfg.sv`` 220, ``helike_ib.sv`` 98
+     - As in 1.1.
+
 Limits of the 2.0 cases
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 - Every stage result and every fog export now lies in [0, 1], so no
   export reaching the packers or the alpha compare is NaN, infinite,
   negative or above 1. Those paths of the lanes are driven only by the
-  lane unit test, and coverage and mutants of the 2.0 RTL were not run
-  with these cases.
+  lane unit test.
 - ``doc/counts.rst`` finds an assignment of slots for every legal state and
   no search longer than 24 steps, so neither a search that goes back from
   the first instruction nor one that reaches ``SEARCH_STEPS`` can be driven
