@@ -250,11 +250,12 @@ Mutants and coverage of the 2.0 RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutants check of main at commit 05d075f left five survivors. We applied
-each one by hand to a scratch copy of the RTL, outside the repository, with
-the RTL's assertions compiled out as in the mutated netlist, and ran the
-bench on it. Besides the twelve runs, the scratch bench ran every fitting
-state of ``programs.txt`` (345 states, two groups each) with the alpha
-reference changed from state to state.
+mutants 6, 7, 20 and 93 by hand to a scratch copy of the RTL, outside the
+repository, with the RTL's assertions compiled out as in the mutated
+netlist. On each copy a scratch test ran every fitting state of
+``programs.txt`` (345 states, two groups each) with the alpha reference
+changed from state to state. The twelve runs were not repeated on these
+copies, and mutant 109 was not run by hand.
 
 .. list-table::
    :header-rows: 1
@@ -267,9 +268,9 @@ reference changed from state to state.
        ``i`` only. Below entry 8 that entry then takes no bank constraints,
        and from entry 8 up the constraints of entry ``i`` replace those of
        entry ``i - 8``. With bit 3 stuck in the comparators of every entry,
-       the scratch bench failed on a result mismatch within the first
-       three listed states, because an instruction landed in the bank of a producer that
-       it reads. The overflow run now runs every fitting state of
+       the scratch test failed on a result mismatch within the first
+       three listed states, because an instruction landed in the bank of
+       a producer that it reads. The overflow run now runs every fitting state of
        ``programs.txt`` with 9 or more instructions (200 states), but the
        single-comparator mutant of sign-off still survives it, and we have
        not found which entry it acts on.
