@@ -1,18 +1,140 @@
 Helike-SC releases
 ==================
 
-Release 1.2 is the hardened Helike-SC block of release 1.1 with one
-functional fix, made as an ECO on 1.1's routed database: a state packet
-with a reserved index (4 to 63) no longer overwrites the state registers
-(review finding F1, doc/design_review.rst). The eight-lane fragment shader
-core at 1.175 GHz in ASAP7 keeps 1.1's pins, outline, clock tree, placement
-and targets. Release 1.1 is the block of design commit 910b2d5, with the
-same function as 1.0 at lower power.
+Release 2.0 is a new base release of the hardened Helike-SC block, the
+eight-lane fragment shader core at 1.175 GHz in ASAP7: new RTL and a new
+layout from synthesis on, in the frozen outline and under the same locked
+limits. It answers the functional and clock reviews of release 1.1 (F1 to
+F3, E1, R2 in doc/design_review.rst). Release 1.2 is release 1.1's routed
+database with the reserved-index fix as an ECO, and release 1.1 the block
+of design commit 910b2d5.
+
+Release 2.0
+-----------
+
+What changed from 1.2, each with its review finding:
+
+- F1: the decoder's RTL writes nothing for a state packet of index 4 to 63,
+  and the bench's state and reset runs send those indices. The ECO of 1.2,
+  its configuration, patches and stage left the tree; 1.2 is rebuilt from
+  its own commit.
+- F2 (V1, V2, S1, S2): stage results are clamped to [0, 1] where they can
+  leave it, and the lanes saturate exports in parallel with the packs, as
+  in 1.0. This reverses the I2 change for a functional reason. ADD,
+  ADDSIGNED and DOT3 states export different values, and 12,394,699,002
+  states with fog grow by three instructions (doc/counts.rst).
+- F3 (V3, V6, S3): a depth-first slot search after the greedy descent, one
+  step a cycle, bounded at 32 steps; every state of 16 instructions or fewer
+  now has a program, and an expansion takes at most 119 cycles. Expansion
+  counts as busy for the decoder's idle rule.
+- E1 (V4, S4, S5): 80 clusters of spare cells, 1,360 cells, after
+  placement.
+- R2 (S6): every macro clock pin has a leaf buffer 2.6 to 3.4 um from it,
+  fed from a tap of its own half and sized to the flops' window.
+- G2, G3: the ECO stage of the flow fails on negative slack, and the views
+  name their port-budget reference pin by a stated rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (r17, r18)
+     - release 2.0 (r20, r21, r22)
+     - limit or target
+   * - setup WNS, func: SS / TT / FF
+     - +25.9 / +142.0 / +201.4 ps
+     - +27.3 / +164.0 / +220.2 ps
+     - 0 ps at 851 ps
+   * - hold WNS, func and shift: SS / TT / FF
+     - +27.4 / +18.3 / +11.9 ps
+     - +30.5 / +18.5 / +11.7 ps
+     - 0 ps
+   * - setup WNS, shift: SS / TT / FF
+     - +9174.9 / +9374.7 / +9436.5 ps
+     - +9176.3 / +9366.5 / +9430.7 ps
+     - 0 ps at 10 ns
+   * - clock insertion and skew: SS / TT / FF
+     - 325.3, 51.1 / 244.4, 38.8 / 198.6, 32.3 ps
+     - 298.8, 30.5 / 227.5, 24.7 / 189.8, 24.0 ps
+     - 380 ps and 60 ps at SS; own 39.0 ps
+   * - synthesized cells; routed cells
+     - 81,607 (patched RTL); 89,955
+     - 81,830; 92,342 and 1,360 spares
+     - about 85,000
+   * - cell area (sign-off)
+     - 13,645.5 um2
+     - 14,036.1 um2
+     - die 44,659 to 44,660 um2
+   * - SLVT share
+     - 6.9%
+     - 7.3% (7.4% without spares)
+     - 35%
+   * - static IR drop, VDD / VSS
+     - 2.03% / 1.66%
+     - 2.03% / 2.13%
+     - 3% per rail
+   * - standard cells, workload at TT (sign-off's table)
+     - 40.39 mW
+     - 42.39 mW
+     - own: 41.6 mW, missed
+   * - standard cells, idle at TT
+     - 2.9297 mW (remeasured, r22)
+     - 2.9526 mW (spares 0.1 uW)
+     - own: 2.9298 mW, missed
+   * - views against flat timing: SS / TT / FF
+     - 0.56 / 0.48 / 0.35 ps
+     - VIEWS_SS / 0.39 / 0.35 ps
+     - 10 ps
+   * - two stacked instances on the chains
+     - +170.3 ps setup, +84.5 ps hold
+     - +134.9 ps setup, +95.4 ps hold
+     - 0 ps
+   * - sustained rate
+     - 100%
+     - 99.6%
+     - 95%
+   * - coverage, lines / branches
+     - 99.29% / 98.33%
+     - 98.70% / 97.92%
+     - own: 1.1's, or new misses listed
+   * - mutants caught, all / control
+     - 29 of 30 / 19 of 20
+     - 27 of 30 / 18 of 20
+     - 85% / 70%
+   * - CI time of a clean clone
+     - 1,431 s
+     - CI_TIME_TABLE
+     - about 30 minutes
+
+Known weaknesses of 2.0, and what stays open:
+
+- Standard-cell power misses both of 2.0's own targets and stands in
+  signoff/pending. On the workload the lanes draw about 0.18 mW more each
+  than in 1.1, with the parallel export saturate, and the clock tree 0.4 mW
+  more. Idle, the clock tree draws 1.909 mW against 1.871 mW: the tree
+  builder made 967 buffers (823 leaves) on the 2.0 placement against 694
+  (603) on 1.1's, and the macro clock pins take 32 buffers in place of 17.
+  No fix was tried in this release.
+- Mutants 7 and 93 fall on the new slot-search code and survive, and a
+  bench case of 200 fitting states did not kill them. Mutants 6, 20 and 109
+  are argued unreachable from the ports. doc/verification.rst lists each,
+  and the lines and branches newly left uncovered.
+- No legal state reaches the search's step limit or exhausts it, so that
+  path runs only in the model's tests and in the sequencer unit test with a
+  lowered limit.
+- The VSS drop rose from 1.66% to 2.13%, at a macro clock buffer
+  (``macro_clkbuf_3``); it stays under the 3% limit.
+- The gates of the register file were not moved beside the macro clock
+  buffers, as the plan first asked: held there, they made the tree 37 ps
+  later and the skew 82.7 ps (run r20).
+- Every weakness of 1.1 below that concerns the macros' views, power basis,
+  DRC sampling, LVS and the views and stack checks holds for 2.0.
 
 Release 1.2
 -----------
 
-Release 1.1's RTL and bench are locked, and make rebuilds its routed
+This section describes the tree of commit 9a8ce19; the ECO's files left the
+tree in 2.0. Release 1.1's RTL and bench are locked, and make rebuilds its routed
 database from the frozen scripts. The ECO is kept apart from them:
 
 - ``eco/helike_cfg.patch`` (the RTL fix) and ``eco/helike_tb.patch`` (the
@@ -97,8 +219,7 @@ Known weaknesses of 1.2, and what stays open:
 
 - F2: stage results are not clamped to [0, 1], F3: the greedy slot
   allocation rejects some states that fit, E1: no spare cells, and R2: skew
-  at SS of 51.1 ps. Each is open for the next base release
-  (doc/design_review.rst).
+  at SS of 51.1 ps. Release 2.0 answers each (doc/design_review.rst).
 - The ECO netlist is proved equal to the patched RTL. The proof against
   1.1's RTL, which must fail, gave no answer in 30 minutes, so its
   difference is shown against 1.1's synthesized netlist register by
@@ -260,15 +381,31 @@ Rebuilding a release
 
 From a clean checkout with the installed tools (tools/README.rst) and the
 sign-off command, ``make signoff SIGNOFF_FLAGS=--release`` rebuilds every
-result of release 1.1 from the RTL to GDS, applies the ECO to it, makes the
-views and runs the project's own checks on both layouts, and then runs the
-whole sign-off of both configurations with the release bars, side by side.
-``make eco-handoff`` gathers release 1.2's hand-off set and ``make
-handoff`` release 1.1's. Release 1.2 is the main line from the commit of
-run r18 on; release 1.1 alone is commit d979f38.
-Release 1.0 is rebuilt the same way from commit e72ef96 (design commit
-2663fc8 with its record), for example in a second worktree
-(``git worktree add ../helike-1.0 e72ef96``).
+result of release 2.0 from the RTL to GDS, makes the views and the hand-off
+folder, runs the project's own checks and then the whole sign-off with the
+release bars. Earlier releases are rebuilt from their own commits, each in
+a worktree beside the checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - then
+   * - 1.0
+     - e72ef96 (design commit 2663fc8 with its record)
+     - ``make signoff SIGNOFF_FLAGS=--release``
+   * - 1.1
+     - d979f38 (design commit 910b2d5 with its record)
+     - ``make signoff SIGNOFF_FLAGS=--release``
+   * - 1.2
+     - 9a8ce19
+     - ``make eco-layout signoff-eco-function``, or ``make signoff
+       SIGNOFF_FLAGS=--release`` for both of its layouts
+
+For example ``git worktree add ../helike-1.2 9a8ce19``. The 1.2 line was run
+from a clean worktree as far as its ECO layout and its lock, design and
+bench checks, which passed (run r22).
 
 Release 1.0
 ===========

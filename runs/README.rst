@@ -211,3 +211,23 @@ which the command's record check compares later runs with.
      - 0 router violations; sign-off's port_buffers fails at pix_first
      - 92,139 cells with 1,360 spares, SLVT 6.0%
      - r19_spares.rst
+   * - r20
+     - ed0f960
+     - release 2.0 from synthesis to GDS: new RTL, spare cells, macro clock taps; own checks
+     - +18.6 (flow)
+     - 0
+     - +12.2 (flow)
+     - 12 gcell edges over by one track at global route
+     - 0 router violations
+     - 81,830 synthesized, 92,342 routed and 1,360 spares; skew 30.5 ps at SS
+     - r20_release_2_0_layout.rst, r20_units.png, r20_clock.png, r20_spares.png
+   * - r21
+     - 1b6f1b0 (layout of r20)
+     - record run, then whole sign-off with the release bars, SIGNOFF PASS
+     - +27.3 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     - as r20
+     - 0 router violations, sign-off DRC passed
+     - 14,036 um2 of cells, SLVT 7.3%, 113.95 mW (standard cells 42.39 mW)
+     - r21_release_2_0_signoff.rst

@@ -59,7 +59,34 @@ two abutted instances meet timing on the chains (runs r20 and r22).
 
 ## Targets and measured results
 
-TABLE_HERE
+| target | requirement or own target | release 1.1 (r14) | release 1.2 (r17, r18) | release 2.0 (r20, r21) |
+|---|---|---|---|---|
+| setup, func: SS / TT / FF | 851 ps, WNS >= 0 | +25.9 / +142.0 / +201.4 ps | as 1.1 | +27.3 / +164.0 / +220.2 ps |
+| setup, shift: SS / TT / FF | 10 ns, WNS >= 0 | +9.17 / +9.37 / +9.44 ns | as 1.1 | +9.18 / +9.37 / +9.43 ns |
+| hold, both modes: SS / TT / FF | >= 0 | +27.4 / +18.3 / +11.9 ps | as 1.1 | +30.5 / +18.5 / +11.7 ps |
+| insertion delay, skew at SS | <= 380 ps, <= 60 ps; 2.0's own skew target 39.0 ps | 325.3 ps, 51.1 ps | 325.3 ps, 51.1 ps | 298.8 ps, 30.5 ps (TT 227.5, 24.7; FF 189.8, 24.0) |
+| sustained rate, standard workload | >= 95% of 8 pixels / 12 cycles | 100% | 100% | 99.6% |
+| size | about 85,000 cells | 80,032 synthesized, 89,952 routed | 81,607 synthesized (patched RTL), 89,955 routed | 81,830 synthesized, 92,342 routed and 1,360 spares |
+| outline | 1.6:1 at 64% with halos; die 44,659 to 44,660 um2 | 167.076 x 267.300 um | as 1.1 | as 1.1 (64.27% from the synthesized cells) |
+| SLVT share | <= 35% of cells | 6.9% | 6.9% | 7.3% |
+| static IR drop | <= 3% per rail | 2.03% VDD, 1.66% VSS | as 1.1 | 2.03% VDD, 2.13% VSS |
+| port budgets and port skew | pix 380, res 425, chains 300 ps | met | met | met; port skew 13.1 ps at SS |
+| DRC, LVS | clean | sign-off DRC and LVS passed | as 1.1 | sign-off DRC and LVS passed |
+| hand-off views against flat timing | within 10 ps, each corner | 0.56, 0.48, 0.35 ps | 0.56, 0.48, 0.35 ps | VIEWS_SS, 0.39, 0.35 ps |
+| two instances stacked | chains meet timing | setup +170.3 ps, hold +84.5 ps | as 1.1 | setup +134.9 ps, hold +95.4 ps |
+| standard-cell power, workload at TT | 2.0's own: at most 41.6 mW (1.1 + 3%) | 40.4 mW (power_mw 111.9) | 40.4 mW | 42.4 mW (power_mw 113.9), missed, in signoff/pending |
+| idle standard-cell power at TT | 2.0's own: at most 2.9298 mW (1.1 + spares' leakage) | 2.9297 mW (remeasured, r22) | 2.9 mW | 2.9526 mW, missed, in signoff/pending |
+| coverage, lines / branches | 2.0's own: at least 1.1's, or new misses listed | 99.29% / 98.33% | as 1.1 | 98.70% / 97.92%; the new uncovered lines are listed in doc/verification.rst |
+| mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20 | as 1.1 | 27 of 30 / 18 of 20; survivors listed in doc/verification.rst |
+| CI time | about 30 minutes | not measured before landing | 23.9 minutes | CI_TIME_TABLE |
+
+Sign-off figures come from the whole run with the release bars on the 2.0
+layout (run r21) and its repeat from a clean checkout (run r22). power_mw is
+sign-off's, with the macros' Liberty power and the specification's macro
+estimates; the standard-cell share is `make power-breakdown` on its table,
+and idle power is `make power-idle`. Every path and power figure that
+touches a macro rests on the macros' typical-only views, so those are
+estimates (doc/release.rst).
 
 ## Building and testing
 
