@@ -379,8 +379,8 @@ r20). Releases 1.1 and 1.2 named other pins.
 - ``make check-views`` times every boundary path of the routed block flat
   and through each model, with zero port delays and a 4 fF load, and fails
   when a port's setup or hold slack differs by more than 10 ps. Release
-  2.0: worst difference VIEWS_SS ps at SS, 0.39 at TT and 0.35 at FF, over 641
-  ports (run r20; 1.1 in run r14: 0.56, 0.48 and 0.35). Only that slew and
+  2.0: worst difference 0.52 ps at SS, 0.39 at TT and 0.35 at FF, over 641
+  ports (runs r20 and r22; 1.1 in run r14: 0.56, 0.48 and 0.35). Only that slew and
   load point of the tables is compared.
 - ``make check-stack`` builds two instances, south and north, joined only at
   their chain pins, and times the 51 nets between them flat, each instance

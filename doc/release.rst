@@ -83,7 +83,7 @@ What changed from 1.2, each with its review finding:
      - own: 2.9298 mW, missed
    * - views against flat timing: SS / TT / FF
      - 0.56 / 0.48 / 0.35 ps
-     - VIEWS_SS / 0.39 / 0.35 ps
+     - 0.52 / 0.39 / 0.35 ps
      - 10 ps
    * - two stacked instances on the chains
      - +170.3 ps setup, +84.5 ps hold

@@ -13,5 +13,5 @@ helike_sc,period_ns,0.851
 helike_sc,power_mw,113.949
 helike_sc,setup_slack_ns,0.027333
 helike_sc,synth_cells,81817
-helike_sc,timed_endpoints,70228
+helike_sc,timed_endpoints,70778
 helike_sc,wire_length_um,668800

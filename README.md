@@ -72,7 +72,7 @@ two abutted instances meet timing on the chains (runs r20 and r22).
 | static IR drop | <= 3% per rail | 2.03% VDD, 1.66% VSS | as 1.1 | 2.03% VDD, 2.13% VSS |
 | port budgets and port skew | pix 380, res 425, chains 300 ps | met | met | met; port skew 13.1 ps at SS |
 | DRC, LVS | clean | sign-off DRC and LVS passed | as 1.1 | sign-off DRC and LVS passed |
-| hand-off views against flat timing | within 10 ps, each corner | 0.56, 0.48, 0.35 ps | 0.56, 0.48, 0.35 ps | VIEWS_SS, 0.39, 0.35 ps |
+| hand-off views against flat timing | within 10 ps, each corner | 0.56, 0.48, 0.35 ps | 0.56, 0.48, 0.35 ps | 0.52, 0.39, 0.35 ps |
 | two instances stacked | chains meet timing | setup +170.3 ps, hold +84.5 ps | as 1.1 | setup +134.9 ps, hold +95.4 ps |
 | standard-cell power, workload at TT | 2.0's own: at most 41.6 mW (1.1 + 3%) | 40.4 mW (power_mw 111.9) | 40.4 mW | 42.4 mW (power_mw 113.9), missed, in signoff/pending |
 | idle standard-cell power at TT | 2.0's own: at most 2.9298 mW (1.1 + spares' leakage) | 2.9297 mW (remeasured, r22) | 2.9 mW | 2.9526 mW, missed, in signoff/pending |
