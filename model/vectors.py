@@ -292,6 +292,13 @@ def directed_states():
          stage_word(model.INTERPOLATE, model.TEXTURE, model.CURRENT, model.CURRENT,
                     model.INTERPOLATE, model.TEXTURE, model.DIFFUSE, model.TEXTURE),
          control_word(texture0=(4, 0), diffuse=(0, 0), texture1=(4, 0))),
+
+        # Entry 14 reads no register, then entry 6 must keep out of entry 3's bank because entry 7 reads both
+        (0x00010001, 0x00010015, 0x07003B00),
+        (0x00010001, 0x00010285, 0x07003000),
+
+        # Entry 15 reads entries 3 and 14, so entry 14 must keep out of entry 3's bank
+        (0x00010001, 0x02450245, 0x07003400),
     ]
 
 
