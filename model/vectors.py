@@ -297,8 +297,9 @@ def directed_states():
         (0x00010001, 0x00010015, 0x07003B00),
         (0x00010001, 0x00010285, 0x07003000),
 
-        # Entry 15 reads entries 3 and 14, so entry 14 must keep out of entry 3's bank
+        # Entry 15 reads entries 3 and 14, then entries 9 and 14, so entry 14 must keep out of their banks
         (0x00010001, 0x02450245, 0x07003400),
+        (0x00440055, 0x02450021, 0x07003408),
     ]
 
 
