@@ -293,9 +293,9 @@ def directed_states():
                     model.INTERPOLATE, model.TEXTURE, model.DIFFUSE, model.TEXTURE),
          control_word(texture0=(4, 0), diffuse=(0, 0), texture1=(4, 0))),
 
-        # Entry 14 reads no register, then entry 6 must keep out of entry 3's bank because entry 7 reads both
-        (0x00010001, 0x00010015, 0x07003B00),
-        (0x00010001, 0x00010285, 0x07003000),
+        # Row 14 left with entry 4 set, then a search whose entry 6 may take entry 4's bank
+        (0x00040001, 0x002103C5, 0x07003000),
+        (0x01050001, 0x00010285, 0x07003004),
 
         # Entry 15 reads entries 3 and 14, then entries 9 and 14, so entry 14 must keep out of their banks
         (0x00010001, 0x02450245, 0x07003400),

@@ -1416,25 +1416,26 @@ module helike_tb;
                      monitor.newest.describe()));
     push_random_groups(3, 0, 0);
     drain();
+    monitor.case_name = "";
+    write_constants(0, 64);
 
-    // The bank rows of a program are not cleared between expansions, so a row
-    // left by the first state is still held while the second one is searched.
-    // The first has 15 instructions and an entry 14 that reads no register.
-    // In the second, entry 6 fits only outside entry 3's bank.
+    // The bank rows are not cleared between expansions. The first state
+    // leaves entry 4 set in row 14, which only entry 14's search may read.
+    // The second searches 21 steps and places entry 6 in slot 1, the slot of
+    // entry 4, which entry 6 need not avoid.
     monitor.case_name = "row 14 of the previous state";
-    set_state(32'h0001_0001, 32'h0001_0015, 32'h0700_3B00, F32_ZERO, F32_ZERO, F32_ZERO, 32'h0);
+    set_state(32'h0004_0001, 32'h0021_03C5, 32'h0700_3000, F32_ZERO, F32_ZERO, F32_ZERO, 32'h0);
     if (monitor.newest.overflow || monitor.newest.length != 15)
       fail($sformatf("bench error: expected 15 instructions in %s", monitor.newest.describe()));
     push_random_groups(2, 0, 0);
-    set_state(32'h0001_0001, 32'h0001_0285, 32'h0700_3000, F32_ZERO, F32_ZERO, F32_ZERO, 32'h0);
-    if (monitor.newest.overflow || monitor.newest.length != 11)
-      fail($sformatf("bench error: expected 11 instructions in %s", monitor.newest.describe()));
+    set_state(32'h0105_0001, 32'h0001_0285, 32'h0700_3004, F32_ZERO, F32_ZERO, F32_ZERO, 32'h0);
+    if (monitor.newest.overflow || monitor.newest.length != 13 || monitor.newest.search_steps != 21)
+      fail($sformatf("bench error: expected a 13-instruction search of 21 steps in %s", monitor.newest.describe()));
     push_random_groups(3, 0, 0);
     drain();
     monitor.case_name = "";
 
     // every listed state that the search places beyond entry 8
-    write_constants(0, 64);
     run_listed_states(9);
 
     // back to a state that fits
