@@ -264,26 +264,27 @@ copies, and mutant 109 was not run by hand.
      - outcome
    * - 7, ``helike_seq.sv`` 201, ``position[3]`` stuck at 1 in
        ``avoided_row``
-     - Not killed (a miss). The mutant acts on the comparator of one entry
-       ``i`` only. Below entry 8 that entry then takes no bank constraints,
-       and from entry 8 up the constraints of entry ``i`` replace those of
-       entry ``i - 8``. With bit 3 stuck in the comparators of every entry,
-       the scratch test failed on a result mismatch within the first
-       three listed states, because an instruction landed in the bank of
-       a producer that it reads. The overflow run now runs every fitting state of
-       ``programs.txt`` with 9 or more instructions (200 states), but the
-       single-comparator mutant of sign-off still survives it, and we have
-       not found which entry it acts on.
+     - Not killed (a miss). The drawn comparator is the one of row 14 and
+       entry 4 alone, so at position 6 the search reads bit 4 of row 14 in
+       place of bit 4 of row 6. Row 14 is not cleared between expansions.
+       We ran a copy of the model's search with the RTL's rows over every
+       fitting program shape (55,805), with that bit left at 0 and at 1 by
+       an earlier state. The mutant never gives an illegal assignment, an
+       overflow or another step count. With the bit left at 1 it moves
+       entry 6 to another legal slot in 84 shapes of 13 and 14
+       instructions, so the results are the same and only issue cycles
+       change, which the testbench does not compare. The overflow run now
+       sends such a pair (``00040001 002103c5 07003000``, then ``01050001
+       00010285 07003004``), and a hand copy of the mutant passes it.
    * - 93, ``helike_seq.sv`` 348, ``emitted_reads[14]`` inverted in the
        row-14 update
-     - Not killed, and not proved (a miss). Only the emission of entry 15
-       changes row 14 after entry 14 is written, so only 16-instruction
-       programs differ. If entry 15 does not read entry 14, its producers
-       are added to row 14, an extra constraint that can only move the
-       search to another legal assignment. If it does, they are left out,
-       and entry 14 can share a bank with another producer of entry 15.
-       None of the 17 listed 16-instruction states, nor any other listed
-       state, showed a difference on the mutant.
+     - Killed by the overflow run (sign-off's mutants check at commit
+       fe7dbc8: 27 of 30 and 19 of 20). The drawn update is the one of row
+       14 and entry 9 alone, so when entry 15 reads entries 9 and 14, entry
+       14 can take entry 9's bank. The same copy of the search found 8 such
+       shapes of 16 instructions. The listed state ``00440055 02450021
+       07003408`` is one, and its groups end in a result mismatch, which
+       the testbench reports under the name of the next listed state.
    * - 6, ``helike_pack_fp16.sv`` 10, NaN test inverted
      - No legal input shows it. The mutant swaps NaN and infinity in the
        sign rule only, so only an input with exponent 0xFF and its sign set
