@@ -99,11 +99,11 @@ What changed from 1.2, each with its review finding:
      - own: 1.1's, or new misses listed
    * - mutants caught, all / control
      - 29 of 30 / 19 of 20
-     - 27 of 30 / 18 of 20
+     - 27 of 30 / 19 of 20
      - 85% / 70%
    * - CI time of a clean clone
      - 1,431 s
-     - CI_TIME_TABLE
+     - 1,032 s (17.2 minutes)
      - about 30 minutes
 
 Known weaknesses of 2.0, and what stays open:
@@ -115,10 +115,13 @@ Known weaknesses of 2.0, and what stays open:
   builder made 967 buffers (823 leaves) on the 2.0 placement against 694
   (603) on 1.1's, and the macro clock pins take 32 buffers in place of 17.
   No fix was tried in this release.
-- Mutants 7 and 93 fall on the new slot-search code and survive, and a
-  bench case of 200 fitting states did not kill them. Mutants 6, 20 and 109
-  are argued unreachable from the ports. doc/verification.rst lists each,
-  and the lines and branches newly left uncovered.
+- Mutant 7 falls on the new slot-search code and survives: as drawn it
+  only moves an instruction to another legal slot, which changes issue
+  timing but no result, and the bench checks results. Mutant 93, also in
+  the search, survived run r21 and is killed by a listed state added
+  after it. Mutants 6, 20 and 109 are argued unreachable from the ports.
+  doc/verification.rst lists each, and the lines and branches newly left
+  uncovered.
 - No legal state reaches the search's step limit or exhausts it, so that
   path runs only in the model's tests and in the sequencer unit test with a
   lowered limit.

@@ -231,3 +231,13 @@ which the command's record check compares later runs with.
      - 0 router violations, sign-off DRC passed
      - 14,036 um2 of cells, SLVT 7.3%, 113.95 mW (standard cells 42.39 mW)
      - r21_release_2_0_signoff.rst
+   * - r22
+     - 9042a34 (layout of r20); CI at 06ca480
+     - make signoff with the release bars from a clean checkout, SIGNOFF PASS in 1,842 s; CI of a clean clone 1,032 s; release 1.2 rebuilt from 9a8ce19 as far as its lock, design and bench checks
+     - +27.3 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     - as r20
+     - 0 router violations, sign-off DRC passed
+     - as r21; layout bit for bit r20's
+     - r22_release_2_0_repeat.rst

@@ -77,8 +77,8 @@ two abutted instances meet timing on the chains (runs r20 and r22).
 | standard-cell power, workload at TT | 2.0's own: at most 41.6 mW (1.1 + 3%) | 40.4 mW (power_mw 111.9) | 40.4 mW | 42.4 mW (power_mw 113.9), missed, in signoff/pending |
 | idle standard-cell power at TT | 2.0's own: at most 2.9298 mW (1.1 + spares' leakage) | 2.9297 mW (remeasured, r22) | 2.9 mW | 2.9526 mW, missed, in signoff/pending |
 | coverage, lines / branches | 2.0's own: at least 1.1's, or new misses listed | 99.29% / 98.33% | as 1.1 | 98.70% / 97.92%; the new uncovered lines are listed in doc/verification.rst |
-| mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20 | as 1.1 | 27 of 30 / 18 of 20; survivors listed in doc/verification.rst |
-| CI time | about 30 minutes | not measured before landing | 23.9 minutes | CI_TIME_TABLE |
+| mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20 | as 1.1 | 27 of 30 / 19 of 20 (r21 drew 18 of 20 before a case for mutant 93 was added); survivors listed in doc/verification.rst |
+| CI time | about 30 minutes | not measured before landing | 23.9 minutes | 17.2 minutes (clean clone, empty HOME, run r22) |
 
 Sign-off figures come from the whole run with the release bars on the 2.0
 layout (run r21) and its repeat from a clean checkout (run r22). power_mw is
@@ -105,7 +105,8 @@ macros,placement,grid,routing,slack` on the routed design and the
 equivalence check of the routed netlist against the RTL, side by side. The
 layout stages fail on any router violation, the ECO stage on negative
 setup or hold slack at either corner, and the sign-off runs on any miss
-that signoff/pending does not list. CI_TIME_HERE
+that signoff/pending does not list. A clean clone of the 2.0 tree
+with an empty HOME passed .ci/run in 1,032 s (17.2 minutes, run r22).
 
 `make signoff` rebuilds the block from the RTL to GDS, makes the hand-off
 views and folder, runs the project's own checks (views against flat
