@@ -361,6 +361,10 @@ Limits of the 2.0 cases
 Bench case of the 1.2 ECO
 -------------------------
 
+This section describes the tree of release 1.2 (commit 9a8ce19). In 2.0 the
+reserved-index cases are part of the bench's state and reset runs, and
+``tests/eco``, the patches and the ECO's configuration left the tree.
+
 Release 1.1 writes a state packet of index 4 to 63 into group ``index mod
 4``, so index 4, 8, 16 or 32 overwrites ``STAGE0`` to ``ALPHA_REF`` and
 index 5 overwrites the fog registers. The interface notes say that such a

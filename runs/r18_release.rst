@@ -69,3 +69,14 @@ as the working build's. The own checks printed, among others::
 What was not run: a whole ``make signoff`` with the two runs one after the
 other, as the Makefile now has them; the two verdicts above come from the
 same clone and commit.
+
+Addendum: the sequential form
+-----------------------------
+
+After the Makefile ran the two whole sign-off runs one after the other, a
+clean clone of 9a8ce19 with an empty HOME ran ``make signoff
+SIGNOFF_FLAGS=--release`` end to end. It ended with exit 0 in 3,013 s, with
+SIGNOFF PASS for helike_sc (29 passed) and helike_sc_eco1 (30 passed), and
+every README figure equal: setup +25.9 ps at SS, hold +11.9 ps, power_mw
+111.95, insertion 325.3 ps and skew 51.1 ps, views and stacked chains as in
+run r17.

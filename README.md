@@ -59,7 +59,7 @@ two abutted instances meet timing on the chains (runs r20 and r22).
 
 ## Targets and measured results
 
-| target | requirement or own target | release 1.1 (r14) | release 1.2 (r17, r18) | release 2.0 (r20, r21) |
+| target | requirement or own target | release 1.1 (r14; d979f38) | release 1.2 (r17, r18; 9a8ce19) | release 2.0 (r20 to r22; signed off at 9042a34) |
 |---|---|---|---|---|
 | setup, func: SS / TT / FF | 851 ps, WNS >= 0 | +25.9 / +142.0 / +201.4 ps | as 1.1 | +27.3 / +164.0 / +220.2 ps |
 | setup, shift: SS / TT / FF | 10 ns, WNS >= 0 | +9.17 / +9.37 / +9.44 ns | as 1.1 | +9.18 / +9.37 / +9.43 ns |
