@@ -38,8 +38,8 @@ What changed from 1.2, each with its review finding:
    :header-rows: 1
 
    * - figure
-     - release 1.2 (r17, r18)
-     - release 2.0 (r20, r21, r22)
+     - release 1.2 (r17, r18; 9a8ce19)
+     - release 2.0 (r20, r21, r22; signed off at 9042a34)
      - limit or target
    * - setup WNS, func: SS / TT / FF
      - +25.9 / +142.0 / +201.4 ps
@@ -163,7 +163,7 @@ r17 (its sign-off) and r18 (the clean checkout and CI).
 
    * - figure
      - release 1.1 (r14, r15; commit d979f38)
-     - release 1.2 (r17, r18)
+     - release 1.2 (r17, r18; 9a8ce19)
      - limit or target
    * - setup WNS, func: SS / TT / FF
      - +25.9 / +142.0 / +201.4 ps
