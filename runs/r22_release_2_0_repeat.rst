@@ -55,6 +55,9 @@ equivalence check all passed::
     CI passed in 1032 s
 
 The case that kills mutant 93 was merged after this run (commit ac25c7a).
+A clean clone of d09f65b, which holds it, passed ``.ci/run`` in 1,066 s,
+with coverage at 98.70% of lines and 97.92% of branches and mutants caught
+27 of 30 and 19 of 20 (survivors 6, 7, 20 and 109).
 
 Release 1.2 rebuilt
 -------------------

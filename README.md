@@ -106,7 +106,8 @@ equivalence check of the routed netlist against the RTL, side by side. The
 layout stages fail on any router violation, the ECO stage on negative
 setup or hold slack at either corner, and the sign-off runs on any miss
 that signoff/pending does not list. A clean clone of the 2.0 tree
-with an empty HOME passed .ci/run in 1,032 s (17.2 minutes, run r22).
+with an empty HOME passed .ci/run in 1,032 s (17.2 minutes, run r22), and
+in 1,066 s with the last bench case.
 
 `make signoff` rebuilds the block from the RTL to GDS, makes the hand-off
 views and folder, runs the project's own checks (views against flat
