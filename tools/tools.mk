@@ -3,6 +3,7 @@ SYNTHESIS = gatesyn tools/synth.tcl
 LAYOUT    = laypnr -threads $(THREADS) -no_splash -exit
 PICTURE   = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 SHRINK    = convert -resize x640 -colors 64
+RENDER_MVG = convert
 SIGNOFF   = signoff run
 PYTHON    = python3
 REFERENCE = gatesyn ref --top helike_sc --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
