@@ -192,6 +192,34 @@ check-clock-spare-bad: $(LAYOUT_OUT)/final.def
 	  grep -q '^FAIL clock_insertion: 1 flop clock pins have no clock arrival' $(LAYOUT_OUT)/clock_spare_bad.txt; \
 	fi
 
+# CLOCK TREE CENSUS AND PICTURE
+# The tree of one saved stage (CENSUS_STAGE, a database of the build folder) as a table, its summary and a picture
+# of the tree by level. CENSUS_COMPARE names other census tables to set beside it, with CENSUS_LABELS for all.
+.PHONY: clock-census clock-census-bad
+CENSUS_STAGE ?= final
+CENSUS_TABLE = $(LAYOUT_OUT)/clock_census_$(CENSUS_STAGE).tsv
+CENSUS_COMPARE ?=
+CENSUS_LABELS ?= $(CENSUS_STAGE) $(notdir $(basename $(CENSUS_COMPARE)))
+CENSUS_TITLE ?= clock tree by level, $(CENSUS_STAGE) stage
+
+$(CENSUS_TABLE): $(LAYOUT_OUT)/$(CENSUS_STAGE).odb flow/clock_census.tcl
+	@env CENSUS_DB=$(LAYOUT_OUT)/$(CENSUS_STAGE).odb CENSUS_OUT=$@ $(LAYOUT) flow/clock_census.tcl \
+	  > $(LAYOUT_OUT)/clock_census_$(CENSUS_STAGE).log 2>&1 || { tail -20 $(LAYOUT_OUT)/clock_census_$(CENSUS_STAGE).log; exit 1; }
+
+clock-census: $(CENSUS_TABLE)
+	$(PYTHON) flow/clock_census.py $(CENSUS_TABLE) $(CENSUS_COMPARE) --labels $(CENSUS_LABELS) \
+	  --mvg $(LAYOUT_OUT)/clock_levels_$(CENSUS_STAGE).mvg --title "$(CENSUS_TITLE)" \
+	  > $(LAYOUT_OUT)/clock_census_$(CENSUS_STAGE).txt; status=$$?; cat $(LAYOUT_OUT)/clock_census_$(CENSUS_STAGE).txt; \
+	  test $$status -eq 0
+	$(RENDER_MVG) MVG:$(LAYOUT_OUT)/clock_levels_$(CENSUS_STAGE).mvg -colors 64 PNG8:$(LAYOUT_OUT)/clock_levels_$(CENSUS_STAGE).png
+
+# A census table with a field missing from one row must stop the summary.
+clock-census-bad: $(CENSUS_TABLE)
+	awk -F'\t' -v OFS='\t' 'NR == 100 { NF = NF - 1 } { print }' $(CENSUS_TABLE) > $(LAYOUT_OUT)/clock_census_bad.tsv
+	@if $(PYTHON) flow/clock_census.py $(LAYOUT_OUT)/clock_census_bad.tsv > $(LAYOUT_OUT)/clock_census_bad.txt; then \
+	  echo "the census passed a table with a field missing"; exit 1; fi
+	@grep '^ERROR' $(LAYOUT_OUT)/clock_census_bad.txt && grep -q 'fields, 14 expected' $(LAYOUT_OUT)/clock_census_bad.txt
+
 # EQUIVALENCE OF THE LAST LAYOUT NETLIST WITH THE RTL
 # equivalence-bad swaps two inputs of one gate in a copy of the netlist and must find the difference.
 .PHONY: equivalence equivalence-bad
@@ -354,6 +382,25 @@ power-signoff-activity:
 	  status=$$?; grep -E '^(PARASITICS|ACTIVITY|FIGURE|PASS|FAIL)' $(POWER_OUT)/$(SIGNOFF_ACTIVITY_NAME).log; \
 	  test $$status -eq 0 || { tail -20 $(POWER_OUT)/$(SIGNOFF_ACTIVITY_NAME).log; exit 1; }
 	@$(call power_summary,$(POWER_OUT)/$(SIGNOFF_ACTIVITY_NAME).tsv,$(POWER_OUT)/$(SIGNOFF_ACTIVITY_NAME).txt)
+
+# One lane's power by group (LANE, 0 to 7) from a power table of the final netlist, such as a workload run's.
+# A table without the lane's cells must stop it.
+.PHONY: power-lane-groups power-lane-groups-bad
+LANE ?= 0
+LANE_TABLE ?= $(POWER_OUT)/workload_final_whole.tsv
+LANE_GROUPS = $(PYTHON) flow/lane_groups.py --netlist $(POWER_DB)/final.v --lef $(LEF_FILES) --lane $(LANE)
+
+power-lane-groups:
+	@mkdir -p $(POWER_OUT)
+	@$(LANE_GROUPS) $(LANE_TABLE) > $(POWER_OUT)/lane$(LANE)_groups.txt; status=$$?; \
+	  cat $(POWER_OUT)/lane$(LANE)_groups.txt; exit $$status
+
+power-lane-groups-bad:
+	@mkdir -p $(POWER_OUT)
+	grep -v -F 'g_lane[$(LANE)].' $(LANE_TABLE) > $(POWER_OUT)/lane_groups_bad.tsv
+	@if $(LANE_GROUPS) $(POWER_OUT)/lane_groups_bad.tsv > $(POWER_OUT)/lane_groups_bad.txt; then \
+	  echo "the lane breakdown passed a table without the lane's registers"; exit 1; fi
+	@grep '^ERROR' $(POWER_OUT)/lane_groups_bad.txt
 
 # Damaged copies of a power table, and a table that is not there, must each stop the breakdown with its reason.
 POWER_BAD_BASE ?= $(POWER_REPORT)
