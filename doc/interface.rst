@@ -204,11 +204,15 @@ data words.
 
 A state packet writes state registers ``4 * index`` to ``4 * index + 3``. A
 constant packet writes the four components of constant ``index`` (rows
-``4 * index`` to ``4 * index + 3`` of the constant memory, x first). A state
-packet with an index of 1 to 63 that reaches no implemented register writes
-nothing, but is held and applied like any other, so the sequencer expands
-the unchanged state again. Bits that the register tables do not name are
-ignored.
+``4 * index`` to ``4 * index + 3`` of the constant memory, x first). The implemented state
+registers lie in groups 0 and 1: index 0 writes ``STAGE0``, ``STAGE1``,
+``CONTROL`` and ``ALPHA_REF``, and index 1 writes ``FOG_SCALE``,
+``FOG_OFFSET`` and ``FOG_COLOR`` (its fourth word, register 7, is reserved).
+Indices 2 to 63 are reserved: 2 and 3 address registers 8 to 15, which are
+reserved and whose values are ignored, and 4 to 63 reach no register and
+write nothing. A state packet with a reserved index is still held and
+applied like any other, so the sequencer expands the unchanged state again.
+Bits that the register tables do not name are ignored.
 
 Framing and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~
