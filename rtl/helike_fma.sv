@@ -4,7 +4,8 @@ module helike_fma (
   input  logic [31:0] a,
   input  logic [31:0] b,
   input  logic [31:0] c,
-  output logic [31:0] result
+  output logic [31:0] result,
+  output logic [31:0] result_next   // the result ahead of its register, for copies clocked by their own gates
 );
 
   localparam logic [31:0] CANONICAL_NAN = 32'h7FC0_0000;
@@ -344,6 +345,8 @@ module helike_fma (
       result_m4 = {sign_m4, exp_final[7:0], rounded[22:0]};
     end
   end
+
+  assign result_next = result_m4;
 
   always_ff @(posedge clk) begin
     result <= result_m4;

@@ -112,14 +112,26 @@ module helike_lane (
   // ---------------------------------------------------------------------------
 
   logic [31:0] fma_result;
+  logic [31:0] fma_result_next;
 
   helike_fma u_fma (
-    .clk    (clk),
-    .a      (a_m1),
-    .b      (b_m1),
-    .c      (c_m1),
-    .result (fma_result)
+    .clk         (clk),
+    .a           (a_m1),
+    .b           (b_m1),
+    .c           (c_m1),
+    .result      (fma_result),
+    .result_next (fma_result_next)
   );
+
+  // EXPORT OPERAND
+  // The packs and the alpha compares serve exports alone. They read a copy of the FMA result that is clocked
+  // only when cycle 7 holds an export, so that between exports their inputs stand still; in the cycle of an
+  // export the copy equals the FMA result.
+  logic [31:0] export_result;
+
+  always_ff @(posedge export_clk[7]) begin
+    export_result <= fma_result_next;
+  end
 
   // WRITE-BACK CONTROL PIPELINE
   // Entry s holds the control of the instruction in cycle s. Only an export reads the format and
@@ -161,9 +173,10 @@ module helike_lane (
   logic        saturate_wb;
   format_t     format_wb;
   alpha_t      alpha_wb;
-  logic        fma_nan;
   logic        saturate_zero;
   logic        saturate_one;
+  logic        export_zero;
+  logic        export_one;
   logic [31:0] value_wb;
 
   assign saturate_wb = saturate_pipe[8];
@@ -171,12 +184,24 @@ module helike_lane (
   assign alpha_wb = alpha_pipe[8];
 
   // SATURATE
-  // NaN and every negative value, -0 included, go to +0. Only 0, 1.0 and the FMA result can leave the
-  // clamp, so the compare and the packs below work on all three side by side and the clamp decision
-  // selects among their outputs, which keeps the decision out of series with the pack.
-  assign fma_nan = (fma_result[30:23] == 8'hFF) && (fma_result[22:0] != 23'd0);
-  assign saturate_zero = saturate_wb & (fma_nan | fma_result[31]);
-  assign saturate_one = saturate_wb & ~fma_nan & ~fma_result[31] & (fma_result[30:0] > ONE[30:0]);
+  // NaN and every negative value, -0 included, go to +0. Every other value whose exponent field is 127 or more
+  // is at least 1.0 and goes to 1.0: infinity does, and 1.0 itself reads the same. The clamp to 0 is tested
+  // first, so the decision needs the sign and the exponent alone, besides the NaN test. Only 0, 1.0 and the
+  // value can leave the clamp, so the compare and the packs below work on all three side by side and the clamp
+  // decision selects among their outputs, which keeps the decision out of series with the pack. The write-back
+  // result and the export each take the decision from the value that they read.
+  function automatic logic clamps_to_zero(input logic [31:0] value);
+    return value[31] | ((&value[30:23]) & (|value[22:0]));
+  endfunction
+
+  function automatic logic clamps_to_one(input logic [31:0] value);
+    return value[30] | (&value[29:23]);
+  endfunction
+
+  assign saturate_zero = saturate_wb & clamps_to_zero(fma_result);
+  assign saturate_one = saturate_wb & clamps_to_one(fma_result);
+  assign export_zero = saturate_wb & clamps_to_zero(export_result);
+  assign export_one = saturate_wb & clamps_to_one(export_result);
 
   always_comb begin
     if (saturate_zero) begin
@@ -195,7 +220,7 @@ module helike_lane (
   logic pass_wb;
 
   helike_fp_compare u_alpha_compare (
-    .value     (fma_result),
+    .value     (export_result),
     .reference (alpha_wb.reference),
     .func      (alpha_wb.func),
     .pass      (pass_fma)
@@ -215,7 +240,7 @@ module helike_lane (
     .pass      (pass_one)
   );
 
-  assign pass_wb = saturate_zero ? pass_zero : (saturate_one ? pass_one : pass_fma);
+  assign pass_wb = export_zero ? pass_zero : (export_one ? pass_one : pass_fma);
 
   // PACK
   logic [7:0]  unorm8_fma;
@@ -249,26 +274,26 @@ module helike_lane (
   endfunction
 
   helike_pack_unorm8 u_pack_unorm8 (
-    .value  (fma_result),
+    .value  (export_result),
     .result (unorm8_fma)
   );
 
   helike_pack_fp16 u_pack_fp16 (
-    .value  (fma_result),
+    .value  (export_result),
     .result (fp16_fma)
   );
 
   helike_pack_float11 #(
     .MANTISSA_WIDTH (6)
   ) u_pack_float11 (
-    .value  (fma_result),
+    .value  (export_result),
     .result (float11_fma)
   );
 
   helike_pack_float11 #(
     .MANTISSA_WIDTH (5)
   ) u_pack_float10 (
-    .value  (fma_result),
+    .value  (export_result),
     .result (float10_fma)
   );
 
@@ -298,9 +323,9 @@ module helike_lane (
 
   // Every format packs +0 to zero.
   always_comb begin
-    if (saturate_zero) begin
+    if (export_zero) begin
       packed_wb = 16'd0;
-    end else if (saturate_one) begin
+    end else if (export_one) begin
       packed_wb = select_format(format_wb, unorm8_one, fp16_one, float11_one, float10_one);
     end else begin
       packed_wb = select_format(format_wb, unorm8_fma, fp16_fma, float11_fma, float10_fma);
