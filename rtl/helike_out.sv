@@ -68,9 +68,6 @@ module helike_out #(
     if (reset) begin
       in_use <= '0;
       complete <= '0;
-      written <= '0;
-      kill_base <= '0;
-      failed <= '0;
       entry_tail <= '0;
       head <= '0;
       count <= '0;
@@ -86,18 +83,6 @@ module helike_out #(
         end else if (export_valid && export_entry == ENTRY_BITS'(e)) begin
           complete[e] <= (written[e] | (4'd1 << export_comp)) == export_components;
         end
-
-        // These never change in the cycle an entry leaves, so they do not wait for res_ready.
-        if (grant_valid && entry_tail == ENTRY_BITS'(e)) begin
-          written[e] <= '0;
-          kill_base[e] <= ~grant_mask | {8{overflow}};
-          failed[e] <= '0;
-        end else if (export_valid && export_entry == ENTRY_BITS'(e)) begin
-          written[e][export_comp] <= 1'b1;
-          if (export_alpha_test) begin
-            failed[e] <= ~alpha_pass;
-          end
-        end
       end
       entry_tail <= entry_tail + ENTRY_BITS'(grant_valid);
       head <= head + ENTRY_BITS'(leave);
@@ -106,6 +91,51 @@ module helike_out #(
         beat <= ~last_beat;
       end
     end
+  end
+
+  // ENTRY MASKS
+  // An entry's written, kill and failed bits change only on a reset, a grant to the entry or an export to it,
+  // so each entry's 20 flops sit behind a clock gate of their own that opens in exactly those cycles; idle,
+  // they draw no clock power. They never change in the cycle an entry leaves, so they do not wait for res_ready.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_mask
+    logic granted;
+    logic exported;
+    logic mask_clk;
+
+    assign granted = grant_valid && entry_tail == ENTRY_BITS'(e);
+    assign exported = export_valid && export_entry == ENTRY_BITS'(e);
+
+    helike_clock_gate u_gate (
+      .clock       (clk),
+      .enable      (reset || granted || exported),
+      .test_enable (scan_en),
+      .gated_clock (mask_clk)
+    );
+
+    logic [3:0] written_q;
+    logic [7:0] kill_q;
+    logic [7:0] failed_q;
+
+    always_ff @(posedge mask_clk) begin
+      if (reset) begin
+        written_q <= '0;
+        kill_q <= '0;
+        failed_q <= '0;
+      end else if (granted) begin
+        written_q <= '0;
+        kill_q <= ~grant_mask | {8{overflow}};
+        failed_q <= '0;
+      end else if (exported) begin
+        written_q[export_comp] <= 1'b1;
+        if (export_alpha_test) begin
+          failed_q <= ~alpha_pass;
+        end
+      end
+    end
+
+    assign written[e] = written_q;
+    assign kill_base[e] = kill_q;
+    assign failed[e] = failed_q;
   end
 
   // ---------------------------------------------------------------------------
