@@ -31,6 +31,28 @@ if {[llength $macro_clock_terms] != $macro_clock_pins} {
   error "cts: [llength $macro_clock_terms] macro clock pins on clk, $macro_clock_pins expected"
 }
 
+# The input buffer macros have a write and a read clock pin side by side. Pins of one macro that lie within
+# the pair reach of each other share their leaf buffer (and its drive buffer), which saves a buffer and a
+# long wire for each such macro; each pin still has the leaf buffer beside it.
+set pair_reach 2.0                   ;# um between the clock pins of one macro
+set macro_groups {}
+foreach term $macro_clock_terms {
+  lassign [$term getAvgXY] found x y
+  set joined 0
+  for {set index 0} {$index < [llength $macro_groups]} {incr index} {
+    set first [lindex $macro_groups $index 0]
+    if {[$first getInst] ne [$term getInst]} continue
+    lassign [$first getAvgXY] found first_x first_y
+    if {[ord::dbu_to_microns [expr {abs($x - $first_x) + abs($y - $first_y)}]] <= $pair_reach} {
+      lset macro_groups $index [concat [lindex $macro_groups $index] [list $term]]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} { lappend macro_groups [list $term] }
+}
+puts "MACRO CLOCK [llength $macro_clock_terms] pins on [llength $macro_groups] leaf buffers"
+
 # CLOCK TREE
 # The skew bound that the tree builder keeps is passed in CTS_ARGS with the builder's own options.
 set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
@@ -132,13 +154,35 @@ set macro_tolerance 6.0              ;# ps from the target before a tap is chose
 set correction_rounds 3
 set buffer_reach 10.0                ;# um from the pin to its leaf buffer
 
-proc macro_half {term} {
-  lassign [$term getAvgXY] found x y
+proc group_xy {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach term $group {
+    lassign [$term getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+proc macro_half {group} {
+  lassign [group_xy $group] x y
   return [half_of [list $y]]
 }
 
-proc tap_reach {term points} {
-  lassign [$term getAvgXY] found pin_x pin_y
+proc pin_of {term} {
+  return [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+}
+
+# A group's arrival is the mean of its pins' arrivals, which lie within a picosecond of each other.
+proc group_arrival {group} {
+  set sum 0.0
+  foreach term $group { set sum [expr {$sum + [get_property [pin_of $term] arrival_max_rise]}] }
+  return [expr {$sum / [llength $group]}]
+}
+
+proc tap_reach {group points} {
+  lassign [group_xy $group] pin_x pin_y
   set nearest ""
   foreach point $points {
     lassign $point x y
@@ -154,15 +198,15 @@ proc foretold_arrival {arrival reach stages} {
 }
 
 # A tap is taken with a drive buffer, or without one where it lies within the drive reach.
-proc choose_tap {index term error} {
+proc choose_tap {index group error} {
   global taps target taken taps_per_net arrival_band reach_price measured drive_reach
-  set half [macro_half $term]
+  set half [macro_half $group]
   set best ""
   foreach tap $taps {
     lassign $tap net tap_half arrival points
     if {$half ne "spine" && $tap_half ne $half} continue
     if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $taps_per_net} continue
-    lassign [tap_reach $term $points] reach x y
+    lassign [tap_reach $group $points] reach x y
     foreach stages {1 2} {
       if {$stages == 1 && [ord::dbu_to_microns $reach] > $drive_reach} continue
       set foretold [expr {[foretold_arrival $arrival $reach $stages] + $error}]
@@ -172,20 +216,20 @@ proc choose_tap {index term error} {
       if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $net $arrival $reach $x $y $stages] }
     }
   }
-  if {$best eq ""} { error "cts: no clock tap in the $half half for [[$term getInst] getName]" }
+  if {$best eq ""} { error "cts: no clock tap in the $half half for [[[lindex $group 0] getInst] getName]" }
   return [lrange $best 1 end]
 }
 
-proc hang_macro {index term tap} {
+proc hang_macro {index group tap} {
   global block macro_buffer taken
   lassign $tap net arrival reach tap_x tap_y stages
   set master [[ord::get_db] findMaster $macro_buffer]
-  lassign [$term getAvgXY] found pin_x pin_y
+  lassign [group_xy $group] pin_x pin_y
   set leaf [odb::dbInst_create $block $master macro_clkbuf_$index]
   set leaf_net [odb::dbNet_create $block macro_clknet_$index]
   $leaf_net setSigType CLOCK
   [$leaf findITerm Y] connect $leaf_net
-  $term connect $leaf_net
+  foreach term $group { $term connect $leaf_net }
   $leaf setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
   $leaf setPlacementStatus PLACED
   set cells [list $leaf]
@@ -206,7 +250,7 @@ proc hang_macro {index term tap} {
   return $cells
 }
 
-proc unhang_macro {term cells net} {
+proc unhang_macro {group cells net} {
   global taken
   foreach cell $cells {
     foreach inst_term [$cell getITerms] {
@@ -224,9 +268,9 @@ set taken {}
 set hung {}
 set measured {}
 set index 0
-foreach term $macro_clock_terms {
-  set tap [choose_tap $index $term 0.0]
-  dict set hung $index [list $term $tap [hang_macro $index $term $tap] 0.0]
+foreach group $macro_groups {
+  set tap [choose_tap $index $group 0.0]
+  dict set hung $index [list $group $tap [hang_macro $index $group $tap] 0.0]
   incr index
 }
 global_connect
@@ -238,18 +282,18 @@ estimate_parasitics -placement
 proc measure_macros {} {
   global hung measured
   dict for {index entry} $hung {
-    lassign $entry term tap
-    dict set measured $index [[lindex $tap 0] getName]/[lindex $tap 5] [pin_arrival [$term getInst] [[$term getMTerm] getName]]
+    lassign $entry group tap
+    dict set measured $index [[lindex $tap 0] getName]/[lindex $tap 5] [group_arrival $group]
   }
 }
 
-proc named_tap {term name} {
+proc named_tap {group name} {
   global taps
   lassign [split $name /] net_name stages
   foreach tap $taps {
     lassign $tap net half arrival points
     if {[$net getName] ne $net_name} continue
-    lassign [tap_reach $term $points] reach x y
+    lassign [tap_reach $group $points] reach x y
     return [list $net $arrival $reach $x $y $stages]
   }
   error "cts: no clock tap named $name"
@@ -257,16 +301,16 @@ proc named_tap {term name} {
 
 proc move_macro {index tap error} {
   global hung
-  lassign [dict get $hung $index] term old_tap cells
-  unhang_macro $term $cells [lindex $old_tap 0]
-  dict set hung $index [list $term $tap [hang_macro $index $term $tap] $error]
+  lassign [dict get $hung $index] group old_tap cells
+  unhang_macro $group $cells [lindex $old_tap 0]
+  dict set hung $index [list $group $tap [hang_macro $index $group $tap] $error]
 }
 
 for {set round 0} {$round <= $correction_rounds} {incr round} {
   measure_macros
   set moved 0
   dict for {index entry} $hung {
-    lassign $entry term tap
+    lassign $entry group tap
     lassign $tap net arrival reach x y stages
     set pin_arrival [dict get $measured $index [$net getName]/$stages]
     if {abs($pin_arrival - $target) <= $macro_tolerance} continue
@@ -275,11 +319,11 @@ for {set round 0} {$round <= $correction_rounds} {incr round} {
         list $name [expr {abs($time - $target)}]
       }]] 0 0]
       if {$best eq "[$net getName]/$stages"} continue
-      move_macro $index [named_tap $term $best] 0.0
+      move_macro $index [named_tap $group $best] 0.0
     } else {
       set error [expr {$pin_arrival - [foretold_arrival $arrival $reach $stages]}]
       dict incr taken [$net getName] -1
-      set tap [choose_tap $index $term $error]
+      set tap [choose_tap $index $group $error]
       dict incr taken [$net getName]
       if {[[lindex $tap 0] getName] eq [$net getName] && [lindex $tap 5] == $stages} continue
       move_macro $index $tap $error
@@ -300,9 +344,9 @@ for {set round 0} {$round <= $correction_rounds} {incr round} {
 set macro_slew_limit 45.0            ;# ps at SS; sign-off bounds clock pins at 60 ps at TT, and a BUFx4 leaf gives 64 at SS
 set db [ord::get_db]
 dict for {index entry} $hung {
-  lassign $entry term tap cells
+  lassign $entry group tap cells
   lassign $cells leaf drive
-  set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+  set pins [lmap term $group { pin_of $term }]
   set drive_sizes [expr {$drive eq "" ? {{}} : $clock_buffers}]
   set best ""
   foreach leaf_size $clock_buffers {
@@ -310,12 +354,13 @@ dict for {index entry} $hung {
     foreach drive_size $drive_sizes {
       if {$drive ne ""} { $drive swapMaster [$db findMaster $drive_size] }
       estimate_parasitics -placement
-      if {[get_property $pin slew_max] > $macro_slew_limit} continue
-      set miss [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+      set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+      if {$slew > $macro_slew_limit} continue
+      set miss [tcl::mathfunc::max {*}[lmap pin $pins { expr {abs([get_property $pin arrival_max_rise] - $target)} }]]
       if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $leaf_size $drive_size] }
     }
   }
-  if {$best eq ""} { error "cts: no buffer size keeps the slew at [get_full_name $pin] within $macro_slew_limit ps" }
+  if {$best eq ""} { error "cts: no buffer size keeps the slew at [get_full_name [lindex $pins 0]] within $macro_slew_limit ps" }
   lassign $best miss leaf_size drive_size
   $leaf swapMaster [$db findMaster $leaf_size]
   if {$drive ne ""} { $drive swapMaster [$db findMaster $drive_size] }
@@ -324,19 +369,21 @@ detailed_placement
 estimate_parasitics -placement
 
 dict for {index entry} $hung {
-  lassign $entry term tap cells error
+  lassign $entry group tap cells error
   lassign $tap net arrival reach
   set leaf [lindex $cells 0]
-  lassign [$term getAvgXY] found pin_x pin_y
-  set box [$leaf getBBox]
-  set buffer_distance [ord::dbu_to_microns [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]]
-  set name [[$term getInst] getName]/[[$term getMTerm] getName]
-  set sizes [join [lmap cell $cells { string map {BUF "" _ASAP7_75t_L ""} [[$cell getMaster] getName] }] /]
-  puts [format "MACRO CLOCK %-30s %-5s on %-24s %6.1f ps, %5.1f um, %-6s %-7s buffer %4.1f um from the pin, %6.1f ps" \
-    $name [macro_half $term] [$net getName] $arrival [ord::dbu_to_microns $reach] \
-    [expr {[llength $cells] > 1 ? "driven" : "direct"}] $sizes $buffer_distance \
-    [pin_arrival [$term getInst] [[$term getMTerm] getName]]]
-  if {$buffer_distance > $buffer_reach} { error "cts: the leaf buffer of $name lies $buffer_distance um from its pin" }
+  foreach term $group {
+    lassign [$term getAvgXY] found pin_x pin_y
+    set box [$leaf getBBox]
+    set buffer_distance [ord::dbu_to_microns [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]]
+    set name [[$term getInst] getName]/[[$term getMTerm] getName]
+    set sizes [join [lmap cell $cells { string map {BUF "" _ASAP7_75t_L ""} [[$cell getMaster] getName] }] /]
+    puts [format "MACRO CLOCK %-30s %-5s on %-24s %6.1f ps, %5.1f um, %-6s %-7s buffer %4.1f um from the pin, %6.1f ps" \
+      $name [macro_half [list $term]] [$net getName] $arrival [ord::dbu_to_microns $reach] \
+      [expr {[llength $cells] > 1 ? "driven" : "direct"}] $sizes $buffer_distance \
+      [pin_arrival [$term getInst] [[$term getMTerm] getName]]]
+    if {$buffer_distance > $buffer_reach} { error "cts: the leaf buffer of $name lies $buffer_distance um from its pin" }
+  }
 }
 
 # SCAN CHAIN ORDER
