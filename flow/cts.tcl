@@ -59,13 +59,15 @@ set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 
 # MACRO CLOCK TAPS
-# Each macro clock pin gets a leaf buffer of its own at the pin, fed from an ungated net of the tree that lies
-# wholly in its own half: south for the A macros, north for the B macros, either for the spine's macros. The tree
-# builder does not split the tree by half (on one placement the south lanes' gate had a buffer of its own off a
-# four-way split), so a half is told by where a net lies. The lanes sit behind their gates, so the ungated nets of
-# the north half end at the register file's gates by the B macros' read pins, 70 to 100 um below their clock pins.
-# A tap that far away gets a drive buffer of its own beside it, so that the long wire loads neither the tap nor
-# the gates on it.
+# Each macro clock pin gets a leaf buffer of its own at the pin, fed from an ungated net of the tree that lies in
+# its own half or is not wholly in either half (the trunk and the nets across the spine): south for the A macros,
+# north for the B macros, any net for the spine's macros. A net wholly in the other half is never taken. The tree builder does not split the tree by half (on one
+# placement the south lanes' gate had a buffer of its own off a four-way split), so a half is told by where a net
+# lies. The lanes sit behind their gates, so the ungated nets of the north half end at the register file's gates by
+# the B macros' read pins, 70 to 100 um below their clock pins, and on one placement those of the north half alone
+# arrived 60 to 110 ps late, which left two B macros 75 and 85 ps after the latest flop; the nets across the spine
+# are there for such placements. A tap far away gets a drive buffer of its own beside it, so that the long wire
+# loads neither the tap nor the gates on it.
 proc net_driver {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} { return [$term getInst] }
@@ -204,7 +206,7 @@ proc choose_tap {index group error} {
   set best ""
   foreach tap $taps {
     lassign $tap net tap_half arrival points
-    if {$half ne "spine" && $tap_half ne $half} continue
+    if {$half ne "spine" && $tap_half ni [list $half spine]} continue
     if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $taps_per_net} continue
     lassign [tap_reach $group $points] reach x y
     foreach stages {1 2} {
@@ -332,6 +334,51 @@ for {set round 0} {$round <= $correction_rounds} {incr round} {
   }
   puts "MACRO CLOCK round [expr {$round + 1}]: $moved macros moved"
   if {!$moved} break
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Last search
+# The rounds can leave a macro outside the tolerance when its measured error moves it between taps that are all
+# too early or too late. Such a macro is measured on every tap that it may take whose foretold arrival lies within
+# the search window of the target, and ends on the one measured nearest to it. Each measurement is an estimate on
+# the unlegalized cells, which moves a macro's arrival by under a picosecond.
+set search_window 40.0               ;# ps
+measure_macros
+set searched 0
+dict for {index entry} $hung {
+  lassign $entry group tap
+  lassign $tap net arrival reach x y stages
+  set best_miss [expr {abs([group_arrival $group] - $target)}]
+  if {$best_miss <= $macro_tolerance} continue
+  incr searched
+  set best_tap $tap
+  set half [macro_half $group]
+  foreach candidate $taps {
+    lassign $candidate candidate_net candidate_half candidate_arrival points
+    if {$half ne "spine" && $candidate_half ni [list $half spine]} continue
+    set used [expr {[dict exists $taken [$candidate_net getName]] ? [dict get $taken [$candidate_net getName]] : 0}]
+    if {$candidate_net ne $net && $used >= $taps_per_net} continue
+    lassign [tap_reach $group $points] candidate_reach tap_x tap_y
+    foreach candidate_stages {1 2} {
+      if {$candidate_stages == 1 && [ord::dbu_to_microns $candidate_reach] > $drive_reach} continue
+      if {abs([foretold_arrival $candidate_arrival $candidate_reach $candidate_stages] - $target) > $search_window} continue
+      set trial [list $candidate_net $candidate_arrival $candidate_reach $tap_x $tap_y $candidate_stages]
+      move_macro $index $trial 0.0
+      estimate_parasitics -placement
+      set miss [expr {abs([group_arrival $group] - $target)}]
+      if {$miss < $best_miss} {
+        set best_miss $miss
+        set best_tap $trial
+      }
+    }
+  }
+  move_macro $index $best_tap 0.0
+  puts [format "MACRO CLOCK last search: [[[lindex $group 0] getInst] getName] on %s, %.1f ps from the target" \
+    [[lindex $best_tap 0] getName] $best_miss]
+}
+if {$searched} {
   global_connect
   detailed_placement
   estimate_parasitics -placement
