@@ -109,13 +109,13 @@ $(OUT)/route.odb: $(OUT)/route.stamp
 
 # The last violations are repaired on the routed database.
 $(OUT)/eco.stamp: $(OUT)/route.odb FORCE
-	$(call stamp,$(OUT)/route.odb $(BACK_SETTINGS) flow/eco.tcl)
+	$(call stamp,$(OUT)/route.odb $(BACK_SETTINGS) flow/eco.tcl flow/vt_recovery.tcl)
 
 $(OUT)/eco.odb: $(OUT)/eco.stamp
 	$(call run_logged,eco,$(LAYOUT) flow/eco.tcl)
 
 $(OUT)/final.stamp: $(OUT)/eco.odb FORCE
-	$(call stamp,$(OUT)/eco.odb $(BACK_SETTINGS) flow/final.tcl)
+	$(call stamp,$(OUT)/eco.odb $(OUT)/vt_swaps.txt $(BACK_SETTINGS) flow/final.tcl flow/vt_recovery.tcl)
 
 $(OUT)/final.def: $(OUT)/final.stamp
 	$(call run_logged,final,$(LAYOUT) flow/final.tcl)

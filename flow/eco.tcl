@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/settings_back.tcl
+source flow/vt_recovery.tcl
 
 read_db $build_dir/route.odb
 read_corner_libraries
@@ -26,6 +27,7 @@ if {$setup_slack >= 0 && $hold_slack >= $hold_margin} {
   if {$violations > 0} { error "the router left $violations violations in $build_dir/route_drc.rpt" }
   file copy -force $build_dir/route.odb $build_dir/eco.odb
   file copy -force $build_dir/route.def $build_dir/eco.def
+  vt_recovery $build_dir/vt_swaps.txt
   exit 0
 }
 puts [format "ECO for setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
@@ -101,3 +103,5 @@ if {[llength $missed]} {
   file delete $build_dir/eco.odb
   error "negative slack after the ECO: [join $missed {, }]"
 }
+
+vt_recovery $build_dir/vt_swaps.txt

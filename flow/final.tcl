@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/settings_back.tcl
+source flow/vt_recovery.tcl
 
 read_db $build_dir/eco.odb
 read_corner_libraries
@@ -7,6 +8,10 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_wire_values
 set_propagated_clock [all_clocks]
+
+# THRESHOLD SWAPS
+# The ECO stage chose them on its extraction (flow/vt_recovery.tcl); only cells change, no wire.
+apply_vt_swaps $build_dir/vt_swaps.txt
 
 # FILL
 filler_placement $filler_cells
