@@ -11,6 +11,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))simulation.mk
 include $(dir $(lastword $(MAKEFILE_LIST)))eqcheck.mk
 
 # CLOCK TREE AND STREAM-OUT
-# The tree builder's own skew bound; without it the builder spends skew on timing.
-export CTS_ARGS = -max_skew 50
+# The tree builder's own skew bound, without which it spends skew on timing, and the slew that its leaves aim at
+# on the registers' clock pins, in ps at SS. Without -max_slew it aims at the libraries' 37.5 ps and eases that only
+# where the rows lack room, so that the tree's size followed the placement: 808 to 1,014 buffers on four
+# placements, and 694 on 1.1's, where the aim had been eased to 45 ps.
+export CTS_ARGS = -max_skew 50 -max_slew 45
 STREAM    = $(or $(PYTHON_EXE),/opt/eda/bin/python3) flow/gds.py
