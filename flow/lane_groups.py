@@ -3,7 +3,7 @@
 
 The lane's registers are grouped by name: the operand registers, the multiply-add's stage registers, the
 write-back result register, the export registers (packed value and alpha pass, which the packs, the alpha
-compares and the clamp's selects feed) and the write-back control pipeline (saturate, format and alpha
+compares and the clamp's selects feed, and the export-gated copy of the FMA result that they read) and the write-back control pipeline (saturate, format and alpha
 entries). Every other cell of the lane takes the group of the first register that its outputs reach, through
 combinational cells only, as the unit breakdown does with units; a cell that reaches several groups is counted
 once, in the group of the first that it reaches, found breadth first. The clock gates that clock the lane's
@@ -25,10 +25,11 @@ GROUPS = (
     ("operands", re.compile(r"^(a|b|c)_m1\[")),
     ("multiply-add stages", re.compile(r"^u_fma\.")),
     ("write-back result", re.compile(r"^result\[")),
-    ("export: packs, compares, selects", re.compile(r"^(packed_value\[|alpha_pass)")),
+    ("export: packs, compares, selects", re.compile(r"^(packed_value\[|alpha_pass|export_result\[)")),
     ("control pipeline", re.compile(r"^(saturate_pipe|format_pipe|alpha_pipe)")),
 )
-ORDER = [name for name, _ in GROUPS] + ["clock gates, a quarter of the half's", "not reached"]
+OUTSIDE = "registers named outside the lane"
+ORDER = [name for name, _ in GROUPS] + [OUTSIDE, "clock gates, a quarter of the half's", "not reached"]
 
 
 class LaneGroupError(Exception):
@@ -70,9 +71,10 @@ def lane_groups(arguments):
             if group is None:
                 raise LaneGroupError(f"register {name} fits no group")
             label[name] = group
-    if unnamed_registers:
-        raise LaneGroupError(f"{len(unnamed_registers)} registers of {lane_unit} have no lane name, "
-                             f"such as {unnamed_registers[0]}")
+    # Top-level registers that the unit breakdown counts to this lane (by the first named cell that their
+    # logic reaches) form a group of their own.
+    for name in unnamed_registers:
+        label[name] = OUTSIDE
 
     sinks_of = collections.defaultdict(list)
     for net, ends in drivers.items():
