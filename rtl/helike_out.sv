@@ -116,16 +116,14 @@ module helike_out #(
     logic [7:0] kill_q;
     logic [7:0] failed_q;
 
+    // The gate opens only on a reset, a grant or an export, so a clock edge that is neither a reset nor a
+    // grant is an export to the entry, and there is no arm in which the flops would hold.
     always_ff @(posedge mask_clk) begin
-      if (reset) begin
+      if (reset || granted) begin
         written_q <= '0;
-        kill_q <= '0;
+        kill_q <= reset ? '0 : ~grant_mask | {8{overflow}};
         failed_q <= '0;
-      end else if (granted) begin
-        written_q <= '0;
-        kill_q <= ~grant_mask | {8{overflow}};
-        failed_q <= '0;
-      end else if (exported) begin
+      end else begin
         written_q[export_comp] <= 1'b1;
         if (export_alpha_test) begin
           failed_q <= ~alpha_pass;
