@@ -3,8 +3,9 @@
 # back. On the extracted wires of the routed block, every SLVT cell whose paths keep the recovery margin at both
 # corners is turned into its LVT twin, which has the same footprint and pins, so that no wire changes. The swaps
 # go in slices from the cell with the most slack down; a slice after which the worst setup slack falls under the
-# ECO's own margin is taken back and tried again in halves, until a slice is too small to try. Slower cells only
-# lengthen the short paths, so hold can only gain. Clock tree cells, clock gates and spares are left alone.
+# ECO's own margin is taken back and tried again in halves, until a slice is too small to try. Slower data cells
+# lengthen the short paths too; hold moved by 0.1 ps on the 2.1 layout, and the stage fails if it falls below the
+# lesser of its value before and zero. Clock tree cells, clock gates and spares are left alone.
 #
 # The swaps are written to vt_swaps.txt: extraction has dropped the router's patches from the database in
 # memory, so the final stage applies the list to the routed database that this stage wrote.
