@@ -119,9 +119,13 @@ module helike_out #(
     // The gate opens only on a reset, a grant or an export, so a clock edge that is neither a reset nor a
     // grant is an export to the entry, and there is no arm in which the flops would hold.
     always_ff @(posedge mask_clk) begin
-      if (reset || granted) begin
+      if (reset) begin
         written_q <= '0;
-        kill_q <= reset ? '0 : ~grant_mask | {8{overflow}};
+        kill_q <= '0;
+        failed_q <= '0;
+      end else if (granted) begin
+        written_q <= '0;
+        kill_q <= ~grant_mask | {8{overflow}};
         failed_q <= '0;
       end else begin
         written_q[export_comp] <= 1'b1;
