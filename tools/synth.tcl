@@ -56,7 +56,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # SYNTHESIS
 file mkdir $out_dir/eq
-synthesize -stages $out_dir/eq/stages
+synthesize -effort high -stages $out_dir/eq/stages
 write_hints $out_dir/eq/hints
 write_netlist $out_dir/synth.v
 
