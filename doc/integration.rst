@@ -52,8 +52,8 @@ VDD and VSS are pins on the M9 straps of the block's mesh, which run north
 to south every 10.8 um across the whole block (the shapes of
 ``helike_sc.lef``). The chip's grid must join every strap. The block's
 static drop, from those pins to the cells and macros, was measured by
-sign-off at the power of the workload run at TT (run r14; release 1.0's
-run r08 gave 2.04% and 1.66%):
+sign-off at the power of the workload run at TT (release 2.1, run r28;
+release 2.0 gave 2.03% and 2.13%, 1.1 2.03% and 1.66%):
 
 .. list-table::
    :header-rows: 1
@@ -103,13 +103,16 @@ the input buffer macros, which draw the most:
      - 0.8 mW
      - 4.09 mW
 
-In all the block draws 111.9 mW on that run (run r14): 55.6 mW of macros
-by their Liberty views, 16.0 mW of macro estimates and 40.4 mW of standard
-cells (release 1.0: 122.4 mW, 50.9 mW of it in standard cells). A chip grid
-planned on the estimates alone would take the macros at 16.0 mW, not
-71.6 mW. With no pixels and the clock running, the standard cells draw
-2.9 mW and the macros' views the same as on the workload (``make
-power-idle``, run r14).
+In all release 2.1 draws 112.2 mW on that run (run r28): 55.6 mW of macros
+by their Liberty views, 16.0 mW of macro estimates and 40.6 mW of standard
+cells (2.0: 113.9 mW with 42.4 mW of standard cells; 1.1: 111.9 mW with
+40.4; 1.0: 122.4 mW with 50.9). A chip grid planned on the estimates alone
+would take the macros at 16.0 mW, not 71.6 mW. With no pixels and the clock
+running, the standard cells draw 2.61 mW (2.0: 2.95 mW) and the macros'
+views the same as on the workload (``make power-idle``, run r28). The
+workload run of 2.0 and 2.1 is 3% shorter than 1.1's for the same pixels,
+since a state expands in at most 119 cycles, so the same energy reads as
+3% more power (run r25).
 
 Clock
 -----
@@ -127,31 +130,33 @@ to every flop and to the 17 macro clock pins. The insertion delay from the
      - skew (ps)
      - limit
    * - SS
-     - 268.3
-     - 298.8
-     - 30.5
+     - 282.9
+     - 313.0
+     - 30.1
      - at most 380 ps and 60 ps of skew
    * - TT
-     - 202.8
-     - 227.5
-     - 24.7
+     - 215.5
+     - 242.7
+     - 27.2
      - none
    * - FF
-     - 165.8
-     - 189.8
-     - 24.0
+     - 176.8
+     - 203.3
+     - 26.4
      - none
 
 These are ``make check-clock`` and ``make clock-corners`` on the routed
-database of release 2.0 (run r20). Each macro clock pin has a leaf buffer
-2.6 to 3.4 um from it, fed from a tap of its own half, and the 17 macro pins
-arrive at 274.9 to 294.7 ps at SS, inside the flops' window, so the flops
-set the figures. Releases 1.1 and 1.2 gave 274.2 to 325.3 ps at SS (51.1 ps
-of skew), 205.5 to 244.4 ps at TT and 166.3 to 198.6 ps at FF (runs r14 and
-r17); a chip balanced to 1.1 sees 2.0's latest arrival 26.5 ps earlier at
-SS, 16.9 ps earlier at TT and 8.8 ps earlier at FF. The figures include the
-flops behind the 100 clock gates and leave out the 80 spare flops, whose
-clock pins are tied. The chain outputs leave from flops, so the array's
+database of release 2.1 (run r28). Each macro clock pin has a leaf buffer
+2.7 to 3.8 um from it (the write and read clocks of an input buffer macro
+share theirs), fed from a tap of its own half or one across the spine, and
+the 17 macro pins arrive at 282.9 to 296.5 ps at SS. Release 2.0 gave 268.3
+to 298.8 ps at SS, 202.8 to 227.5 at TT and 165.8 to 189.8 at FF (run r20),
+so a chip balanced to 2.0 sees 2.1's latest arrival 14.2 ps later at SS,
+15.2 ps later at TT and 13.5 ps later at FF. Releases 1.1 and 1.2 gave
+274.2 to 325.3 ps at SS (51.1 ps of skew), 205.5 to 244.4 ps at TT and
+166.3 to 198.6 ps at FF (runs r14 and r17). The figures include the flops
+behind the 108 clock gates and leave out the 80 spare flops, whose clock
+pins are tied. The chain outputs leave from flops, so the array's
 clock must reach abutted neighbours within a few tens of picoseconds of
 each other: a north instance clocked 150 ps late fails hold on the scan
 chains (``make check-stack-bad``).
@@ -214,6 +219,15 @@ forwarded like any other, and the unchanged state is expanded again.
 A driver for 1.0 and 1.1 must never send a state packet with an index
 above 3. Indices 2 and 3 are harmless on every release. Release 2.0 has the
 fix in its RTL.
+
+What a driver sees change in release 2.1
+----------------------------------------
+
+Nothing: pins, packets, registers, function and the timing budgets at the
+ports are those of 2.0, and the locked bench of 2.0 passes unchanged. The
+block draws less power (above), its clock arrives 13 to 15 ps later than
+2.0's at each corner ("Clock"), and its views name another reference pin for
+the port budgets (Views).
 
 What a driver sees change in release 2.0
 ----------------------------------------
@@ -302,8 +316,7 @@ check-floorplan-spare-bad``).
 
 .. include:: spares.rst
 
-The spares add 1.5% to the cells and little else (release 2.0, runs r20
-and r21):
+The spares add 1.5% to the cells and little else (release 2.1, run r28):
 
 .. list-table::
    :header-rows: 1
@@ -312,22 +325,22 @@ and r21):
      - with spares
      - without spares
    * - logic cells of the routed block
-     - 93,702
-     - 92,342
+     - 90,328
+     - 88,968
    * - placed standard-cell area
-     - 13,627 um2, 68.61% of the die with macro halos
-     - 13,488 um2, 68.30%
+     - 13,445 um2, 68.20% of the die with macro halos
+     - 13,306 um2, 67.89%
    * - SLVT share
-     - 7.3%
-     - 7.4%
+     - 4.5%
+     - 4.6%
    * - standard-cell power on the workload at TT
-     - 42.3927 mW (spares 0.116 uW, all leakage)
-     - 42.3926 mW
+     - 40.6259 mW (spares 0.116 uW, all leakage)
+     - 40.6258 mW
    * - standard-cell power, idle at TT
-     - 2.9526 mW (spares 0.118 uW, all leakage)
-     - 2.9525 mW
+     - 2.6126 mW (spares about 0.1 uW, all leakage)
+     - 2.6125 mW
    * - standard-cell leakage at SS
-     - 0.6508 mW (spares 1.048 uW)
+     - 0.5449 mW (spares 1.048 uW)
      - 0.6497 mW
 
 The floorplan check judges its 64% target on the synthesized cells, which
@@ -373,21 +386,23 @@ The port budgets of both modes' SDC count from one register clock pin: the
 one whose arrival at SS lies nearest the mean arrival of all register clock
 pins, ties going to the first full name in sorted order, so the same netlist
 and parasitics always give the same pin. ``make views`` prints it. For
-release 2.0 it is ``u_seq.dot_index[24]$_DFFE_PP_/CLK`` in both modes (run
-r20). Releases 1.1 and 1.2 named other pins.
+release 2.1 it is ``g_lane[0].u_lane.c_m1[6]$_DFF_P_/CLK`` in both modes (run
+r28); release 2.0 named ``u_seq.dot_index[24]$_DFFE_PP_/CLK``, and releases
+1.1 and 1.2 other pins.
 
 - ``make check-views`` times every boundary path of the routed block flat
   and through each model, with zero port delays and a 4 fF load, and fails
   when a port's setup or hold slack differs by more than 10 ps. Release
-  2.0: worst difference 0.52 ps at SS, 0.39 at TT and 0.35 at FF, over 641
-  ports (runs r20 and r22; 1.1 in run r14: 0.56, 0.48 and 0.35). Only that slew and
+  2.1: worst difference 0.57 ps at SS, 0.43 at TT and 0.36 at FF, over 641
+  ports (run r28; 2.0: 0.52, 0.39 and 0.35; 1.1 in run r14: 0.56, 0.48 and
+  0.35). Only that slew and
   load point of the tables is compared.
 - ``make check-stack`` builds two instances, south and north, joined only at
   their chain pins, and times the 51 nets between them flat, each instance
   with its own copy of the parasitics, at SS for setup and FF for hold in
-  both modes. Release 2.0: setup +134.9 ps in func mode (+9283.9 ps in
-  shift) at SS and hold +95.4 ps in both modes at FF (run r20; 1.1 in run
-  r14: +170.3, +9319.3 and +84.5 ps). The resistance of a net across the
+  both modes. Release 2.1: setup +163.3 ps in func mode (+9312.3 ps in
+  shift) at SS and hold +88.1 ps in both modes at FF (run r28; 2.0: +134.9,
+  +9283.9 and +95.4 ps; 1.1 in run r14: +170.3, +9319.3 and +84.5 ps). The resistance of a net across the
   boundary is not joined to its driver in this analysis, so wire delay on
   those nets is left out (at most 3.2 ps on an output and 0.8 ps on an
   input).

@@ -559,13 +559,17 @@ macro clock pins (each input buffer macro has a read and a write clock). The
 macro clock pins are taken off the net while the tree is built and then
 hung on leaf buffers of the flops' tree, so that they see the same insertion
 delay as the flops. From release 2.0 every macro clock pin has its leaf
-buffer within about 10 um of the pin, fed from the branch of its own half,
-and the register file's clock gates sit beside those buffers. In release
+buffer within about 10 um of the pin, fed from the branch of its own half
+(from 2.1 also from a net across the spine, and the two clocks of an input
+buffer macro share one leaf buffer). The register file's clock gates stay
+where placement puts them: held beside those buffers they made the skew
+82.7 ps (run r20). From release 2.1 the tree's leaves aim at 45 ps of slew
+at SS. In release
 1.1 the B macros took their clock from taps 95 to 142 um away, and the skew
 at SS rose from 39.0 ps to 51.1 ps. The insertion delay is at most 380 ps at
 SS, and the skew at most 60 ps; checks/clock_insertion.tcl measures both at
-every flop and macro clock pin. Our own target for 2.0 is a skew at SS no
-worse than release 1.0's 39.0 ps. Hold is met at FF with 8 ps of
+every flop and macro clock pin. Our own target from 2.0 on is a skew at SS
+no worse than release 1.0's 39.0 ps. Hold is met at FF with 8 ps of
 uncertainty.
 
 Hold repair adds one delay cell or more wherever the data arrive too early.

@@ -1,13 +1,150 @@
 Helike-SC releases
 ==================
 
-Release 2.0 is a new base release of the hardened Helike-SC block, the
-eight-lane fragment shader core at 1.175 GHz in ASAP7: new RTL and a new
-layout from synthesis on, in the frozen outline and under the same locked
-limits. It answers the functional and clock reviews of release 1.1 (F1 to
-F3, E1, R2 in doc/design_review.rst). Release 1.2 is release 1.1's routed
-database with the reserved-index fix as an ECO, and release 1.1 the block
-of design commit 910b2d5.
+Release 2.1 is release 2.0 with its standard-cell power brought back under
+2.0's own targets: the same function, pins, outline, spare cells and locked
+limits, a new layout from synthesis on. Release 2.0 is a new base release
+of the hardened Helike-SC block, the eight-lane fragment shader core at
+1.175 GHz in ASAP7: new RTL and a new layout from synthesis on, in the
+frozen outline and under the same locked limits. It answers the functional
+and clock reviews of release 1.1 (F1 to F3, E1, R2 in
+doc/design_review.rst). Release 1.2 is release 1.1's routed database with
+the reserved-index fix as an ECO, and release 1.1 the block of design commit
+910b2d5.
+
+Release 2.1
+-----------
+
+What changed from 2.0, each at a cause that a report showed (H1 to H3 in
+doc/design_review.rst; runs r24 to r28):
+
+- The lanes' four packs, the alpha compare and the export's clamp decision
+  read a copy of the FMA result that the export gate clocks, so they hold
+  still between exports; the clamp to 1.0 is decided from the sign and the
+  exponent (r25).
+- The output staging's entry masks, 160 flops that changed only on a grant
+  or an export, sit behind eight clock gates; idle they no longer see the
+  clock (r27).
+- The tree builder's leaves aim at 45 ps of slew at SS, where it had eased
+  or held the libraries' 37.5 ps by where the rows had room; the two clocks
+  of an input buffer macro share their leaf buffer; an A or B macro may take
+  a tap across the spine, and a macro left off the target is measured on
+  every tap near it (r26).
+- After the ECO, SLVT cells with 15 ps of setup slack are turned into their
+  LVT twins, with no wire changed (r27).
+- Synthesis runs at high effort, which keeps the better of two builds; a
+  smaller change had drawn a netlist 0.03 points over the outline's window
+  (r28).
+- The interface notes name the reserved state indices (H2), and the clock
+  tree is drawn by level with its macro taps (H3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (r20 to r23; f813e4b)
+     - release 2.1 (r28, r29; layout of d253c02)
+     - limit or target
+   * - setup WNS, func: SS / TT / FF
+     - +27.3 / +164.0 / +220.2 ps
+     - +27.4 / +152.1 / +205.1 ps
+     - 0 ps at 851 ps
+   * - hold WNS, func and shift: SS / TT / FF
+     - +30.5 / +18.5 / +11.7 ps
+     - +30.7 / +19.4 / +11.0 ps
+     - 0 ps
+   * - setup WNS, shift: SS / TT / FF
+     - +9176.3 / +9366.5 / +9430.7 ps
+     - +9176.4 / +9371.0 / +9436.9 ps
+     - 0 ps at 10 ns
+   * - clock insertion and skew: SS / TT / FF
+     - 298.8, 30.5 / 227.5, 24.7 / 189.8, 24.0 ps
+     - 313.0, 30.1 / 242.7, 27.2 / 203.3, 26.4 ps
+     - 380 ps at every corner and 60 ps; own 39.0 ps at SS
+   * - tree builder's buffers and leaves; macro tap buffers
+     - 967, 823; 17 leaf and 15 drive
+     - 810, 680; 13 leaf and 12 drive
+     - own: near 1.1's 694 and 603
+   * - synthesized cells; routed cells
+     - 81,830; 92,342 and 1,360 spares
+     - 78,303; 88,968 and 1,360 spares
+     - about 85,000
+   * - utilization with halos, synthesized
+     - 64.27%
+     - 63.85%
+     - 64% +- 0.5%
+   * - SLVT share
+     - 7.3% (7.4% without spares)
+     - 4.5% (4.6% without spares)
+     - 35%; own: at most 7.3%
+   * - static IR drop, VDD
+     - 2.03%
+     - 2.03%
+     - 3% per rail
+   * - power_mw (sign-off)
+     - 113.95
+     - 112.20
+     - 
+   * - standard cells, workload at TT (sign-off's table)
+     - 42.39 mW, missed
+     - 40.63 mW (40.63 without spares)
+     - own: 41.6 mW
+   * - standard cells, idle at TT
+     - 2.9526 mW, missed
+     - 2.6126 mW (2.6125 without spares)
+     - own: 2.9298 mW
+   * - clock tree buffers, workload; idle
+     - 6.29 mW; 1.909 mW
+     - 6.07 mW; 1.818 mW
+     - own: near 1.1's (6.15 scaled to 2.0's run; 1.871 idle)
+   * - each lane, workload
+     - 3.58 to 3.77 mW
+     - 3.45 to 3.58 mW
+     - 
+   * - views against flat timing: SS / TT / FF
+     - 0.52 / 0.39 / 0.35 ps
+     - 0.57 / 0.43 / 0.36 ps
+     - 10 ps
+   * - two stacked instances on the chains
+     - +134.9 ps setup, +95.4 ps hold
+     - +163.3 ps setup, +88.1 ps hold
+     - 0 ps
+   * - coverage, lines / branches
+     - 98.70% / 97.92%
+     - 98.71% / 97.92%
+     - own: at least 2.0's
+   * - mutants caught, all / control
+     - 27 of 30 / 19 of 20
+     - 27 of 30 / 19 of 20
+     - 85% / 70%; own: at least 2.0's
+   * - CI time of a clean clone
+     - 1,032 s (17.2 minutes)
+     - CITIME21
+     - own: under 30 minutes
+
+Known weaknesses of 2.1, and what stays open:
+
+- The tree builder still makes 810 buffers against 1.1's 694. The larger
+  cause, the spread of the output staging's 32 gated groups along the east
+  edge (r24), follows from the pins and the placement and was not changed.
+- Twelve of the 13 macro leaf buffers are fed through a drive buffer from
+  taps 37 to 152 um away, nine of them over 85 um, and one leaf buffer
+  stands 3.8 um from its pin (2.0: 2.6 to 3.4 um). The last search chooses
+  taps by arrival, and the tree builder is not asked to leave a tap near
+  each macro.
+- The skew at SS, 30.1 ps, leaves 8.9 ps to the 39.0 ps target. With the
+  leaf slew aim of 45 ps the layouts tried gave 30.1 to 39.8 ps once the
+  macro taps could cross the spine (r26, r28), so another placement can
+  come close to the target.
+- The synthesized netlist moves by some 2% with any change of the RTL's
+  text; the outline's window of 64 +- 0.5% is met at 63.85%.
+- The result register of the output staging (256 flops, 0.30 mW idle in
+  2.0) still loads whenever it is empty; gating it on new data would change
+  what ``res_data`` shows while ``res_valid`` is low.
+- Mutant 7 in the slot search still survives (timing only); mutants 6, 20
+  and 109 are argued unreachable, as in 2.0 (doc/verification.rst).
+- Every weakness of 2.0 below that concerns the macros' views, power basis,
+  DRC sampling, LVS and the views and stack checks holds for 2.1.
 
 Release 2.0
 -----------

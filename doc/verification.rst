@@ -120,6 +120,46 @@ Makefile fails when the bad input passes.
      - the routed netlist against the RTL, scan outputs removed
      - two inputs of one gate swapped
 
+Release 2.1
+-----------
+
+Release 2.1 keeps 2.0's function, and the bench is locked: the 2.0 bench
+and the four files it reads are compared with the locked copies by
+sign-off's lock check, which passes. Its RTL changes are the export operand
+of the lanes, the clamp decision from the sign and exponent, and the clock
+gates of the output staging's entry masks (doc/release.rst). They were run
+as follows; none needed a new expected result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - run
+   * - export operand and clamp decision (``helike_lane.sv``,
+       ``helike_fma.sv``)
+     - ``make test-lane``: 229,632 vectors of the lane against
+       ``tests/unit/lane/lane_model.py``, NaN, infinities, -0 and values at
+       1.0 among them; the bench's twelve runs
+   * - mask gates of the output staging (``helike_out.sv``)
+     - the bench's twelve runs; coverage reaches every arm of the mask
+       flops (reset, grant, export, and the alpha-tested export)
+   * - all, on the routed netlist
+     - sign-off's gatesim (every run on the synthesized and final netlists)
+       and equiv; ``make equivalence`` (EQUIVALENT, spares included)
+
+Sign-off's run r28 gives coverage of 98.71% of lines and 97.92% of
+branches (2.0: 98.70% and 97.92%), and catches 27 of 30 and 19 of 20
+mutants (2.0: the same). The uncovered places are those of 2.0 below, at
+their new line numbers (``helike_lane.sv`` 265 for 240). The survivors
+are mutants 6, 7, 20 and 109, as in 2.0, and the reasons below hold: the
+packs of 2.1 read the export operand, which holds the FMA result in the
+cycle of an export, so mutant 6 stays unreachable for the same reason.
+
+A first coding of the mask gates kept an arm in which the mask flops hold.
+Their gate opens only when they load, so no run reaches that arm, and it
+cost one branch (97.69%, layout c7 of run r28). The arm was dropped; the
+last arm is now the export itself.
+
 Bench cases of release 2.0
 --------------------------
 

@@ -7,15 +7,16 @@ hardened as one flat block in ASAP7 at 1.175 GHz (851 ps at SS). Eight
 instances form the GPU's array, abutted north and south, with configuration
 and scan chains passing through each.
 
-![routed block by unit](runs/r20_units.png)
+![routed block by unit](runs/r28_units.png)
 
-The routed block of release 2.0 by unit (run r20): input buffer macros and
+The routed block of release 2.1 by unit (run r28): input buffer macros and
 the spine at mid-height beside the west pixel pins, register file halves A
 (south) and B (north) with lanes 0 to 3 and 4 to 7 round them, output
-staging at the east edge. runs/r20_clock.png shows the clock nets and
-runs/r20_spares.png the spare cells.
+staging at the east edge. runs/r28_clock_levels.png draws the clock tree by
+level with its macro taps, and runs/r20_spares.png the spare cells, which
+stand as in 2.0.
 
-Release 2.0 is a new base release: new RTL and a new layout from synthesis
+Release 2.0 was a new base release: new RTL and a new layout from synthesis
 on, in the frozen outline and under the same locked limits. It answers the
 functional and clock reviews of release 1.1 (doc/design_review.rst):
 
@@ -32,12 +33,19 @@ functional and clock reviews of release 1.1 (doc/design_review.rst):
 
 doc/integration.rst says what a driver sees change, and doc/release.rst
 lists what each release holds, its figures and what was not checked.
-Release 2.0 signs off with the release bars (runs r21 and r22). Two of the
-project's own power targets for 2.0 are missed and stand in
-signoff/pending: standard-cell power on the workload is 42.39 mW against
-41.60 mW, and idle 2.9526 mW against 2.9298 mW.
 
-`make gds` builds release 2.0. The earlier releases stay rebuildable from
+Release 2.1 keeps 2.0's function, pins, outline and spare cells and brings
+standard-cell power back under 2.0's own targets, each change at a cause
+that a power report showed (runs r24 to r28): the tree builder's leaves aim
+at a fixed slew, the two clocks of an input buffer macro share a leaf
+buffer, the lanes' packs and alpha compares hold still between exports,
+the output staging's entry masks are clock-gated, and SLVT cells with slack
+are turned back to LVT after the ECO. On the workload the standard cells
+draw 40.63 mW (2.0: 42.39; target 41.6) and idle 2.6126 mW (2.0: 2.9526;
+target 2.9298). Release 2.1 signs off with the release bars (runs r28 and
+r29).
+
+`make gds` builds release 2.1. The earlier releases stay rebuildable from
 their own commits, each in a worktree beside this checkout, with its own
 `make signoff SIGNOFF_FLAGS=--release`:
 
@@ -46,6 +54,7 @@ their own commits, each in a worktree beside this checkout, with its own
 | 1.0 | `git worktree add ../helike-1.0 e72ef96` | `make signoff SIGNOFF_FLAGS=--release` |
 | 1.1 | `git worktree add ../helike-1.1 d979f38` | `make signoff SIGNOFF_FLAGS=--release` |
 | 1.2 | `git worktree add ../helike-1.2 9a8ce19` | `make eco-layout signoff-eco-function`, or `make signoff SIGNOFF_FLAGS=--release` for both of its layouts |
+| 2.0 | `git worktree add ../helike-2.0 f813e4b` | `make signoff SIGNOFF_FLAGS=--release` |
 
 The 1.2 line was tried from a clean worktree as far as its ECO layout and
 `signoff run signoff/helike_sc_eco1.toml --only lock,design,bench`, which
@@ -55,33 +64,35 @@ passed (run r22).
 TT and FF, netlist, SPEF and SDC of both modes) with a manifest, which
 also counts the spare cells, into build/handoff/. The models agree with
 flat timing of the routed block within 10 ps at every port and corner, and
-two abutted instances meet timing on the chains (runs r20 and r22).
+two abutted instances meet timing on the chains (run r28).
 
 ## Targets and measured results
 
-| target | requirement or own target | release 1.1 (r14; d979f38) | release 1.2 (r17, r18; 9a8ce19) | release 2.0 (r20 to r22; signed off at 9042a34) |
+| target | requirement or own target | release 1.1 (r14; d979f38) | release 2.0 (r20 to r23; f813e4b) | release 2.1 (r28, r29; layout of d253c02) |
 |---|---|---|---|---|
-| setup, func: SS / TT / FF | 851 ps, WNS >= 0 | +25.9 / +142.0 / +201.4 ps | as 1.1 | +27.3 / +164.0 / +220.2 ps |
-| setup, shift: SS / TT / FF | 10 ns, WNS >= 0 | +9.17 / +9.37 / +9.44 ns | as 1.1 | +9.18 / +9.37 / +9.43 ns |
-| hold, both modes: SS / TT / FF | >= 0 | +27.4 / +18.3 / +11.9 ps | as 1.1 | +30.5 / +18.5 / +11.7 ps |
-| insertion delay, skew at SS | <= 380 ps, <= 60 ps; 2.0's own skew target 39.0 ps | 325.3 ps, 51.1 ps | 325.3 ps, 51.1 ps | 298.8 ps, 30.5 ps (TT 227.5, 24.7; FF 189.8, 24.0) |
-| sustained rate, standard workload | >= 95% of 8 pixels / 12 cycles | 100% | 100% | 99.6% |
-| size | about 85,000 cells | 80,032 synthesized, 89,952 routed | 81,607 synthesized (patched RTL), 89,955 routed | 81,830 synthesized, 92,342 routed and 1,360 spares |
-| outline | 1.6:1 at 64% with halos; die 44,659 to 44,660 um2 | 167.076 x 267.300 um | as 1.1 | as 1.1 (64.27% from the synthesized cells) |
-| SLVT share | <= 35% of cells | 6.9% | 6.9% | 7.3% |
-| static IR drop | <= 3% per rail | 2.03% VDD, 1.66% VSS | as 1.1 | 2.03% VDD, 2.13% VSS |
-| port budgets and port skew | pix 380, res 425, chains 300 ps | met | met | met; port skew 13.1 ps at SS |
-| DRC, LVS | clean | sign-off DRC and LVS passed | as 1.1 | sign-off DRC and LVS passed |
-| hand-off views against flat timing | within 10 ps, each corner | 0.56, 0.48, 0.35 ps | 0.56, 0.48, 0.35 ps | 0.52, 0.39, 0.35 ps |
-| two instances stacked | chains meet timing | setup +170.3 ps, hold +84.5 ps | as 1.1 | setup +134.9 ps, hold +95.4 ps |
-| standard-cell power, workload at TT | 2.0's own: at most 41.6 mW (1.1 + 3%) | 40.4 mW (power_mw 111.9) | 40.4 mW | 42.4 mW (power_mw 113.9), missed, in signoff/pending |
-| idle standard-cell power at TT | 2.0's own: at most 2.9298 mW (1.1 + spares' leakage) | 2.9297 mW (remeasured, r22) | 2.9 mW | 2.9526 mW, missed, in signoff/pending |
-| coverage, lines / branches | 2.0's own: at least 1.1's, or new misses listed | 99.29% / 98.33% | as 1.1 | 98.70% / 97.92%; the new uncovered lines are listed in doc/verification.rst |
-| mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20 | as 1.1 | 27 of 30 / 19 of 20 (r21 drew 18 of 20 before a case for mutant 93 was added); survivors listed in doc/verification.rst |
-| CI time | about 30 minutes | not measured before landing | 23.9 minutes | 17.2 minutes (clean clone, empty HOME, run r22) |
+| setup, func: SS / TT / FF | 851 ps, WNS >= 0 | +25.9 / +142.0 / +201.4 ps | +27.3 / +164.0 / +220.2 ps | +27.4 / +152.1 / +205.1 ps |
+| setup, shift: SS / TT / FF | 10 ns, WNS >= 0 | +9.17 / +9.37 / +9.44 ns | +9.18 / +9.37 / +9.43 ns | +9.18 / +9.37 / +9.44 ns |
+| hold, both modes: SS / TT / FF | >= 0 | +27.4 / +18.3 / +11.9 ps | +30.5 / +18.5 / +11.7 ps | +30.7 / +19.4 / +11.0 ps |
+| insertion delay, skew | <= 380 ps at every corner, <= 60 ps; own skew target 39.0 ps at SS | 325.3 ps, 51.1 ps | 298.8 ps, 30.5 ps (TT 227.5, 24.7; FF 189.8, 24.0) | 313.0 ps, 30.1 ps (TT 242.7, 27.2; FF 203.3, 26.4) |
+| sustained rate, standard workload | >= 95% of 8 pixels / 12 cycles | 100% | 99.6% | 99.6% |
+| size | about 85,000 cells | 80,032 synthesized, 89,952 routed | 81,830 synthesized, 92,342 routed and 1,360 spares | 78,303 synthesized, 88,968 routed and 1,360 spares |
+| outline | 1.6:1 at 64% with halos; die 44,659 to 44,660 um2 | 167.076 x 267.300 um | as 1.1 (64.27% from the synthesized cells) | as 1.1 (63.85% from the synthesized cells) |
+| SLVT share | <= 35% of cells; 2.1's own: at most 2.0's 7.3% | 6.9% | 7.3% | 4.5% (4.6% without spares) |
+| static IR drop | <= 3% per rail | 2.03% VDD, 1.66% VSS | 2.03% VDD, 2.13% VSS | 2.03% VDD |
+| port budgets and port skew | pix 380, res 425, chains 300 ps | met | met; port skew 13.1 ps at SS | met; port skew 9.1 ps at SS |
+| DRC, LVS | clean | sign-off DRC and LVS passed | sign-off DRC and LVS passed | sign-off DRC and LVS passed |
+| hand-off views against flat timing | within 10 ps, each corner | 0.56, 0.48, 0.35 ps | 0.52, 0.39, 0.35 ps | 0.57, 0.43, 0.36 ps |
+| two instances stacked | chains meet timing | setup +170.3 ps, hold +84.5 ps | setup +134.9 ps, hold +95.4 ps | setup +163.3 ps, hold +88.1 ps |
+| standard-cell power, workload at TT | own: at most 41.6 mW (1.1 + 3%) | 40.4 mW (power_mw 111.9) | 42.4 mW (power_mw 113.9), missed | 40.63 mW, the same without spares (power_mw 112.2) |
+| idle standard-cell power at TT | own: at most 2.9298 mW (1.1 + spares' leakage) | 2.9297 mW (remeasured, r22) | 2.9526 mW, missed | 2.6126 mW (2.6125 without spares) |
+| clock tree | own (2.1): near 1.1's buffers and power | 694 buffers, 6.15 mW (scaled to 2.0's run, r25) | 967 buffers, 6.29 mW | 810 buffers, 6.07 mW; idle 1.818 mW (1.1: 1.871) |
+| coverage, lines / branches | own: at least 2.0's | 99.29% / 98.33% | 98.70% / 97.92%; the new uncovered lines are listed in doc/verification.rst | 98.71% / 97.92% |
+| mutants caught, all / control | 85% / 70%; own: at least 2.0's | 29 of 30 / 19 of 20 | 27 of 30 / 19 of 20; survivors listed in doc/verification.rst | 27 of 30 / 19 of 20 |
+| CI time | about 30 minutes; own: under 30 minutes | not measured before landing | 17.2 minutes (clean clone, empty HOME, run r22) | CITIME21 |
 
-Sign-off figures come from the whole run with the release bars on the 2.0
-layout (run r21) and its repeat from a clean checkout (run r22). power_mw is
+Sign-off figures come from the whole runs on the 2.1 layout (runs r28 and
+r29, the second with the release bars and repeated from a clean checkout);
+those of 2.0 from runs r21 to r23. power_mw is
 sign-off's, with the macros' Liberty power and the specification's macro
 estimates; the standard-cell share is `make power-breakdown` on its table,
 and idle power is `make power-idle`. Every path and power figure that
@@ -123,7 +134,10 @@ power-leakage-ss` gives the standard cells' leakage at SS; `make
 power-workload POWER_STAGE=global_route` (or cts, route, final) runs the
 bench's workload test on a stage's netlist for its steady-window power, so
 that a change can be judged before routing. `make vt-census` counts the
-threshold flavours after each stage.
+threshold flavours after each stage. `make power-lane-groups LANE=n` breaks
+one lane's power down by group, and `make clock-census` tables the clock
+tree of a saved stage, compares it with other tables (`CENSUS_COMPARE`) and
+draws it by level.
 
 ## Documents
 
@@ -140,7 +154,7 @@ threshold flavours after each stage.
   checks, with the known weaknesses.
 - doc/integration.rst: outline, pins, supplies, clock, scan, budgets and
   views for chip integration.
-- doc/release.rst: what releases 2.0, 1.2, 1.1 and 1.0 hold, their
+- doc/release.rst: what releases 2.1, 2.0, 1.2, 1.1 and 1.0 hold, their
   figures and what was not checked.
 - doc/spares.rst: the spare cells by type and region (generated).
 - runs/: the table of runs and a record of each run that decided something.
