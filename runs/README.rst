@@ -241,3 +241,43 @@ which the command's record check compares later runs with.
      - 0 router violations, sign-off DRC passed
      - as r21; layout bit for bit r20's
      - r22_release_2_0_repeat.rst
+   * - r23
+     - f813e4b
+     - make signoff with the release bars from a clean clone, here and on another machine: SIGNOFF PASS, 29 passed
+     - +27.3 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     - as r20
+     - as r21
+     - as r21; every figure equal
+     - r23_release_2_0_repeat.rst
+   * - r24
+     - f813e4b, with 1.1's layout rebuilt from 9a8ce19
+     - clock tree census of both; the tree alone rebuilt on each placement with one input changed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 2.0: 967 tree buffers, 823 leaves; 1.1: 694, 603
+     - r24_clock_tree_cause.rst
+   * - r25 to r27
+     - 5aa0c2a to 40c085a (layouts t1, l1, m1, c1 to c7)
+     - GDS and hand-off views of each layout, the project's power runs, clock and threshold checks; no sign-off
+     - flow only (+6.7 to +24.5 at SS)
+     - 0
+     - flow only (+10.2 to +12.4 at FF)
+     - none
+     - 0 router violations
+     - standard cells 41.22 to 42.81 mW on the whole workload, idle 2.456 to 3.025 mW
+     - r25_lane_power.rst, r26_tree_attempts.rst, r27_idle_and_threshold.rst
+   * - r28
+     - 6040edc (layout c7); d253c02 (release layout)
+     - GDS, views, own checks and whole sign-off runs with --record: both SIGNOFF PASS; c7's coverage of branches 97.69%, c8 over the outline's window, the release layout at high synthesis effort
+     - +27.4 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - none
+     - 0 router violations, sign-off DRC passed
+     - 78,303 synthesized, 90,328 placed with spares, 63.85%; SLVT 4.5%; 112.20 mW (standard cells 40.63 mW, idle 2.6126 mW)
+     - r28_release_2_1_layout.rst

@@ -67,27 +67,27 @@ after 2.0's layout had been rebuilt):
    * - group
      - 1.1 (scaled)
      - 2.0
-     - 2.1 (run r28)
+     - 2.1 (release layout, run r28)
    * - operand selection and registers
      - 0.675
      - 0.668
-     - 0.651
+     - 0.661
    * - multiply-add stages
      - 2.681
      - 2.755
-     - 2.640
+     - 2.620
    * - write-back result and clamp
      - 0.092
      - 0.088
-     - 0.084
+     - 0.082
    * - export: packs, alpha compares, clamp selects
      - 0.187
      - 0.184
-     - 0.151
+     - 0.140
    * - control pipeline (saturate, format, alpha entries)
      - 0.042
      - 0.042
-     - 0.042
+     - 0.043
    * - clock gates, a quarter of the half's
      - 0.004
      - 0.005
@@ -95,7 +95,10 @@ after 2.0's layout had been rebuilt):
    * - lane
      - 3.680
      - 3.739
-     - 3.570
+     - 3.548
+
+In 2.1 the export group also holds the 32 flops of the export operand
+below, and still draws a quarter less than in 2.0.
 
 So, of the 0.18 mW a lane, about two thirds is the shorter run. What is left,
 0.06 mW, lies in the multiply-add stages (+0.07 mW), whose RTL did not

@@ -5,7 +5,8 @@ Run r24 found two causes of the 2.0 tree's size: the tree builder eases its
 leaves' slew aim of 37.5 ps only where the rows lack room, which 1.1's
 placement did and 2.0's did not, and 2.0's placement spread the gated groups.
 A third part is R2's own: 15 drive buffers and 1,062 um of wire for the
-macro taps. Each attempt was judged with ``make power-workload`` at global
+macro taps. The layouts are named as in run r28's table, which lists what
+each holds. Each attempt was judged with ``make power-workload`` at global
 route and at the final stage and with ``make power-idle``, all at TT, on a
 layout built from synthesis with the same scripts otherwise. Skew and
 insertion are ``make check-clock`` at SS (target 39.0 ps and 380 ps).
@@ -41,9 +42,9 @@ On 2.0's own layout T1 alone was neutral on the workload (final, whole run
 mW idle (2.9336 mW), half of it in leakage. The sharper leaves of a tree held
 at 37.5 ps cost buffer power but save it at the registers' clock pins, and
 the two nearly cancel. What T1 gives is a tree of the same size whatever the
-placement: on the placement of the release it made 818 buffers where the
-eased aim made 989, and the release layout's tree draws 6.08 mW on the
-workload against 6.66 mW without T1 (r28). Its cost is skew: the registers'
+placement: on the placement of layouts c2 and c3 it made 818 buffers where
+the eased aim made 989, and c3's tree draws 6.07 mW on the workload against
+c2's 6.66 mW. Its cost is skew: the registers'
 spread at SS rose from 24 to 29 ps to 30 to 36 ps over the layouts tried.
 
 Attempt M: one leaf buffer for both clocks of an input buffer macro
@@ -55,7 +56,7 @@ long wire to the same tap.
 
 Change (commit 4317f80): the clock pins of one macro that lie within 2 um of
 each other share their leaf buffer and its drive buffer; each pin still has
-the leaf buffer 2.6 to 3.4 um away. 17 pins hang on 13 leaf buffers.
+its leaf buffer beside it. 17 pins hang on 13 leaf buffers.
 
 On the L1 placement (same tree, only the taps differ): idle 3.0248 to 2.9442
 mW (the ungated tree 1.973 to 1.888 mW), workload at the final stage within
@@ -64,7 +65,7 @@ mW (the ungated tree 1.973 to 1.888 mW), workload at the final stage within
 Attempt S: taps across the spine, and a last search
 ---------------------------------------------------
 
-Cause: on the release placement with T1 the north half's ungated nets came
+Cause: on c3's placement (with T1) the north half's ungated nets came
 late, so the B macros, held to north-half taps, arrived at 335 to 385 ps,
 75 to 85 ps after the latest register: skew 107.5 ps and insertion 384.9 ps
 (both failed). The rounds that correct a macro's tap by its measured error
@@ -78,7 +79,7 @@ wholly in the other half; and a macro that the rounds leave outside the 6 ps
 tolerance is measured on every tap whose foretold arrival lies within 40 ps
 of the target, and kept on the one measured nearest.
 
-.. list-table:: On the release placement, with T1
+.. list-table:: On c3's placement, with T1 (layouts c3, c5, c7)
    :header-rows: 1
 
    * - tap rule
@@ -93,15 +94,18 @@ of the target, and kept on the one measured nearest.
      - 271.6 to 298.8 ps
      - 281.9 to 311.4 ps
      - 39.8 ps (over the 39.0 target), 311.4 ps
-   * - and the last search (release, r28)
+   * - and the last search (c7)
      - 279.1 to 295.1 ps
      - 279.9 to 315.6 ps
      - 36.5 ps, 315.6 ps
 
 The last search moved nine of the 13 leaf buffers and left each within 5.1
 ps of the target by the placement's estimate. It also lengthened the taps:
-all 13 leaf buffers are now fed through a drive buffer, from taps 33 to 231
-um away, ten of them over 85 um (2.0: 15 of 17 pins driven, 8 to 93 um).
+in c7 all 13 leaf buffers are fed through a drive buffer, from taps 33 to
+231 um away, ten of them over 85 um (2.0: 15 of 17 pins driven, 8 to 93
+um). On the release layout 12 of the 13 are driven, from taps 37 to 152 um
+away, nine of them over 85 um, and the leaf buffers stand 2.7 to 3.8 um from
+their pins (2.0: 2.6 to 3.4 um).
 Those wires are listed as a weakness of 2.1: they cost clock power on every
 cycle, and a tap nearer in time and place would need the tree builder to
 leave one, which it is not asked to do.
@@ -109,10 +113,12 @@ leave one, which it is not asked to do.
 What the tree came to
 ---------------------
 
-On the release layout (r28) the builder made 818 buffers with 701 leaves
-(2.0: 967 and 823; 1.1: 694 and 603), and the macro taps 13 leaf and 13 drive
-buffers (2.0: 17 and 15). The tree draws 6.08 mW on the workload (2.0: 6.39; 1.1: 5.94 over
-its longer run, 6.15 scaled to 2.0's) and 1.665 mW idle (2.0: 1.909; 1.1:
-1.871). The buffer count stays 124 over 1.1's: the spread of the output
-staging's 32 gated groups along the east edge, which r24 found as the larger
-cause, was not changed, since it follows from the pins and the placement.
+Layout c7 held every change so far; the release layout (r28) differs from it
+in the coding of the output staging's mask flops and in synthesis at high
+effort, which gave another netlist and placement. There the builder made 810
+buffers with 680 leaves (c7: 818 and 701; 2.0: 967 and 823; 1.1: 694 and
+603), and the macro taps 13 leaf and 12 drive buffers (2.0: 17 and 15).
+Run r28 gives the tree's power. The buffer
+count stays over 1.1's: the spread of the output staging's 32 gated groups
+along the east edge, which r24 found as the larger cause, was not changed,
+since it follows from the pins and the placement.

@@ -38,7 +38,7 @@ whose enable is the reset, a grant to the entry or an export to it, the
 same conditions under which the flops were loaded before; the values are the
 same in every cycle. The bench's 12 runs pass. 8 gates join the 100.
 
-.. list-table:: Own figures at TT (mW), L1 and M in both
+.. list-table:: Own figures at TT (mW), L1 and M in all (layouts of r28's table)
    :header-rows: 1
 
    * - layout
@@ -46,7 +46,7 @@ same in every cycle. The bench's 12 runs pass. 8 gates join the 100.
      - final, steady
      - final, whole run
      - idle
-   * - without O1 (r26, M)
+   * - without O1 (m1)
      - 45.98
      - 45.39
      - 42.45
@@ -84,12 +84,13 @@ setup slack at both corners is turned into its LVT twin, of the same
 footprint and pins, in slices from the most slack down; a slice that takes
 the worst setup slack under the ECO's 5 ps margin is taken back and tried in
 halves, down to 16 cells. The list goes to ``vt_swaps.txt`` and the final
-stage applies it to the routed database; no wire changes. Hold can only gain
-and is checked not to fall.
+stage applies it to the routed database; no wire changes. The stage fails
+if hold falls below the lesser of its value before and zero.
 
-On the release layout (r28): 2,992 of 5,439 SLVT cells turned to LVT, in
-3 s; the flow's worst setup slack at SS went from 19.6 to 10.9 ps and hold
+On layout c7: 2,992 of 5,439 SLVT cells turned to LVT, in 3 s; the flow's worst setup slack at SS went from 19.6 to 10.9 ps and hold
 stayed at 12.4 ps; the SLVT share fell to 2.6%; leakage at TT fell from
 0.131 to 0.071 mW, and the standard cells' power on the whole workload from
 41.46 to 41.22 mW (c5 to c7, the same layout but for the swaps and the last
-search of r26).
+search of r26). On the release layout (r28) it turned 2,416 of 6,482 SLVT cells, the
+flow's worst setup slack at SS went from 21.7 to 21.3 ps, hold stayed at
+12.6 ps, and the SLVT share is 4.5%.
