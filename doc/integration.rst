@@ -176,7 +176,7 @@ to its neighbours.
 Scan
 ----
 
-Every flop but the spares is a scan flop on one of 16 chains of 1061 or 1062
+Every flop but the spares is a scan flop on one of 16 chains of 1077 or 1078
 flops, from
 ``scan_in[k]`` to ``scan_out[k]``, all on ``clk``. ``scan_en`` high selects
 the scan inputs and opens every clock gate. Shift runs at 100 MHz on the
