@@ -15,7 +15,9 @@ port and writes every buffer and gate with its level, place, driver, loads
 and the length of the net that it drives (routed length on the final
 database). ``flow/clock_census.py`` summarizes one table or sets several side
 by side, and draws the tree by level; ``make clock-census`` runs both, and
-``CENSUS_COMPARE`` names the tables to compare with. The tables below are of
+``CENSUS_COMPARE`` names the tables to compare with. ``make
+clock-census-bad`` takes a field out of one row of a table, and the summary
+stopped on it as it must (``100: 13 fields, 14 expected``). The tables below are of
 the final databases. Power figures are the project's own runs at TT on the
 locked bench's workload (``make power-workload POWER_WINDOW=whole``) and idle
 (``make power-idle``), each on its own layout's hand-off extraction.

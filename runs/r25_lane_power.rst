@@ -17,6 +17,8 @@ bench; 2.0 from f813e4b. Both benches drive the same workload.
 ``make power-lane-groups`` (``flow/lane_groups.py``) then splits one lane:
 its registers are grouped by name, and every other cell of the lane goes to
 the group of the first register that its outputs reach through logic.
+``make power-lane-groups-bad`` removes lane 0's rows from a table, and the
+breakdown stopped on it as it must (1,000 cells of lane 0 without a row).
 
 The run is shorter in 2.0
 -------------------------
