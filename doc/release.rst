@@ -119,7 +119,7 @@ doc/design_review.rst; runs r24 to r28):
      - 85% / 70%; own: at least 2.0's
    * - CI time of a clean clone
      - 1,032 s (17.2 minutes)
-     - CITIME21
+     - 898 s (15.0 minutes)
      - own: under 30 minutes
 
 Known weaknesses of 2.1, and what stays open:

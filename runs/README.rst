@@ -281,3 +281,13 @@ which the command's record check compares later runs with.
      - 0 router violations, sign-off DRC passed
      - 78,303 synthesized, 90,328 placed with spares, 63.85%; SLVT 4.5%; 112.20 mW (standard cells 40.63 mW, idle 2.6126 mW)
      - r28_release_2_1_layout.rst
+   * - r29
+     - d253c02 (layout of r28); clean clone of e37e32c; CI at 27e087d
+     - sign-off with the release bars on the working build, SIGNOFF PASS, 29 passed, 1,355 s; make signoff with the release bars from a clean clone, SIGNOFF PASS in 1,823 s; CI of a clean clone 898 s
+     - +27.4 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - as r28
+     - 0 router violations, sign-off DRC passed
+     - as r28; layout bit for bit the same
+     - r29_release_2_1_signoff.rst

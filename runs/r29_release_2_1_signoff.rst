@@ -42,4 +42,11 @@ EQUIVALENT to the RTL. The time was taken while nothing else ran.
 CI
 --
 
-CI_RESULT
+A clone of commit 27e087d with an empty HOME ran ``.ci/run`` and passed in
+898 s (15.0 minutes; 2.0: 1,032 s in r22), with nothing else running: the
+flow to GDS, the early run, the floorplan and scan check with its bad
+inputs, the function checks (lock, design, bench, coverage, mutants), the
+unit, smoke, chain and reset simulations, the layout's sign-off slack and
+the equivalence check all passed::
+
+    CI passed in 898 s

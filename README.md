@@ -88,7 +88,7 @@ two abutted instances meet timing on the chains (run r28).
 | clock tree | own (2.1): near 1.1's buffers and power | 694 buffers, 6.15 mW (scaled to 2.0's run, r25) | 967 buffers, 6.29 mW | 810 buffers, 6.07 mW; idle 1.818 mW (1.1: 1.871) |
 | coverage, lines / branches | own: at least 2.0's | 99.29% / 98.33% | 98.70% / 97.92%; the new uncovered lines are listed in doc/verification.rst | 98.71% / 97.92% |
 | mutants caught, all / control | 85% / 70%; own: at least 2.0's | 29 of 30 / 19 of 20 | 27 of 30 / 19 of 20; survivors listed in doc/verification.rst | 27 of 30 / 19 of 20 |
-| CI time | about 30 minutes; own: under 30 minutes | not measured before landing | 17.2 minutes (clean clone, empty HOME, run r22) | CITIME21 |
+| CI time | about 30 minutes; own: under 30 minutes | not measured before landing | 17.2 minutes (clean clone, empty HOME, run r22) | 15.0 minutes (clean clone, empty HOME, run r29) |
 
 Sign-off figures come from the whole runs on the 2.1 layout (runs r28 and
 r29, the second with the release bars and repeated from a clean checkout);
@@ -116,9 +116,8 @@ macros,placement,grid,routing,slack` on the routed design and the
 equivalence check of the routed netlist against the RTL, side by side. The
 layout stages fail on any router violation, the ECO stage on negative
 setup or hold slack at either corner, and the sign-off runs on any miss
-that signoff/pending does not list. A clean clone of the 2.0 tree
-with an empty HOME passed .ci/run in 1,032 s (17.2 minutes, run r22), and
-in 1,066 s with the last bench case.
+that signoff/pending does not list. A clean clone of the 2.1 tree
+with an empty HOME passed .ci/run in 898 s (15.0 minutes, run r29).
 
 `make signoff` rebuilds the block from the RTL to GDS, makes the hand-off
 views and folder, runs the project's own checks (views against flat
