@@ -14,6 +14,14 @@ export PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 export BUILD_DIR := $(abspath $(OUT))
 export THREADS
 
+# SPEED GRADES
+# One layout serves both grades. Its stages read the 1.25 GHz grade's period, and synthesis reads
+# SYNTH_PERIOD_PS. The SDC takes the period from CLOCK_PERIOD_PS, and each stamp below holds the period file
+# of its stage, so that a stage runs again when its period changes.
+LAYOUT_PERIOD_PS ?= 800
+SYNTH_PERIOD_PS ?= 800
+export CLOCK_PERIOD_PS := $(LAYOUT_PERIOD_PS)
+
 # The RTL and its order are those of design.json, which sign-off reads too.
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -44,16 +52,22 @@ $(OUT)/rtl.f: FORCE
 	@printf '%s\n' $(RTL_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(OUT)/synth.stamp: $(OUT)/rtl.f FORCE
-	$(call stamp,$(OUT)/rtl.f $(RTL_FILES) tools/synth.tcl constraints/func.sdc)
+$(OUT)/period_%.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(if $(filter synth,$*),$(SYNTH_PERIOD_PS),$(LAYOUT_PERIOD_PS)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(OUT)/synth.stamp: $(OUT)/rtl.f $(OUT)/period_synth.txt FORCE
+	$(call stamp,$(OUT)/rtl.f $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(OUT)/period_synth.txt)
 
 $(OUT)/synth.v: $(OUT)/synth.stamp
-	$(call run_logged,synth,$(SYNTHESIS) $(OUT)/rtl.f constraints/func.sdc $(OUT))
+	$(call run_logged,synth,env CLOCK_PERIOD_PS=$(SYNTH_PERIOD_PS) $(SYNTHESIS) $(OUT)/rtl.f constraints/func.sdc $(OUT))
 	$(call run_logged,reference,$(REFERENCE) --findings $(OUT)/eq/ref.findings -o $(OUT)/eq/ref.v $(RTL_FILES))
 
 # FLOORPLAN, POWER GRID AND SCAN FLOPS
-$(OUT)/floorplan.stamp: $(OUT)/synth.v FORCE
-	$(call stamp,$(OUT)/synth.v flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl constraints/func.sdc)
+$(OUT)/floorplan.stamp: $(OUT)/synth.v $(OUT)/period_layout.txt FORCE
+	$(call stamp,$(OUT)/synth.v flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl constraints/func.sdc \
+	  $(OUT)/period_layout.txt)
 
 $(OUT)/floorplan.odb: $(OUT)/floorplan.stamp
 	$(call run_logged,floorplan,$(LAYOUT) flow/floorplan.tcl)
@@ -61,7 +75,7 @@ $(OUT)/floorplan.odb: $(OUT)/floorplan.stamp
 # PLACEMENT AND SCAN CHAINS
 $(OUT)/place.stamp: $(OUT)/floorplan.odb FORCE
 	$(call stamp,$(OUT)/floorplan.odb flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
-	  constraints/func.sdc)
+	  constraints/func.sdc $(OUT)/period_layout.txt)
 
 $(OUT)/place.odb: $(OUT)/place.stamp
 	$(call run_logged,place,$(LAYOUT) flow/place.tcl)
@@ -93,9 +107,9 @@ eco: $(OUT)/eco.odb
 final: $(OUT)/final.def
 gds: $(OUT)/final.gds
 
-BACK_SETTINGS = flow/settings.tcl flow/settings_back.tcl constraints/func.sdc
+BACK_SETTINGS = flow/settings.tcl flow/settings_back.tcl constraints/func.sdc $(OUT)/period_layout.txt
 
-$(OUT)/cts.stamp: $(OUT)/place.odb FORCE
+$(OUT)/cts.stamp: $(OUT)/place.odb $(OUT)/period_layout.txt FORCE
 	$(call stamp,$(OUT)/place.odb $(BACK_SETTINGS) flow/cts.tcl flow/scan_order.tcl)
 
 $(OUT)/cts.odb: $(OUT)/cts.stamp

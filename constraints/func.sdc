@@ -1,5 +1,11 @@
 # CLOCK
-create_clock -name clk -period 851 [get_ports clk]
+# One body serves both speed grades, whose one difference is the period at SS in ps, given by the environment
+# variable CLOCK_PERIOD_PS: 851 for the specification's 1.175 GHz grade, 800 for the 1.25 GHz grade. Port
+# budgets below are absolute, so a port path loses the whole difference at the faster grade.
+if {![info exists ::env(CLOCK_PERIOD_PS)] || ![string is double -strict $::env(CLOCK_PERIOD_PS)]} {
+  error "constraints/func.sdc: CLOCK_PERIOD_PS must give the clock period in ps (851 or 800)"
+}
+create_clock -name clk -period $::env(CLOCK_PERIOD_PS) [get_ports clk]
 
 # The 60 ps skew allowance is carried as setup uncertainty until the tree exists, so that placed slack already pays for it.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -10,6 +10,7 @@ gds = "build/helike_sc/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLOCK_PERIOD_PS = "851" }     # the specification's 1.175 GHz grade
 
 [[mode]]
 name = "shift"
