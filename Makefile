@@ -515,9 +515,17 @@ signoff-run:
 hold-census: $(OUT)/final.def
 	env CENSUS_STAGE=final $(LAYOUT) flow/hold_census.tcl | grep '^HOLD'
 
-# Worst setup path of each pipeline stage of a saved database (STAGE=place, cts, route)
+# Worst setup path, total negative slack and failing endpoints of each pipeline stage and port group of a saved
+# database (STAGE=place, cts, global_route, route)
 stage-report:
-	env STAGE=$(or $(STAGE),place) $(LAYOUT) flow/stage_slack.tcl
+	env STAGE=$(or $(STAGE),place) $(LAYOUT) flow/stage_slack.tcl | grep -E '^(BLOCK|STAGE)'
+
+# Worst write and read path of each macro on the routed block's extraction at SS, with its clock branches and
+# the pessimism that the derates leave on them
+.PHONY: macro-paths
+macro-paths: $(OUT)/final.def
+	$(LAYOUT) flow/macro_paths.tcl > $(OUT)/macro_paths.log 2>&1 || { tail -20 $(OUT)/macro_paths.log; exit 1; }
+	@grep '^MACRO' $(OUT)/macro_paths.log
 
 # HAND-OFF CHECKS
 # The views against flat timing of the routed block at each corner, and two abutted instances timed flat on
