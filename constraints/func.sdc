@@ -20,6 +20,14 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # so that scan_en gets a buffer tree and the shift paths get hold repair in the same session.
 if {![info exists ::scan_en_free] || !$::scan_en_free} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # The flow alone times scan_en as data. It switches only in scan shift, whose period is 10 ns, and in
+  # functional mode it is held low, as sign-off's two modes time it. So its setup gets the whole periods that
+  # fit in 10 ns and its hold stays on the same edge; at the functional period, its paths to the clock gates'
+  # test enables, which are clocked early in the tree, drew a repair of 20,000 gates at 800 ps.
+  set shift_periods [expr {int(10000 / $::env(CLOCK_PERIOD_PS))}]
+  set_multicycle_path -setup $shift_periods -from [get_ports scan_en]
+  set_multicycle_path -hold [expr {$shift_periods - 1}] -from [get_ports scan_en]
 }
 
 # DERATES
