@@ -7,11 +7,13 @@ if {![info exists ::env(CLOCK_PERIOD_PS)] || ![string is double -strict $::env(C
 }
 create_clock -name clk -period $::env(CLOCK_PERIOD_PS) [get_ports clk]
 
-# The 60 ps skew allowance is carried as setup uncertainty until the tree exists, so that placed slack already pays for it.
+# Until the tree exists, the skew that it is built to (39 ps at SS) is carried as setup uncertainty, so that placed
+# slack already pays for it. The 60 ps limit, carried at 800 ps, drew repairs at placement that the routed tree
+# did not need.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_clock_uncertainty -setup 25 [get_clocks clk]
 } else {
-  set_clock_uncertainty -setup [expr {25 + 60}] [get_clocks clk]
+  set_clock_uncertainty -setup [expr {25 + 39}] [get_clocks clk]
 }
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
