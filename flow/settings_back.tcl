@@ -91,7 +91,7 @@ proc router_violations {report} {
 set eco_setup_margin 5             ;# ps
 
 # THRESHOLD RECOVERY (flow/vt_recovery.tcl), on the routed block's extraction
-set vt_recovery_margin 15          ;# ps of setup slack that an SLVT cell needs before it is tried as LVT
+set vt_recovery_margin 15          ;# ps of setup slack that a cell needs before it is tried one threshold higher
 set vt_recovery_slice 1024         ;# cells swapped at a time, halved when a slice costs too much
 set vt_recovery_least 16           ;# the smallest slice tried
 
