@@ -4,8 +4,9 @@ Helike-SC plan
 Helike-SC is one fragment shader core of a handheld GPU's array of eight. It
 runs legacy fixed-function combine (two texture stages), linear fog and the
 alpha test on eight FP32 lanes, one lane per pixel of a group of eight. It is
-hardened as one flat block in ASAP7 and closed at 851 ps (1.175 GHz) at SS,
-0.63 V, 100 C. Groups of eight pixels arrive on a 256-bit input port, run a
+hardened as one flat block in ASAP7 at SS, 0.63 V, 100 C, in two speed
+grades of one layout: closed at 800 ps (1.25 GHz) from release 3.0, and
+signed off at 800 ps and at the specification's 851 ps (1.175 GHz). Groups of eight pixels arrive on a 256-bit input port, run a
 program of at most 16 scalar instructions, and leave as packed colors with a
 kill mask on a 256-bit result port. Configuration packets pass through every
 instance on a 32-bit chain from south to north.
@@ -460,8 +461,8 @@ staging entry (exports only) and a complete group.
 Clock, reset and modes
 ----------------------
 
-There is one clock, ``clk``, at 851 ps in ``func`` (``scan_en`` = 0) and at
-10 ns in ``shift`` (``scan_en`` = 1). ``rst_n`` is registered at the pin and
+There is one clock, ``clk``, at 851 ps or 800 ps in ``func`` (``scan_en`` =
+0), by speed grade, and at 10 ns in ``shift`` (``scan_en`` = 1). ``rst_n`` is registered at the pin and
 spread by a pipelined tree, so the logic leaves reset three cycles after the
 pin rises. Every control flop has a synchronous reset. The datapath, the
 macros and the instruction store have none. Scan uses muxed scan flops in 16
@@ -547,12 +548,19 @@ r08).
 Clock and timing budget
 -----------------------
 
-A stage has 851 ps, less 25 ps of setup uncertainty, about 94 ps of clock to
-output of a scan flop with derate, 32 ps of setup, up to 60 ps of skew and
-about 28 ps of clock-path derate. With 5% derate on the rest, about 580 ps
-remain for logic and wire. Until the clock tree is built, the constraints add
-the 60 ps skew allowance to the setup uncertainty (85 ps), so placed slack
-already counts it.
+A stage has 800 ps at the faster grade, less 25 ps of setup uncertainty,
+about 94 ps of clock to output of a scan flop with derate, 32 ps of setup, up
+to 39 ps of skew (the tree's target) and about 28 ps of clock-path derate.
+With 5% derate on the rest, about 550 ps remain for logic and wire (about
+600 ps at 851 ps). Port budgets are absolute, so at 800 ps every path from
+or to a port keeps 51 ps less inside the block. The constraints take the
+period from ``CLOCK_PERIOD_PS``, with one body for both grades. Until the
+clock tree is built, they add the tree's skew target of 39 ps to the setup
+uncertainty (64 ps), so placed slack already counts it; 2.x carried the
+60 ps limit there, which at 800 ps drew repairs that the routed tree did not
+need (run r32). The layout flow times ``scan_en`` as data, over the whole
+periods within the 10 ns shift period, so that it gets a buffer tree and
+hold repair; sign-off holds it low in ``func``.
 
 The clock tree is built from the west-edge pin to every flop and to the 17
 macro clock pins (each input buffer macro has a read and a write clock). The
