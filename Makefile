@@ -447,7 +447,7 @@ test-model:
 	$(PYTHON) -m pytest tests/model -q
 
 test-lane:
-	$(MAKE) -C tests/unit/lane BUILD_DIR=$(TEST_BUILD)/lane
+	$(MAKE) -C tests/unit/lane test bad BUILD_DIR=$(TEST_BUILD)/lane
 
 test-seq:
 	$(MAKE) -C tests/unit/seq BUILD_DIR=$(TEST_BUILD)/seq THREADS=$(THREADS)

@@ -242,6 +242,154 @@ def random_vectors(rng, count):
         yield vector
 
 
+# NEAR TIES
+# Sums a * b + c within 1/16 of a unit in the last place of a rounding tie, above, at and below it. Each
+# vector is classified in integer arithmetic here, apart from the model's rounding, and the model has to agree.
+
+NEAR_TIE_SEED = 7
+NEAR_TIE_REACH = Fraction(1, 16)
+
+# fma(a, b, c) and its rounded value, worked by hand
+NEAR_TIE_WORDS = [
+    (ONE, ONE, 0x33800001, 0x3F800001),
+    (ONE, ONE, 0x33800000, 0x3F800000),
+    (ONE, ONE, 0x337FFFFF, 0x3F800000),
+    (ONE, ONE, 0xB3000001, 0x3F7FFFFF),
+    (ONE, ONE, 0xB3000000, 0x3F800000),
+    (0x3F800001, ONE, 0x33800000, 0x3F800002),
+    (0x3F800001, ONE, 0x34400001, 0x3F800003),
+    (0x3F800001, ONE, 0x34400000, 0x3F800002),
+    (0x3F800001, ONE, 0x343FFFFF, 0x3F800002),
+]
+
+
+def significand_word(sign, exponent, significand):
+    """FP32 word of significand * 2^(exponent - 150) for a 24-bit significand."""
+    if not (1 << 23) <= significand < (1 << 24) or not 1 <= exponent <= 254:
+        raise SystemExit(f"ERROR: no normal FP32 word for {significand:#x} at exponent {exponent}")
+    return make_word(sign, exponent, significand)
+
+
+def leading_exponent(magnitude):
+    exponent = magnitude.numerator.bit_length() - magnitude.denominator.bit_length()
+    while Fraction(2) ** exponent > magnitude:
+        exponent -= 1
+    while Fraction(2) ** (exponent + 1) <= magnitude:
+        exponent += 1
+    return exponent
+
+
+def value_word(value):
+    """FP32 word of an exact nonzero value, which must be a normal float."""
+    exponent = leading_exponent(abs(value))
+    significand = abs(value) / Fraction(2) ** (exponent - 23)
+    if significand.denominator != 1:
+        raise SystemExit(f"ERROR: {value} is not an FP32 value")
+    return significand_word(int(value < 0), exponent + 127, significand.numerator)
+
+
+def expected_near_tie(a, b, c):
+    """Rounded a * b + c, or None where the exact sum is zero or not near a tie."""
+    total = model.value_of(a) * model.value_of(b) + model.value_of(c)
+    if total == 0:
+        return None
+    exponent = leading_exponent(abs(total))
+    units = abs(total) / Fraction(2) ** (exponent - 23)
+    lower = units.numerator // units.denominator
+    offset = units - lower - Fraction(1, 2)
+    if abs(offset) > NEAR_TIE_REACH:
+        return None
+    significand = lower + int(offset > 0 or (offset == 0 and lower & 1))
+    if significand == 1 << 24:
+        significand >>= 1
+        exponent += 1
+    return significand_word(int(total < 0), exponent + 127, significand)
+
+
+def far_below_cases(rng):
+    """The product lies exactly at a tie, and an addend far below it decides by its sign alone."""
+    for _ in range(48):
+        # 1.5 times an odd significand under 2^25 / 3 leaves one dropped bit, a 1, and nothing under it
+        second = rng.randrange(1 << 22, 11184810 // 2) * 2 + 1
+        a = significand_word(rng.getrandbits(1), 127 + rng.randint(-10, 10), 3 << 22)
+        b = significand_word(rng.getrandbits(1), 127 + rng.randint(-10, 10), second)
+        product = model.value_of(a) * model.value_of(b)
+        for distance in (28, 30, 49, 50, 51, 60, 75, 90):
+            magnitude = Fraction(2) ** (leading_exponent(abs(product)) - distance)
+            for sign in (1, -1):
+                yield a, b, value_word(sign * magnitude * Fraction((1 << 23) | rng.getrandbits(23), 1 << 23))
+        yield a, b, POSITIVE_ZERO
+        yield a, b, NEGATIVE_ZERO
+
+
+def just_below_cases(rng):
+    """A product on the grid and an addend whose leading bit sits at its round bit or its last bit."""
+    for index in range(64):
+        fraction = rng.getrandbits(23) if index % 4 else (index // 4) % 2
+        a = significand_word(0, 127 + rng.randint(-3, 3), 1 << 23)
+        b = make_word(rng.getrandbits(1), 127 + rng.randint(-30, 30), fraction)
+        product = model.value_of(a) * model.value_of(b)
+        unit = Fraction(2) ** (leading_exponent(abs(product)) - 23)
+        for lead in (Fraction(1, 2), Fraction(3, 2)):
+            for direction in (1, -1):
+                # Below a power of two the grid is twice as fine, and no tie lies there at these offsets.
+                if direction < 0 and fraction < lead:
+                    continue
+                addend = value_word(lead * unit * direction * (1 if product > 0 else -1))
+                for step in (1, 0, -1):
+                    yield a, b, addend + step
+
+
+def cancellation_cases(rng):
+    """An addend that takes away the product's leading bits and leaves a tie pattern in its low bits."""
+    patterns = []
+    for count in (5, 9, 14, 20):
+        tie = 1 << (count - 1)
+        patterns += [(count, tie + 1), (count, tie), (count, tie - 1)]
+    for _ in range(24):
+        for count, pattern in patterns:
+            # The product's low count bits are the pattern, from the inverse of the first significand.
+            first = rng.getrandbits(23) | (1 << 23) | 1
+            second = (pattern * pow(first, -1, 1 << count)) % (1 << count)
+            second |= (rng.getrandbits(24 - count) << count) | (1 << 23)
+            exponent_a = 127 + rng.randint(-10, 10)
+            exponent_b = 127 + rng.randint(-10, 10)
+            a = significand_word(rng.getrandbits(1), exponent_a, first)
+            b = significand_word(rng.getrandbits(1), exponent_b, second)
+
+            # The addend is the product's top 24 bits less one power of two, chosen so that the sum keeps
+            # count + 24 bits and rounding drops exactly the pattern.
+            product = first * second
+            shift = product.bit_length() - 24
+            kept = (product >> shift) - (1 << (count + 23 - shift))
+            if kept < 1 << 23:
+                continue
+            sign_product = ((a ^ b) >> 31) & 1
+            yield a, b, significand_word(sign_product ^ 1, exponent_a + exponent_b - 150 + shift, kept)
+
+
+def near_tie_vectors(rng):
+    cases = random.Random(NEAR_TIE_SEED)
+    generated = [(a, b, c, None) for a, b, c in [*far_below_cases(cases), *just_below_cases(cases),
+                                                 *cancellation_cases(cases)]]
+    for a, b, c, written in NEAR_TIE_WORDS + generated:
+        vector = base_vector(rng)
+        place_operands(rng, vector, a, b, c)
+        vector["saturate"] = 0
+        applied = [model.operand(vector, name) for name in "abc"]
+        expected = expected_near_tie(*applied)
+        if applied != [a, b, c] or expected is None:
+            raise SystemExit(f"ERROR: fma({a:08x}, {b:08x}, {c:08x}) is not near a tie")
+        if written is not None and expected != written:
+            raise SystemExit(f"ERROR: fma({a:08x}, {b:08x}, {c:08x}) rounds to {expected:08x}, not {written:08x}")
+        result = model.fma(*applied)
+        if result != expected:
+            raise SystemExit(f"ERROR: the model gives {result:08x} for fma({a:08x}, {b:08x}, {c:08x}), "
+                             f"{expected:08x} expected")
+        choose_reference(rng, vector)
+        yield vector
+
+
 FIELDS = [
     "ib_data", "const_data", "a_kind", "b_kind", "c_kind", "a_bank", "b_bank", "c_bank",
     "a_macro", "b_macro", "c_macro", "a_neg", "b_neg", "c_neg", "a_shared", "b_shared",
@@ -260,7 +408,7 @@ def main():
 
     lines = []
     groups = (unpack_vectors(rng), pack_vectors(rng, arguments.pack), saturate_vectors(rng),
-              random_vectors(rng, arguments.random))
+              random_vectors(rng, arguments.random), near_tie_vectors(rng))
     for group in groups:
         for vector in group:
             result, passed, packed = model.lane(vector)
