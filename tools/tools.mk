@@ -10,6 +10,7 @@ REFERENCE = gatesyn ref --top helike_sc --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p
             $(foreach macro,fakeregfile_128x64 fakeram_256x128 fakeram7_256x32,--lib $(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 include $(dir $(lastword $(MAKEFILE_LIST)))simulation.mk
 include $(dir $(lastword $(MAKEFILE_LIST)))eqcheck.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))rtl_equivalence.mk
 
 # CLOCK TREE AND STREAM-OUT
 # The tree builder's own skew bound, without which it spends skew on timing, and the slew that its leaves aim at
