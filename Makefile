@@ -240,6 +240,13 @@ clock-census-bad: $(CENSUS_TABLE)
 equivalence: $(OUT)/final.def FORCE ; $(call equivalence,$(OUT),$(OUT))
 equivalence-bad: $(OUT)/final.def FORCE ; $(call equivalence,$(OUT),$(OUT),damage)
 
+# EQUIVALENCE OF THE RTL WITH RELEASE 2.1
+# Each changed RTL unit is proved equal to its 2.1 version as a sequential circuit. rtl-equivalence-bad plants
+# copies of the multiply-add that lose the lowest bits of the aligned addend, and must find each one to differ.
+.PHONY: rtl-equivalence rtl-equivalence-bad
+rtl-equivalence: FORCE ; $(call rtl_equivalence,$(BUILD)/rtl_equivalence)
+rtl-equivalence-bad: FORCE ; $(foreach fault,$(RTL_EQ_FAULTS),$(call rtl_equivalence,$(BUILD)/rtl_equivalence_bad/$(fault),$(fault)) &&) true
+
 # CHECKS
 FLOORPLAN_CHECK = $(PYTHON) checks/floorplan_check.py --netlist $(OUT)/synth.v --settings flow/settings.tcl --lef $(LEF_FILES)
 
