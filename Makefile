@@ -502,7 +502,7 @@ check-vt-bad:
 # The steps that every landing must pass. The flow comes first, since it is the longest chain, and the other
 # steps run beside it under make -j.
 ci: gds early check-floorplan check-floorplan-bad check-floorplan-spare-bad signoff-function test-model test-seq \
-    test-lane test-smoke test-chain test-reset-x signoff-layout equivalence
+    test-lane test-smoke test-chain test-reset-x signoff-layout equivalence rtl-equivalence rtl-equivalence-bad
 
 # Every result from the RTL to GDS, the project's own checks on the layout, and the whole sign-off run.
 # SIGNOFF_FLAGS=--release applies the release bars.
