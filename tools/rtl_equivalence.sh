@@ -15,6 +15,7 @@ lib_dir=$PLATFORM_DIR/lib/NLDM
 root=$PWD
 
 fail() { echo "ERROR: $*"; exit 1; }
+[ ${#units[@]} -gt 0 ] || fail "no RTL unit to check"
 
 # RELEASE TREE
 git cat-file -e "$RTL_RELEASE^{commit}" 2>/dev/null || fail "commit $RTL_RELEASE (release 2.1) is not in this clone, \
@@ -45,6 +46,7 @@ for unit in "${units[@]}"; do
   if [ -n "$fault" ]; then
     $PYTHON tests/cases/fma_drop_addend_bit.py --drop "$fault" rtl/helike_fma.sv "$dir/helike_fma.sv" || exit 1
     unit_sources=${unit_sources//$root\/rtl\/helike_fma.sv/$dir\/helike_fma.sv}
+    [[ " $unit_sources " == *" $dir/helike_fma.sv "* ]] || fail "the design list does not read rtl/helike_fma.sv"
   fi
 
   # REFERENCES AND NETLIST
