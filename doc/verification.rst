@@ -119,6 +119,15 @@ Makefile fails when the bad input passes.
    * - ``equivalence``
      - the routed netlist against the RTL, scan outputs removed
      - two inputs of one gate swapped
+   * - ``rtl-equivalence``
+     - every RTL unit that differs from release 2.1, or the multiply-add
+       where none does, against its 2.1 version as a sequential circuit
+     - copies of the multiply-add whose M2 loses the sticky bit or the
+       lowest row bit of the aligned addend
+   * - ``test-lane``
+     - the lane against ``tests/unit/lane/lane_model.py``, near ties of
+       the multiply-add among the vectors
+     - the same two copies of the multiply-add
 
 Release 2.1
 -----------
@@ -159,6 +168,150 @@ A first coding of the mask gates kept an arm in which the mask flops hold.
 Their gate opens only when they load, so no run reaches that arm, and it
 cost one branch (97.69%, layout c7 of run r28). The arm was dropped; the
 last arm is now the export itself.
+
+Multiply-add against release 2.1
+--------------------------------
+
+The faster grade of release 3.0 may move logic of the multiply-add between
+its stage registers. Neither the ports nor the locked bench see such a move,
+and the check of the routed netlist against the RTL accepts whatever the RTL
+holds. Two checks cover it: a sequential equivalence check of each changed
+RTL unit against its 2.1 version (commit 69945fa), and near-tie vectors in
+the lane unit test.
+
+RTL against 2.1
+~~~~~~~~~~~~~~~
+
+``make rtl-equivalence`` takes the units of ``RTL_EQ_UNITS``. By default
+these are the files under ``rtl/`` whose text differs from commit 69945fa,
+or ``helike_fma`` when none does, so that the check always runs. The 2.1
+tree is taken from the repository's history, and each version is read in
+the order of its own ``design.json`` with the unit as its top. The current
+version is synthesized, and the netlist is proved equal to the current RTL
+and then to the 2.1 RTL, so that the two RTL versions are equal through it.
+
+Registers are not paired one to one. The ports (``result`` and
+``result_next``) are compared from the fourth clock on, from any power-up.
+The multiply-add has no reset, and after four clocks every register holds
+what the inputs put into it, so equal ports from then on mean the same
+function at the same latency.
+
+The check fails, and never skips, where the history lacks commit 69945fa
+(a shallow clone), where a library, reference or netlist is missing, and
+on any verdict but equivalent, a proof left undecided after its budget of
+900 s among them.
+
+``make rtl-equivalence-bad`` plants two faults in copies of the current
+``helike_fma.sv``, which ``tests/cases/fma_drop_addend_bit.py`` writes at
+run time, and each must end in a difference:
+
+- ``sticky``: M2 receives no sticky bit, so the addend's bits below the
+  76-bit row are lost.
+- ``row``: the lowest bit of the addend row reads as that of a zero addend
+  bit.
+
+Near ties
+~~~~~~~~~
+
+The lane unit test ends with 1,849 vectors whose exact sum ``a * b + c``
+lies within 1/16 of a unit in the last place of a rounding tie: 712 above,
+427 at and 710 below it. Saturate is off, so the result is exported
+unclamped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - vectors
+     - construction
+   * - written out
+     - 9
+     - fma(1.0, 1.0, 0x33800001) = 0x3F800001 with its neighbours at and
+       below the tie, and cases about the ties at 1 - 2^-25,
+       1 + 3 * 2^-24 and 1 + 5 * 2^-24
+   * - addend far below
+     - 864
+     - 1.5 times an odd significand puts the product exactly at a tie.
+       The addend lies 28 to 90 bits below the product's leading bit, or
+       is +0 or -0.
+   * - addend just below
+     - 696
+     - a product on the grid and an addend of half a unit or 1.5 units,
+       one step of its own last place above, at or below
+   * - cancellation
+     - 280
+     - the product's low 5, 9, 14 or 20 bits hold a tie pattern, and an
+       addend of the other sign takes away its top bits, so that rounding
+       drops exactly that pattern
+
+The generator classifies every vector by its own integer arithmetic,
+apart from the model's rounding, and stops when a vector is not near a
+tie, when a written-out case rounds otherwise, or when the model disagrees.
+The expected values in the vector file are the model's.
+
+In this RTL the lowest bit of 0x33800001 lies below the row (alignment 51)
+and reaches M2 only through the sticky bit, so it is the ``sticky`` fault
+that turns 0x3F800001 into 0x3F800000. The ``row`` fault shows at
+alignment 50, where fma(0x3F800001, 1.0, 0x34400001) = 0x3F800003 becomes
+0x3F800002.
+
+Figures
+~~~~~~~
+
+Measured at commit 6203f99 on four threads, one run at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make test-lane``
+     - 231,481 passed, 0 failed (229,632 as before and 1,849 near ties).
+       Without the sticky bit 415 vectors fail, without the row bit 63.
+       54 s with the three simulator builds.
+   * - the two faulty lanes on the vectors without the near-tie group (a
+       scratch copy of the vector file, not kept)
+     - 73 and 2 of 229,632 fail, so both faults were already caught, the
+       row fault by two random vectors alone
+   * - the two faulty lanes on the near-tie group alone (scratch copy)
+     - 342 and 61 of 1,849 fail. The first failures are
+       fma(1.0, 1.0, 0x33800001) giving 0x3F800000 and
+       fma(0x3F800001, 1.0, 0x34400001) giving 0x3F800002.
+   * - ``make rtl-equivalence``
+     - ``helike_fma`` equivalent to the current RTL in 7 s and to the 2.1
+       RTL in 8 s, 18 s in all with synthesis
+   * - ``make rtl-equivalence-bad``
+     - both copies equivalent to their own RTL and different from 2.1,
+       first at ``result_next[0]``: without the sticky bit after 6 s,
+       without the row bit after 26 s, 55 s in all
+   * - ``make rtl-equivalence`` in a clone of depth 1
+     - stops before any proof with "commit 69945fa (release 2.1) is not
+       in this clone, which may be shallow", and so does the bad target
+
+Both targets are part of ``make ci``.
+
+Once, outside the project, the C library's ``fmaf`` was run on the 1,849
+near-tie operands and agreed with the model on every one.
+
+Limits
+~~~~~~
+
+- Only the multiply-add was proved, because no RTL file differs from
+  2.1 yet. The settled comparison after four clocks fits units without a
+  reset and without state that outlives the pipeline. The sequencer, the
+  lane (three clock inputs) and the top level were not tried, and a
+  change to ``helike_pkg.sv``, which holds no module, fails the check
+  until the units that read it are listed in ``RTL_EQ_UNITS``.
+- We tried a copy of the multiply-add with the final selection of M2
+  (negated, incremented or plain sum) moved behind the M2 registers,
+  outside the repository. Its netlist was proved equal to the 2.1 RTL in
+  650 s of the 900 s budget. The same copy without the row bit was left
+  undecided, after 782 s with that budget and after 2,084 s with 2,400 s.
+  The target then fails, as it must, but names no difference. A retimed 3.0
+  multiply-add may therefore need a larger budget, and a fault inside the
+  moved logic may end undecided rather than found.
+- The near-tie results are normal numbers. Ties at the flush boundary
+  (results near 2^-126) and at overflow are left to the random groups.
 
 Bench cases of release 2.0
 --------------------------

@@ -112,8 +112,9 @@ the flow at full size to GDS, `signoff run --early` on the placed DEF, the
 floorplan and scan check with its two bad inputs, `signoff run --only
 lock,design,bench,coverage,mutants`, the model and unit tests, the smoke,
 chain and four-state reset simulations, `signoff run --only
-macros,placement,grid,routing,slack` on the routed design and the
-equivalence check of the routed netlist against the RTL, side by side. The
+macros,placement,grid,routing,slack` on the routed design, the
+equivalence check of the routed netlist against the RTL and that of each
+changed RTL unit against release 2.1 with its bad input, side by side. The
 layout stages fail on any router violation, the ECO stage on negative
 setup or hold slack at either corner, and the sign-off runs on any miss
 that signoff/pending does not list. A clean clone of the 2.1 tree
