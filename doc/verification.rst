@@ -310,6 +310,16 @@ Limits
   The target then fails, as it must, but names no difference. A retimed 3.0
   multiply-add may therefore need a larger budget, and a fault inside the
   moved logic may end undecided rather than found.
+- The same copies were also run through a scratch miter of the open
+  tools, which is not part of the project: Yosys read both versions and
+  wrote one AIGER file in which every register starts at 0 and the ports
+  are compared from the fourth clock on, and ABC's ``dprove`` took it.
+  The retimed copy was proved equal in 0.1 s, and the copies without the
+  row bit (retimed or not) and without the sticky bit failed in frame 4
+  after 31 s, 32 s and 10 s. A start at 0 stands for any start only
+  because the multiply-add is a pipeline without feedback. This is the
+  method to turn to if the check above cannot decide release 3.0's
+  multiply-add.
 - The near-tie results are normal numbers. Ties at the flush boundary
   (results near 2^-126) and at overflow are left to the random groups.
 
