@@ -240,6 +240,13 @@ clock-census-bad: $(CENSUS_TABLE)
 equivalence: $(OUT)/final.def FORCE ; $(call equivalence,$(OUT),$(OUT))
 equivalence-bad: $(OUT)/final.def FORCE ; $(call equivalence,$(OUT),$(OUT),damage)
 
+# EQUIVALENCE OF THE RTL WITH RELEASE 2.1
+# Each changed RTL unit is proved equal to its 2.1 version as a sequential circuit. rtl-equivalence-bad plants
+# copies of the multiply-add that lose the lowest bits of the aligned addend, and must find each one to differ.
+.PHONY: rtl-equivalence rtl-equivalence-bad
+rtl-equivalence: FORCE ; $(call rtl_equivalence,$(BUILD)/rtl_equivalence)
+rtl-equivalence-bad: FORCE ; $(foreach fault,$(RTL_EQ_FAULTS),$(call rtl_equivalence,$(BUILD)/rtl_equivalence_bad/$(fault),$(fault)) &&) true
+
 # CHECKS
 FLOORPLAN_CHECK = $(PYTHON) checks/floorplan_check.py --netlist $(OUT)/synth.v --settings flow/settings.tcl --lef $(LEF_FILES)
 
@@ -447,7 +454,7 @@ test-model:
 	$(PYTHON) -m pytest tests/model -q
 
 test-lane:
-	$(MAKE) -C tests/unit/lane BUILD_DIR=$(TEST_BUILD)/lane
+	$(MAKE) -C tests/unit/lane test bad BUILD_DIR=$(TEST_BUILD)/lane
 
 test-seq:
 	$(MAKE) -C tests/unit/seq BUILD_DIR=$(TEST_BUILD)/seq THREADS=$(THREADS)
@@ -495,7 +502,7 @@ check-vt-bad:
 # The steps that every landing must pass. The flow comes first, since it is the longest chain, and the other
 # steps run beside it under make -j.
 ci: gds early check-floorplan check-floorplan-bad check-floorplan-spare-bad signoff-function test-model test-seq \
-    test-lane test-smoke test-chain test-reset-x signoff-layout equivalence
+    test-lane test-smoke test-chain test-reset-x signoff-layout equivalence rtl-equivalence rtl-equivalence-bad
 
 # Every result from the RTL to GDS, the project's own checks on the layout, and the whole sign-off run.
 # SIGNOFF_FLAGS=--release applies the release bars.
