@@ -151,6 +151,27 @@ $(LAYOUT_OUT)/views/$(DESIGN)_%.lib: $(LAYOUT_OUT)/final.def flow/views.tcl cons
 	@echo "views $* > $(LAYOUT_OUT)/views_$*.log"
 	@env VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(LAYOUT_OUT)/views_$*.log 2>&1 || { tail -20 $(LAYOUT_OUT)/views_$*.log; exit 1; }
 
+# SPEED GRADE OF THE CHECKS
+# The one layout is signed off at both grades. The checks below judge it at the grade that GRADE_PS gives (its
+# period at SS in ps), with that grade's sign-off configuration, design description and limits, and the views,
+# stack and sign-off targets take every grade in turn.
+GRADES := 800 851
+GRADE_PS ?= 800
+CONFIG_800 := $(DESIGN)_1250
+CONFIG_851 := $(DESIGN)
+ifneq ($(words $(filter $(GRADES),$(GRADE_PS))) $(words $(GRADE_PS)),1 1)
+$(error GRADE_PS is '$(GRADE_PS)': give 800 for 1.25 GHz or 851 for 1.175 GHz)
+endif
+GRADE_CONFIG := $(CONFIG_$(GRADE_PS))
+GRADE_FILES := $(shell $(PYTHON) flow/grade.py signoff/$(GRADE_CONFIG).toml $(GRADE_PS))
+ifneq ($(words $(GRADE_FILES)),2)
+$(error the files of signoff/$(GRADE_CONFIG).toml do not give the $(GRADE_PS) ps grade)
+endif
+GRADE_DESIGN_JSON := $(word 1,$(GRADE_FILES))
+GRADE_LIMITS := $(word 2,$(GRADE_FILES))
+GRADE_SIGNOFF := $(BUILD)/signoff/$(GRADE_CONFIG)
+SIGNOFF_CONFIGS := $(foreach grade,$(GRADES),$(CONFIG_$(grade)))
+
 # TABLES FOR THE INTEGRATION NOTES
 # The pin table comes from the abstract, the chain table from the scan order and the spare table from the DEF
 # of the routed block; all are committed under doc/.
@@ -174,7 +195,8 @@ handoff: views $(LAYOUT_OUT)/final.gds
 	@cat $(HANDOFF)/MANIFEST
 
 # CLOCK INSERTION AND SKEW
-CLOCK_CHECK = $(LAYOUT) checks/clock_insertion.tcl
+# The limits are absolute and the arrivals do not depend on the period, which the SDC still needs.
+CLOCK_CHECK = env CLOCK_PERIOD_PS=$(GRADE_PS) $(LAYOUT) checks/clock_insertion.tcl
 
 check-clock: $(LAYOUT_OUT)/final.def
 	CLOCK_DATABASE=$(LAYOUT_OUT)/final.odb $(CLOCK_CHECK)
@@ -278,18 +300,20 @@ FORCE:
 # Power tables of a routed database folder, the build's own unless POWER_DB names another: the standard-cell
 # leakage at SS, and the whole block at TT over an idle window of a run of its routed netlist. Each table is
 # broken down by cell class, unit and threshold voltage with the netlist of the same folder, and
-# power-breakdown does the same for the table of a sign-off run.
+# power-breakdown does the same for the table of a sign-off run. Each run clocks the block at the grade's period,
+# which the power run takes from the SDC, and the breakdown takes the grade's macro estimates. Each grade has
+# output folders of its own.
 .PHONY: power-breakdown power-leakage-ss power-idle power-idle-bad power-breakdown-bad power-workload power-workload-bad \
         power-signoff-activity
 POWER_DB ?= $(OUT)
 POWER_SPEF_DIR ?= $(HANDOFF)
-POWER_REPORT ?= $(BUILD)/signoff/$(DESIGN)/power/instances.tsv
-POWER_OUT = $(BUILD)/power
-IDLE_BUILD = $(abspath $(BUILD))/tests/idle
-POWER_RUN = $(LAYOUT) flow/power.tcl
+POWER_REPORT ?= $(GRADE_SIGNOFF)/power/instances.tsv
+POWER_OUT = $(BUILD)/power/$(GRADE_PS)
+IDLE_BUILD = $(abspath $(BUILD))/tests/idle/$(GRADE_PS)
+POWER_RUN = env CLOCK_PERIOD_PS=$(GRADE_PS) $(LAYOUT) flow/power.tcl
 POWER_NETLIST = $(POWER_DB)/final.v
 POWER_BREAKDOWN = $(PYTHON) flow/power_breakdown.py --netlist $(POWER_NETLIST) --lef $(LEF_FILES) \
-                  --limits signoff/$(DESIGN).limits.toml
+                  --limits $(GRADE_LIMITS)
 
 define power_summary
 	$(POWER_BREAKDOWN) $(1) > $(2); status=$$?; cat $(2); exit $$status
@@ -317,7 +341,7 @@ IDLE_POWER = env POWER_DATABASE=$(POWER_DB) POWER_CORNER=TT POWER_SPEF=$(POWER_S
 power-idle:
 	@mkdir -p $(POWER_OUT)
 	$(MAKE) -C tests/idle $(if $(filter random,$(IDLE_START)),random,all) BUILD=$(IDLE_BUILD) \
-	  DATABASE=$(abspath $(POWER_DB)) THREADS=$(THREADS)
+	  DATABASE=$(abspath $(POWER_DB)) DESIGN_JSON=$(abspath $(GRADE_DESIGN_JSON)) THREADS=$(THREADS)
 	@echo "power run > $(POWER_OUT)/$(IDLE_NAME).log"
 	@$(IDLE_POWER) POWER_SCOPE=idle_tb/dut POWER_TABLE=$(POWER_OUT)/$(IDLE_NAME).tsv $(POWER_RUN) \
 	  > $(POWER_OUT)/$(IDLE_NAME).log 2>&1; \
@@ -326,15 +350,27 @@ power-idle:
 	@$(call power_summary,$(POWER_OUT)/$(IDLE_NAME).tsv,$(POWER_OUT)/$(IDLE_NAME).txt)
 
 # A group sent inside the window must fail the idle run, and the run's activity read one scope too high, where
-# no name matches an instance, must fail the annotation check.
+# no name matches an instance, must fail the annotation check. So must the run read against the other grade's
+# period, since its clock then toggles other than twice a period.
+OTHER_GRADE_PS = $(filter-out $(GRADE_PS),$(GRADES))
+
 power-idle-bad:
 	@mkdir -p $(POWER_OUT)
-	$(MAKE) -C tests/idle all bad BUILD=$(IDLE_BUILD) DATABASE=$(abspath $(POWER_DB)) THREADS=$(THREADS)
+	$(MAKE) -C tests/idle all bad BUILD=$(IDLE_BUILD) DATABASE=$(abspath $(POWER_DB)) \
+	  DESIGN_JSON=$(abspath $(GRADE_DESIGN_JSON)) THREADS=$(THREADS)
 	@if $(IDLE_POWER) POWER_SCOPE=idle_tb POWER_TABLE=$(POWER_OUT)/idle_bad_scope.tsv $(POWER_RUN) \
 	    > $(POWER_OUT)/idle_bad_scope.log 2>&1; then \
 	  grep -E '^(FIGURE|PASS)' $(POWER_OUT)/idle_bad_scope.log; echo "the annotation check passed a wrong scope"; exit 1; \
 	else \
 	  grep -E '^(FIGURE|FAIL)' $(POWER_OUT)/idle_bad_scope.log; grep -q '^FAIL power annotation' $(POWER_OUT)/idle_bad_scope.log; \
+	fi
+	@if $(IDLE_POWER) POWER_SCOPE=idle_tb/dut POWER_TABLE=$(POWER_OUT)/idle_bad_period.tsv \
+	    env CLOCK_PERIOD_PS=$(OTHER_GRADE_PS) $(LAYOUT) flow/power.tcl > $(POWER_OUT)/idle_bad_period.log 2>&1; then \
+	  grep -E '^(ACTIVITY|FIGURE|PASS)' $(POWER_OUT)/idle_bad_period.log; \
+	  echo "the annotation check passed a run at the other grade's period"; exit 1; \
+	else \
+	  grep -E '^(ACTIVITY|FIGURE clock|FAIL)' $(POWER_OUT)/idle_bad_period.log; \
+	  grep -q '^FAIL power annotation: the fastest register clock pin toggles' $(POWER_OUT)/idle_bad_period.log; \
 	fi
 
 # The locked bench's workload test on the netlist of one stage's database (POWER_STAGE: place, cts, global_route,
@@ -346,11 +382,12 @@ POWER_WINDOW ?= steady
 WORKLOAD_START ?= unknown
 WORKLOAD_NAME = workload_$(POWER_STAGE)$(if $(filter whole,$(POWER_WINDOW)),_whole)$(if $(filter random,$(WORKLOAD_START)),_random)
 POWER_NAME = $(WORKLOAD_NAME)$(if $(filter command line,$(origin WORKLOAD_SPEF)),_given_spef)
-WORKLOAD_BUILD = $(abspath $(BUILD))/tests/workload/$(WORKLOAD_NAME)
+WORKLOAD_BUILD = $(abspath $(BUILD))/tests/workload/$(GRADE_PS)/$(WORKLOAD_NAME)
 WORKLOAD_NETLIST = $(if $(filter final,$(POWER_STAGE)),$(abspath $(POWER_DB))/final.v,$(WORKLOAD_BUILD)/netlist.v)
 WORKLOAD_SPEF ?= $(if $(filter final,$(POWER_STAGE)),$(POWER_SPEF_DIR)/$(DESIGN)_TT.spef,$(POWER_DB)/$(POWER_STAGE).spef)
 WORKLOAD_TEST = $(MAKE) -C tests/workload BUILD=$(WORKLOAD_BUILD) DATABASE=$(abspath $(POWER_DB)) STAGE=$(POWER_STAGE) \
-                NETLIST=$(WORKLOAD_NETLIST) WINDOW=$(POWER_WINDOW) START=$(WORKLOAD_START) THREADS=$(THREADS)
+                NETLIST=$(WORKLOAD_NETLIST) WINDOW=$(POWER_WINDOW) START=$(WORKLOAD_START) THREADS=$(THREADS) \
+                DESIGN_JSON=$(abspath $(GRADE_DESIGN_JSON))
 WORKLOAD_POWER = env POWER_DATABASE=$(POWER_DB) POWER_STAGE=$(POWER_STAGE) POWER_CORNER=TT POWER_SPEF=$(WORKLOAD_SPEF) \
                  POWER_SAIF=$(WORKLOAD_BUILD)/activity.saif
 
@@ -382,7 +419,7 @@ power-workload-bad:
 	fi
 
 # The power run on the activity and parasitics of a sign-off run (POWER_SIGNOFF), to compare with its own table
-POWER_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)
+POWER_SIGNOFF ?= $(GRADE_SIGNOFF)
 POWER_SIGNOFF_SPEF ?= $(POWER_SIGNOFF)/parasitics/TT.spef
 SIGNOFF_ACTIVITY_NAME = signoff_activity$(if $(filter $(POWER_SIGNOFF)/%,$(POWER_SIGNOFF_SPEF)),,_own_spef)
 

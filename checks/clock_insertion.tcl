@@ -21,6 +21,8 @@ set macro_clock_pins [setting MACRO_CLOCK_PINS $macro_clock_pins]
 foreach value [list $insertion_limit $skew_limit $macro_clock_pins] {
   if {![string is double -strict $value]} { fail_to_run "limit '$value' is not a number" }
 }
+# The limits are absolute, and no arrival depends on the period, but constraints/func.sdc needs the grade's.
+if {![string is double -strict [setting CLOCK_PERIOD_PS ""]]} { fail_to_run "CLOCK_PERIOD_PS gives no clock period" }
 
 # The limits hold at SS. At TT and FF the figures are reported for the array's clock balance, and judged only
 # for clock pins left off the tree.
@@ -120,7 +122,7 @@ foreach inst [$block getInsts] {
 
 # REPORT
 set failures {}
-puts "CLOCK database $database, clocks $parasitics, $corner"
+puts [format "CLOCK database %s, clocks %s, %s, period %.0f ps" $database $parasitics $corner [get_property [get_clocks clk] period]]
 puts "CLOCK spare flops $spare_flops, off the tree and not counted"
 foreach entry [lsort -real -index 0 $macro_times] {
   puts [format "CLOCK macro %-36s %7.1f ps" [lindex $entry 1] [lindex $entry 0]]

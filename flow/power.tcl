@@ -72,7 +72,7 @@ if {$activity eq ""} {
     delete_clock [all_clocks]
     read_saif -scope $::env(POWER_SCOPE) $saif
   }
-  puts "ACTIVITY $activity, scope $::env(POWER_SCOPE)"
+  puts [format "ACTIVITY %s, scope %s, clock period %.0f ps" $activity $::env(POWER_SCOPE) [expr {$period_s * 1e12}]]
 }
 
 # INSTANCE TABLE

@@ -16,6 +16,14 @@ CELL_MODELS := $(addprefix $(CELL_DIR)/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7
                asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 MODELS := $(CELL_MODELS) $(wildcard $(ROOT)/models/*.sv)
 BENCH := $(ROOT)/tb/helike_model_pkg.sv $(ROOT)/tb/helike_bench_pkg.sv $(CURDIR)/idle_tb.sv
+
+# The clock period of the speed grade's design description
+DESIGN_JSON ?= $(ROOT)/design.json
+PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+ifeq ($(strip $(PERIOD_NS)),)
+$(error no clock period read from $(DESIGN_JSON))
+endif
+
 SUMMARY := '^[0-9]+ passed, [0-9]+ failed$$'
 
 .PHONY: all random bad clean
@@ -28,7 +36,7 @@ define run
 	mkdir -p $(1) && sed -E '/^ TAPCELL_/d; s/^ (\w+)_ASAP7_75t_(L|SL) / \1_ASAP7_75t_R /' $(NETLIST) > $(1)/netlist_sim.v && \
 	  cd $(1) && start=$$(date +%s) && \
 	  $(call simulate_netlist,idle_tb,$(MODELS) $(1)/netlist_sim.v $(BENCH)) +vcd=$(1)/idle.vcd \
-	  +window_cycles=$(WINDOW_CYCLES) $(2) > run.log 2>&1; \
+	  +period_ns=$(PERIOD_NS) +window_cycles=$(WINDOW_CYCLES) $(2) > run.log 2>&1; \
 	  status=$$?; echo "SECONDS $$(( $$(date +%s) - start ))" >> run.log; \
 	  grep -E '^(PASS|FAIL|FIGURE|SECONDS)' run.log; \
 	  grep -Eq $(SUMMARY) run.log || { tail -20 run.log; echo "no summary in $(1)/run.log"; exit 1; }; \

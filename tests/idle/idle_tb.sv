@@ -5,7 +5,6 @@ module idle_tb;
   import helike_model_pkg::*;
   import helike_bench_pkg::*;
 
-  localparam real PERIOD_NS = 0.851;
   localparam logic [2:0] INSTANCE = 3'd5;
   localparam int KIND_STATE = 1;
   localparam int FUNC_GREATER = 4;
@@ -22,10 +21,18 @@ module idle_tb;
   int window_cycles = 2000;
 
   // CLOCK AND PORTS
+  // The period is the speed grade's, which the run must give (+period_ns), so that the activity matches the
+  // constraints that the power run reads.
+  real period_ns;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
-  always #(PERIOD_NS / 2.0) clk = ~clk;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      $fatal(1, "idle_tb: +period_ns must give the clock period in ns");
+    $display("FIGURE period_ns %0.3f", period_ns);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
 
   logic         pix_valid = 1'b0;
   logic         pix_ready;
@@ -156,8 +163,8 @@ module idle_tb;
   // WATCHDOG
   // A ready that never rises would otherwise hold a wait below for ever.
   initial begin
-    #(PERIOD_NS * (RESET_CYCLES + READY_LIMIT + APPLY_LIMIT + 200));
-    #(PERIOD_NS * window_cycles);
+    repeat (RESET_CYCLES + READY_LIMIT + APPLY_LIMIT + 200) @(negedge clk);
+    repeat (window_cycles) @(negedge clk);
     check(0, "run ended within its cycle budget");
     finish_run();
   end

@@ -24,12 +24,15 @@ CELL_MODELS := $(addprefix $(CELL_DIR)/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7
                asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 MODELS := $(CELL_MODELS) $(wildcard $(ROOT)/models/*.sv)
 
-# The locked bench, its files and the clock period as design.json gives them
-DESIGN_JSON := $(ROOT)/design.json
+# The locked bench, its files and the clock period as the speed grade's design description (DESIGN_JSON) gives them
+DESIGN_JSON ?= $(ROOT)/design.json
 BENCH := $(addprefix $(ROOT)/,$(shell $(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["bench"]["files"])'))
 PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 ifeq ($(strip $(BENCH)),)
 $(error no bench files read from $(DESIGN_JSON))
+endif
+ifeq ($(strip $(PERIOD_NS)),)
+$(error no clock period read from $(DESIGN_JSON))
 endif
 BENCH_TOP := helike_tb
 SCOPE := $(BENCH_TOP).dut
