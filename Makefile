@@ -142,14 +142,18 @@ $(OUT)/final.gds: $(OUT)/final.def flow/gds.py
 
 # HAND-OFF VIEWS
 # Each corner's Liberty view is written in a session of its own; the SS session also writes the LEF abstract,
-# the netlist, the parasitics and the constraints.
+# the netlist, the parasitics and the constraints, the functional ones once for each speed grade. The Liberty
+# views are written at the layout's period and serve both grades, since their one figure taken from slack, the
+# block's minimum period, is the same at either to within rounding.
 .PHONY: views
 VIEW_CORNERS := SS TT FF
 views: $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_OUT)/views/$(DESIGN)_$(corner).lib)
 
-$(LAYOUT_OUT)/views/$(DESIGN)_%.lib: $(LAYOUT_OUT)/final.def flow/views.tcl constraints/views.sdc
+$(LAYOUT_OUT)/views/$(DESIGN)_%.lib: $(LAYOUT_OUT)/final.def flow/views.tcl constraints/views.sdc constraints/func.sdc \
+    constraints/shift.sdc
 	@echo "views $* > $(LAYOUT_OUT)/views_$*.log"
-	@env VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(LAYOUT_OUT)/views_$*.log 2>&1 || { tail -20 $(LAYOUT_OUT)/views_$*.log; exit 1; }
+	@env VIEW_CORNER=$* VIEW_GRADES="$(GRADES)" $(LAYOUT) flow/views.tcl > $(LAYOUT_OUT)/views_$*.log 2>&1 \
+	  || { tail -20 $(LAYOUT_OUT)/views_$*.log; exit 1; }
 
 # SPEED GRADE OF THE CHECKS
 # The one layout is signed off at both grades. The checks below judge it at the grade that GRADE_PS gives (its
@@ -182,15 +186,18 @@ doc-tables: $(OUT)/views/$(DESIGN)_SS.lib
 	$(PYTHON) flow/spare_table.py $(OUT)/final.def --settings flow/settings.tcl --rst doc/spares.rst
 
 # HAND-OFF FOLDER
-# The routed GDS and every view (one LEF, three Liberty, the netlist, three SPEF and two SDC), with a manifest
-# of their sizes and sums. The commit is marked when the checkout holds changes that are not committed.
+# The routed GDS and every view (one LEF, three Liberty, the netlist, three SPEF, and the SDC of the functional
+# mode at each grade and of shift), with a manifest of their sizes and sums. The commit is marked when the
+# checkout holds changes that are not committed.
 .PHONY: handoff
 HANDOFF ?= $(BUILD)/handoff
+HANDOFF_SDC = $(foreach grade,$(GRADES),$(DESIGN)_func_$(grade).sdc) $(DESIGN)_shift.sdc
 handoff: views $(LAYOUT_OUT)/final.gds
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(LAYOUT_OUT)/final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(addprefix $(LAYOUT_OUT)/views/$(DESIGN),.lef .v _*.lib _*.spef _*.sdc) $(HANDOFF)/
-	$(PYTHON) flow/handoff_manifest.py $(HANDOFF) --expect 11 --spares $(LAYOUT_OUT)/final.def --settings flow/settings.tcl \
+	cp $(addprefix $(LAYOUT_OUT)/views/$(DESIGN),.lef .v _*.lib _*.spef) $(addprefix $(LAYOUT_OUT)/views/,$(HANDOFF_SDC)) \
+	  $(HANDOFF)/
+	$(PYTHON) flow/handoff_manifest.py $(HANDOFF) --expect 12 --spares $(LAYOUT_OUT)/final.def --settings flow/settings.tcl \
 	  --commit "$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" > $(HANDOFF)/MANIFEST
 	@cat $(HANDOFF)/MANIFEST
 
@@ -558,35 +565,43 @@ stage-report:
 
 # HAND-OFF CHECKS
 # The views against flat timing of the routed block at each corner, and two abutted instances timed flat on
-# the chains.
-.PHONY: check-views check-views-bad check-stack check-stack-bad
+# the chains, each at both grades. The bad inputs are run at GRADE_PS.
+.PHONY: check-views check-views-bad check-stack check-stack-bad $(addprefix check-views-,$(GRADES)) \
+        $(addprefix check-stack-,$(GRADES))
 VIEWS_CHECK = $(LAYOUT) checks/views_agreement.tcl
 STACK_CHECK = $(LAYOUT) checks/stacked_chains.tcl
 BAD_VIEW = $(LAYOUT_OUT)/views_check/bad/$(DESIGN)_SS.lib
 
-check-views: $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_OUT)/views/$(DESIGN)_$(corner).lib)
-	$(VIEWS_CHECK)
+check-views: $(addprefix check-views-,$(GRADES))
+
+$(addprefix check-views-,$(GRADES)): check-views-%: $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_OUT)/views/$(DESIGN)_$(corner).lib)
+	CLOCK_PERIOD_PS=$* VIEWS_CHECK_DIR=$(LAYOUT_OUT)/views_check/$* $(VIEWS_CHECK)
 
 # A copy of the SS view whose late clock to scan_out[3] is 20 ps slower must fail the check at that port.
 check-views-bad: $(LAYOUT_OUT)/views/$(DESIGN)_SS.lib
 	@mkdir -p $(dir $(BAD_VIEW))
 	$(PYTHON) tests/cases/shift_view_arc.py $< $(BAD_VIEW) 'scan_out[3]' 20
-	@if VIEW_CORNERS=SS VIEW_MODEL_SS=$(BAD_VIEW) VIEWS_CHECK_DIR=$(dir $(BAD_VIEW)) $(VIEWS_CHECK) \
-	    > $(LAYOUT_OUT)/views_bad.txt 2>&1; then \
-	  grep -E '^(CORNER|FIGURE|PASS)' $(LAYOUT_OUT)/views_bad.txt; echo "the views check passed a view shifted by 20 ps"; exit 1; \
+	@if CLOCK_PERIOD_PS=$(GRADE_PS) VIEW_CORNERS=SS VIEW_MODEL_SS=$(BAD_VIEW) VIEWS_CHECK_DIR=$(dir $(BAD_VIEW)) \
+	    $(VIEWS_CHECK) > $(LAYOUT_OUT)/views_bad_$(GRADE_PS).txt 2>&1; then \
+	  grep -E '^(PERIOD|CORNER|FIGURE|PASS)' $(LAYOUT_OUT)/views_bad_$(GRADE_PS).txt; \
+	  echo "the views check passed a view shifted by 20 ps"; exit 1; \
 	else \
-	  grep -E '^(CORNER|FIGURE|FAIL|ERROR)' $(LAYOUT_OUT)/views_bad.txt; \
-	  grep -q '^FAIL views_agreement: SS scan_out\[3\] setup' $(LAYOUT_OUT)/views_bad.txt; \
+	  grep -E '^(PERIOD|CORNER|FIGURE|FAIL|ERROR)' $(LAYOUT_OUT)/views_bad_$(GRADE_PS).txt; \
+	  grep -q '^FAIL views_agreement: SS scan_out\[3\] setup' $(LAYOUT_OUT)/views_bad_$(GRADE_PS).txt; \
 	fi
 
-check-stack: $(LAYOUT_OUT)/final.def
-	$(STACK_CHECK)
+check-stack: $(addprefix check-stack-,$(GRADES))
+
+$(addprefix check-stack-,$(GRADES)): check-stack-%: $(LAYOUT_OUT)/final.def
+	CLOCK_PERIOD_PS=$* STACK_DIR=$(LAYOUT_OUT)/stack/$* $(STACK_CHECK)
 
 # The north instance clocked 150 ps after the south one must fail hold on the chain.
+STACK_BAD = $(LAYOUT_OUT)/stack_bad_$(GRADE_PS)
+
 check-stack-bad: $(LAYOUT_OUT)/final.def
-	@if NORTH_CLOCK_DELAY=150 STACK_DIR=$(LAYOUT_OUT)/stack_bad $(STACK_CHECK) > $(LAYOUT_OUT)/stack_bad.txt 2>&1; then \
-	  grep -E '^(CLOCK|FIGURE|PASS)' $(LAYOUT_OUT)/stack_bad.txt; echo "the stack check passed a north clock 150 ps late"; exit 1; \
+	@if CLOCK_PERIOD_PS=$(GRADE_PS) NORTH_CLOCK_DELAY=150 STACK_DIR=$(STACK_BAD) $(STACK_CHECK) > $(STACK_BAD).txt 2>&1; then \
+	  grep -E '^(MODE|CLOCK|FIGURE|PASS)' $(STACK_BAD).txt; echo "the stack check passed a north clock 150 ps late"; exit 1; \
 	else \
-	  grep -E '^(CLOCK|FIGURE|FAIL|ERROR)' $(LAYOUT_OUT)/stack_bad.txt; \
-	  grep -qE '^FAIL stacked_chains: (func|shift) hold' $(LAYOUT_OUT)/stack_bad.txt; \
+	  grep -E '^(MODE|CLOCK|FIGURE|FAIL|ERROR)' $(STACK_BAD).txt; \
+	  grep -qE '^FAIL stacked_chains: (func|shift) hold' $(STACK_BAD).txt; \
 	fi

@@ -17,8 +17,10 @@ set netlist [setting STACK_NETLIST $build_dir/final.v]
 set parasitics [setting STACK_SPEF $build_dir/final.spef]
 set work_dir [setting STACK_DIR $build_dir/stack]
 set north_clock_delay [setting NORTH_CLOCK_DELAY 0]    ;# ps
+set period [setting CLOCK_PERIOD_PS ""]                 ;# ps, the speed grade's, read by constraints/func.sdc
 set mode_files {func constraints/func.sdc shift constraints/shift.sdc}
 if {![string is double -strict $north_clock_delay]} { fail_to_run "delay '$north_clock_delay' is not a number" }
+if {![string is double -strict $period]} { fail_to_run "CLOCK_PERIOD_PS gives no clock period" }
 foreach file [list $netlist $parasitics {*}[dict values $mode_files]] {
   if {![file readable $file]} { fail_to_run "cannot read $file" }
 }
@@ -229,5 +231,5 @@ if {[llength $failures]} { exit 1 }
 set figures [lmap mode [dict keys $mode_files] {
   format "%s setup %s, hold %s ps" $mode [dict get $summary $mode setup] [dict get $summary $mode hold]
 }]
-puts "PASS stacked_chains: [llength $chain_nets] abutment nets met, [join $figures {; }]"
+puts "PASS stacked_chains: [llength $chain_nets] abutment nets met at a functional period of $period ps, [join $figures {; }]"
 exit 0

@@ -18,9 +18,11 @@ set netlist [setting VIEWS_NETLIST $build_dir/final.v]
 set parasitics [setting VIEWS_SPEF $build_dir/final.spef]
 set work_dir [setting VIEWS_CHECK_DIR $build_dir/views_check]
 set limit [setting VIEWS_LIMIT 10]
+set period [setting CLOCK_PERIOD_PS ""]    ;# ps, the speed grade's, read by constraints/views.sdc
 set output_load 4
 set quiet_ports {clk scan_en}       ;# the clock, and the scan enable held at 0
 if {![string is double -strict $limit]} { fail_to_run "limit '$limit' is not a number" }
+if {![string is double -strict $period]} { fail_to_run "CLOCK_PERIOD_PS gives no clock period" }
 foreach file [list $netlist $parasitics constraints/views.sdc] {
   if {![file readable $file]} { fail_to_run "cannot read $file" }
 }
@@ -131,6 +133,7 @@ if {[info exists ::env(VIEW_SESSION_CORNER)]} {
 }
 
 # CORNER SESSIONS
+puts "PERIOD clk $period ps"
 set results {}
 foreach corner $corners {
   set slack_file $work_dir/slacks_$corner.txt
@@ -205,5 +208,5 @@ foreach corner $corners {
 foreach failure [lrange $failures 0 19] { puts "FAIL views_agreement: $failure" }
 if {[llength $failures] > 20} { puts "FAIL views_agreement: [expr {[llength $failures] - 20}] more" }
 if {[llength $failures]} { exit 1 }
-puts "PASS views_agreement: [join $corners {, }] within $limit ps of flat timing at [llength $port_names] ports"
+puts "PASS views_agreement: [join $corners {, }] within $limit ps of flat timing at [llength $port_names] ports, clock period $period ps"
 exit 0

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Write the manifest of the hand-off folder: each file with its corner or mode, size and SHA-256, and the spare
-cells by cell and region."""
+"""Write the manifest of the hand-off folder: each file with its corner or mode (the functional mode by its
+period), size and SHA-256, and the spare cells by cell and region."""
 import argparse
 import hashlib
 import pathlib
@@ -20,8 +20,10 @@ KINDS = {
 
 
 def corner_or_mode(name):
-    match = re.search(r"_(SS|TT|FF|func|shift)\.[a-z]+$", name)
-    return match.group(1) if match else "all"
+    match = re.search(r"_(SS|TT|FF|shift|func_(\d+))\.[a-z]+$", name)
+    if not match:
+        return "all"
+    return f"func at {match.group(2)} ps" if match.group(2) else match.group(1)
 
 
 def sha256(path):
