@@ -294,9 +294,12 @@ check-floorplan-spare-bad: $(OUT)/place.odb
 	  grep -E '^(FAIL|ERROR)' $(OUT)/place_spare_renamed.txt; grep -q '^FAIL scan_chains: .*extra_flop' $(OUT)/place_spare_renamed.txt; \
 	fi
 
-# Constraints and taps before routing, on the placed DEF
-early: $(OUT)/place.odb
-	$(SIGNOFF) signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --early $(OUT)/place.def
+# Constraints and taps before routing, on the placed DEF, under each grade's configuration
+.PHONY: $(addprefix early-,$(GRADES))
+early: $(addprefix early-,$(GRADES))
+
+$(addprefix early-,$(GRADES)): early-%: $(OUT)/place.odb
+	$(SIGNOFF) signoff/$(CONFIG_$*).toml -j $(SIGNOFF_JOBS) --early $(OUT)/place.def
 
 clean:
 	rm -rf $(OUT)
@@ -484,7 +487,7 @@ power-breakdown-bad:
 
 # TESTS
 # Each test folder keeps its objects under the build folder.
-.PHONY: stage-report ci signoff signoff-layout test-model test-lane test-seq test-smoke test-chain test-reset-x test-scan signoff-function check-vt check-vt-bad vt-census
+.PHONY: stage-report ci signoff signoff-layout signoff-lock test-model test-lane test-seq test-smoke test-chain test-reset-x test-scan signoff-function check-vt check-vt-bad vt-census
 TEST_BUILD := $(abspath $(BUILD))/tests
 
 test-model:
@@ -513,12 +516,24 @@ test-scan: $(LAYOUT_OUT)/final.def
 signoff-function:
 	$(SIGNOFF) signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-# Legality, supplies, routing and slack of the routed design. A miss that signoff/pending lists leaves the run
-# open, and any other miss fails it. The constraints are judged by the early run on the placed design, since the
-# whole run's constraint audit takes about 40 minutes here.
+# The locked files and limits of each grade's configuration
+signoff-lock:
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  echo "$(SIGNOFF) signoff/$$config.toml --only lock --out $(BUILD)/signoff/lock_$$config"; \
+	  $(SIGNOFF) signoff/$$config.toml --only lock --out $(BUILD)/signoff/lock_$$config || exit 1; \
+	done
+
+# Legality, supplies, routing and slack of the routed design, under each grade's configuration in turn, so
+# that two runs never share the machine. A miss that signoff/pending lists leaves a run open, and any other miss
+# fails it. The constraints are judged by the early runs on the placed design, since the whole run's constraint
+# audit takes about 40 minutes here.
 signoff-layout: $(OUT)/final.gds
-	$(SIGNOFF) signoff/$(DESIGN).toml -j $(LAYOUT_SIGNOFF_JOBS) --only macros,placement,grid,routing,slack \
-	  --out $(BUILD)/signoff/layout
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  echo "$(SIGNOFF) signoff/$$config.toml -j $(LAYOUT_SIGNOFF_JOBS) --only macros,placement,grid,routing,slack" \
+	    "--out $(BUILD)/signoff/layout_$$config"; \
+	  $(SIGNOFF) signoff/$$config.toml -j $(LAYOUT_SIGNOFF_JOBS) --only macros,placement,grid,routing,slack \
+	    --out $(BUILD)/signoff/layout_$$config || status=1; \
+	done; exit $$status
 
 check-vt: $(LAYOUT_OUT)/final.def
 	$(PYTHON) checks/vt_share.py $(LAYOUT_OUT)/final.def
@@ -537,12 +552,13 @@ check-vt-bad:
 	fi
 
 # The steps that every landing must pass. The flow comes first, since it is the longest chain, and the other
-# steps run beside it under make -j.
-ci: gds early check-floorplan check-floorplan-bad check-floorplan-spare-bad signoff-function test-model test-seq \
-    test-lane test-smoke test-chain test-reset-x signoff-layout equivalence
+# steps run beside it under make -j. The layout is built once, at LAYOUT_PERIOD_PS, and judged at both grades.
+ci: gds early check-floorplan check-floorplan-bad check-floorplan-spare-bad signoff-lock signoff-function test-model \
+    test-seq test-lane test-smoke test-chain test-reset-x signoff-layout equivalence
 
-# Every result from the RTL to GDS, the project's own checks on the layout, and the whole sign-off run.
-# SIGNOFF_FLAGS=--release applies the release bars.
+# Every result from the RTL to GDS, the project's own checks on the layout, and the whole sign-off run of each
+# grade's configuration, one after the other, each with its own folder and log. SIGNOFF_FLAGS applies to both:
+# --release applies the release bars, and --record writes each configuration's rows of runs/signoff.csv.
 .PHONY: signoff-run
 signoff: gds views handoff check-views check-views-bad check-stack check-stack-bad check-floorplan check-floorplan-bad \
     check-floorplan-spare-bad check-vt check-vt-bad test-scan test-reset-x test-chain check-clock check-clock-bad \
@@ -551,8 +567,13 @@ signoff: gds views handoff check-views check-views-bad check-stack check-stack-b
 
 signoff-run:
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) \
-	  > $(BUILD)/signoff/$(DESIGN).log 2>&1; status=$$?; tail -4 $(BUILD)/signoff/$(DESIGN).log; exit $$status
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  echo "$(SIGNOFF) signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config" \
+	    "> $(BUILD)/signoff/$$config.log"; \
+	  $(SIGNOFF) signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config \
+	    > $(BUILD)/signoff/$$config.log 2>&1 || status=1; \
+	  tail -4 $(BUILD)/signoff/$$config.log; \
+	done; exit $$status
 
 # Hold buffers of the routed database by the endpoints they serve and the stage that added them
 .PHONY: hold-census

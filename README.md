@@ -61,8 +61,9 @@ The 1.2 line was tried from a clean worktree as far as its ECO layout and
 passed (run r22).
 
 `make handoff` writes the hand-off views (GDS, LEF abstract, Liberty at SS,
-TT and FF, netlist, SPEF and SDC of both modes) with a manifest, which
-also counts the spare cells, into build/handoff/. The models agree with
+TT and FF, netlist, SPEF, the functional SDC of each speed grade and the
+shift SDC) with a manifest, which also counts the spare cells, into
+build/handoff/. The models agree with
 flat timing of the routed block within 10 ps at every port and corner, and
 two abutted instances meet timing on the chains (run r28).
 
@@ -108,12 +109,14 @@ which the project needs as its sign-off. `make synth`, `make floorplan`,
 build/, and a stage is redone only when the content of its inputs changes.
 
 The test command is `make ci`, which .ci/run calls as `make -j4 ci`. It runs
-the flow at full size to GDS, `signoff run --early` on the placed DEF, the
-floorplan and scan check with its two bad inputs, `signoff run --only
+the flow at full size to GDS, `signoff run --early` on the placed DEF and
+`signoff run --only lock` under both configurations, the floorplan and scan
+check with its two bad inputs, `signoff run --only
 lock,design,bench,coverage,mutants`, the model and unit tests, the smoke,
 chain and four-state reset simulations, `signoff run --only
-macros,placement,grid,routing,slack` on the routed design and the
-equivalence check of the routed netlist against the RTL, side by side. The
+macros,placement,grid,routing,slack` on the routed design under each
+configuration in turn and the equivalence check of the routed netlist
+against the RTL, side by side. The
 layout stages fail on any router violation, the ECO stage on negative
 setup or hold slack at either corner, and the sign-off runs on any miss
 that signoff/pending does not list. A clean clone of the 2.1 tree
@@ -123,8 +126,14 @@ with an empty HOME passed .ci/run in 898 s (15.0 minutes, run r29).
 views and folder, runs the project's own checks (views against flat
 timing, stacked instances, floorplan and scan, threshold share, scan flush,
 reset, clock insertion at each corner, equivalence, each with its bad
-input where it has one) and then one whole `signoff run` of
-`signoff/helike_sc.toml`. SIGNOFF_FLAGS=--release applies the release bars.
+input where it has one) and then the whole `signoff run` of
+`signoff/helike_sc_1250.toml` and of `signoff/helike_sc.toml`, one after
+the other, into build/signoff/helike_sc_1250/ and build/signoff/helike_sc/
+with a log each. It fails if either run fails. SIGNOFF_FLAGS applies to
+both: --release applies the release bars, and --record writes each
+configuration's rows of runs/signoff.csv. The views and stack checks run at
+both grades, and the other own checks and the power targets at the grade
+that GRADE_PS gives (800, the default, or 851 ps).
 
 Power has targets of its own. `make power-breakdown` sums sign-off's power
 table by cell class, unit and threshold; `make power-idle` runs the routed
