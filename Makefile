@@ -523,16 +523,19 @@ signoff-lock:
 	  $(SIGNOFF) signoff/$$config.toml --only lock --out $(BUILD)/signoff/lock_$$config || exit 1; \
 	done
 
-# Legality, supplies, routing and slack of the routed design, under each grade's configuration in turn, so
-# that two runs never share the machine. A miss that signoff/pending lists leaves a run open, and any other miss
-# fails it. The constraints are judged by the early runs on the placed design, since the whole run's constraint
-# audit takes about 40 minutes here.
+# Legality, supplies, routing and slack of the routed design under the first grade's configuration, then slack
+# alone under the other's, one run after the other. Only slack depends on the grade, so the other items, which
+# read the layout alone, are run once. A miss that signoff/pending lists leaves a run open, and any other miss
+# fails it. The constraints are judged by the early runs on the placed design, since the whole run's
+# constraint audit takes about 40 minutes here.
+LAYOUT_ITEMS := macros,placement,grid,routing,slack
+
 signoff-layout: $(OUT)/final.gds
-	@status=0; for config in $(SIGNOFF_CONFIGS); do \
-	  echo "$(SIGNOFF) signoff/$$config.toml -j $(LAYOUT_SIGNOFF_JOBS) --only macros,placement,grid,routing,slack" \
-	    "--out $(BUILD)/signoff/layout_$$config"; \
-	  $(SIGNOFF) signoff/$$config.toml -j $(LAYOUT_SIGNOFF_JOBS) --only macros,placement,grid,routing,slack \
-	    --out $(BUILD)/signoff/layout_$$config || status=1; \
+	@status=0; items=$(LAYOUT_ITEMS); for config in $(SIGNOFF_CONFIGS); do \
+	  echo "$(SIGNOFF) signoff/$$config.toml -j $(LAYOUT_SIGNOFF_JOBS) --only $$items --out $(BUILD)/signoff/layout_$$config"; \
+	  $(SIGNOFF) signoff/$$config.toml -j $(LAYOUT_SIGNOFF_JOBS) --only $$items --out $(BUILD)/signoff/layout_$$config \
+	    || status=1; \
+	  items=slack; \
 	done; exit $$status
 
 check-vt: $(LAYOUT_OUT)/final.def

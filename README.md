@@ -114,8 +114,9 @@ the flow at full size to GDS, `signoff run --early` on the placed DEF and
 check with its two bad inputs, `signoff run --only
 lock,design,bench,coverage,mutants`, the model and unit tests, the smoke,
 chain and four-state reset simulations, `signoff run --only
-macros,placement,grid,routing,slack` on the routed design under each
-configuration in turn and the equivalence check of the routed netlist
+macros,placement,grid,routing,slack` on the routed design under
+`signoff/helike_sc_1250.toml` and then `--only slack` under
+`signoff/helike_sc.toml`, and the equivalence check of the routed netlist
 against the RTL, side by side. The
 layout stages fail on any router violation, the ECO stage on negative
 setup or hold slack at either corner, and the sign-off runs on any miss
