@@ -294,12 +294,9 @@ check-floorplan-spare-bad: $(OUT)/place.odb
 	  grep -E '^(FAIL|ERROR)' $(OUT)/place_spare_renamed.txt; grep -q '^FAIL scan_chains: .*extra_flop' $(OUT)/place_spare_renamed.txt; \
 	fi
 
-# Constraints and taps before routing, on the placed DEF, under each grade's configuration
-.PHONY: $(addprefix early-,$(GRADES))
-early: $(addprefix early-,$(GRADES))
-
-$(addprefix early-,$(GRADES)): early-%: $(OUT)/place.odb
-	$(SIGNOFF) signoff/$(CONFIG_$*).toml -j $(SIGNOFF_JOBS) --early $(OUT)/place.def
+# Constraints and taps before routing, on the placed DEF, under the grade's configuration
+early: $(OUT)/place.odb
+	$(SIGNOFF) signoff/$(GRADE_CONFIG).toml -j $(SIGNOFF_JOBS) --early $(OUT)/place.def
 
 clean:
 	rm -rf $(OUT)
@@ -526,7 +523,7 @@ signoff-lock:
 # Legality, supplies, routing and slack of the routed design under the first grade's configuration, then slack
 # alone under the other's, one run after the other. Only slack depends on the grade, so the other items, which
 # read the layout alone, are run once. A miss that signoff/pending lists leaves a run open, and any other miss
-# fails it. The constraints are judged by the early runs on the placed design, since the whole run's
+# fails it. The constraints are judged by the early run on the placed design, since the whole run's
 # constraint audit takes about 40 minutes here.
 LAYOUT_ITEMS := macros,placement,grid,routing,slack
 

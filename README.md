@@ -109,9 +109,9 @@ which the project needs as its sign-off. `make synth`, `make floorplan`,
 build/, and a stage is redone only when the content of its inputs changes.
 
 The test command is `make ci`, which .ci/run calls as `make -j4 ci`. It runs
-the flow at full size to GDS, `signoff run --early` on the placed DEF and
-`signoff run --only lock` under both configurations, the floorplan and scan
-check with its two bad inputs, `signoff run --only
+the flow at full size to GDS, `signoff run --early` on the placed DEF
+under `signoff/helike_sc_1250.toml`, `signoff run --only lock` under both
+configurations, the floorplan and scan check with its two bad inputs, `signoff run --only
 lock,design,bench,coverage,mutants`, the model and unit tests, the smoke,
 chain and four-state reset simulations, `signoff run --only
 macros,placement,grid,routing,slack` on the routed design under
