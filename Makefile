@@ -142,14 +142,39 @@ $(OUT)/final.gds: $(OUT)/final.def flow/gds.py
 
 # HAND-OFF VIEWS
 # Each corner's Liberty view is written in a session of its own; the SS session also writes the LEF abstract,
-# the netlist, the parasitics and the constraints.
+# the netlist, the parasitics and the constraints, the functional ones once for each speed grade. The Liberty
+# views are written at the layout's period and serve both grades, since their one figure taken from slack, the
+# block's minimum period, is the same at either to within rounding.
 .PHONY: views
 VIEW_CORNERS := SS TT FF
 views: $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_OUT)/views/$(DESIGN)_$(corner).lib)
 
-$(LAYOUT_OUT)/views/$(DESIGN)_%.lib: $(LAYOUT_OUT)/final.def flow/views.tcl constraints/views.sdc
+$(LAYOUT_OUT)/views/$(DESIGN)_%.lib: $(LAYOUT_OUT)/final.def flow/views.tcl constraints/views.sdc constraints/func.sdc \
+    constraints/shift.sdc
 	@echo "views $* > $(LAYOUT_OUT)/views_$*.log"
-	@env VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(LAYOUT_OUT)/views_$*.log 2>&1 || { tail -20 $(LAYOUT_OUT)/views_$*.log; exit 1; }
+	@env VIEW_CORNER=$* VIEW_GRADES="$(GRADES)" $(LAYOUT) flow/views.tcl > $(LAYOUT_OUT)/views_$*.log 2>&1 \
+	  || { tail -20 $(LAYOUT_OUT)/views_$*.log; exit 1; }
+
+# SPEED GRADE OF THE CHECKS
+# The one layout is signed off at both grades. The checks below judge it at the grade that GRADE_PS gives (its
+# period at SS in ps), with that grade's sign-off configuration, design description and limits, and the views,
+# stack and sign-off targets take every grade in turn.
+GRADES := 800 851
+GRADE_PS ?= 800
+CONFIG_800 := $(DESIGN)_1250
+CONFIG_851 := $(DESIGN)
+ifneq ($(words $(filter $(GRADES),$(GRADE_PS))) $(words $(GRADE_PS)),1 1)
+$(error GRADE_PS is '$(GRADE_PS)': give 800 for 1.25 GHz or 851 for 1.175 GHz)
+endif
+GRADE_CONFIG := $(CONFIG_$(GRADE_PS))
+GRADE_FILES := $(shell $(PYTHON) flow/grade.py signoff/$(GRADE_CONFIG).toml $(GRADE_PS))
+ifneq ($(words $(GRADE_FILES)),2)
+$(error the files of signoff/$(GRADE_CONFIG).toml do not give the $(GRADE_PS) ps grade)
+endif
+GRADE_DESIGN_JSON := $(word 1,$(GRADE_FILES))
+GRADE_LIMITS := $(word 2,$(GRADE_FILES))
+GRADE_SIGNOFF := $(BUILD)/signoff/$(GRADE_CONFIG)
+SIGNOFF_CONFIGS := $(foreach grade,$(GRADES),$(CONFIG_$(grade)))
 
 # TABLES FOR THE INTEGRATION NOTES
 # The pin table comes from the abstract, the chain table from the scan order and the spare table from the DEF
@@ -161,20 +186,24 @@ doc-tables: $(OUT)/views/$(DESIGN)_SS.lib
 	$(PYTHON) flow/spare_table.py $(OUT)/final.def --settings flow/settings.tcl --rst doc/spares.rst
 
 # HAND-OFF FOLDER
-# The routed GDS and every view (one LEF, three Liberty, the netlist, three SPEF and two SDC), with a manifest
-# of their sizes and sums. The commit is marked when the checkout holds changes that are not committed.
+# The routed GDS and every view (one LEF, three Liberty, the netlist, three SPEF, and the SDC of the functional
+# mode at each grade and of shift), with a manifest of their sizes and sums. The commit is marked when the
+# checkout holds changes that are not committed.
 .PHONY: handoff
 HANDOFF ?= $(BUILD)/handoff
+HANDOFF_SDC = $(foreach grade,$(GRADES),$(DESIGN)_func_$(grade).sdc) $(DESIGN)_shift.sdc
 handoff: views $(LAYOUT_OUT)/final.gds
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(LAYOUT_OUT)/final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(addprefix $(LAYOUT_OUT)/views/$(DESIGN),.lef .v _*.lib _*.spef _*.sdc) $(HANDOFF)/
-	$(PYTHON) flow/handoff_manifest.py $(HANDOFF) --expect 11 --spares $(LAYOUT_OUT)/final.def --settings flow/settings.tcl \
+	cp $(addprefix $(LAYOUT_OUT)/views/$(DESIGN),.lef .v _*.lib _*.spef) $(addprefix $(LAYOUT_OUT)/views/,$(HANDOFF_SDC)) \
+	  $(HANDOFF)/
+	$(PYTHON) flow/handoff_manifest.py $(HANDOFF) --expect 12 --spares $(LAYOUT_OUT)/final.def --settings flow/settings.tcl \
 	  --commit "$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" > $(HANDOFF)/MANIFEST
 	@cat $(HANDOFF)/MANIFEST
 
 # CLOCK INSERTION AND SKEW
-CLOCK_CHECK = $(LAYOUT) checks/clock_insertion.tcl
+# The limits are absolute and the arrivals do not depend on the period, which the SDC still needs.
+CLOCK_CHECK = env CLOCK_PERIOD_PS=$(GRADE_PS) $(LAYOUT) checks/clock_insertion.tcl
 
 check-clock: $(LAYOUT_OUT)/final.def
 	CLOCK_DATABASE=$(LAYOUT_OUT)/final.odb $(CLOCK_CHECK)
@@ -272,9 +301,9 @@ check-floorplan-spare-bad: $(OUT)/place.odb
 	  grep -E '^(FAIL|ERROR)' $(OUT)/place_spare_renamed.txt; grep -q '^FAIL scan_chains: .*extra_flop' $(OUT)/place_spare_renamed.txt; \
 	fi
 
-# Constraints and taps before routing, on the placed DEF
+# Constraints and taps before routing, on the placed DEF, under the grade's configuration
 early: $(OUT)/place.odb
-	$(SIGNOFF) signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --early $(OUT)/place.def
+	$(SIGNOFF) signoff/$(GRADE_CONFIG).toml -j $(SIGNOFF_JOBS) --early $(OUT)/place.def
 
 clean:
 	rm -rf $(OUT)
@@ -285,18 +314,20 @@ FORCE:
 # Power tables of a routed database folder, the build's own unless POWER_DB names another: the standard-cell
 # leakage at SS, and the whole block at TT over an idle window of a run of its routed netlist. Each table is
 # broken down by cell class, unit and threshold voltage with the netlist of the same folder, and
-# power-breakdown does the same for the table of a sign-off run.
+# power-breakdown does the same for the table of a sign-off run. Each run clocks the block at the grade's period,
+# which the power run takes from the SDC, and the breakdown takes the grade's macro estimates. Each grade has
+# output folders of its own.
 .PHONY: power-breakdown power-leakage-ss power-idle power-idle-bad power-breakdown-bad power-workload power-workload-bad \
         power-signoff-activity
 POWER_DB ?= $(OUT)
 POWER_SPEF_DIR ?= $(HANDOFF)
-POWER_REPORT ?= $(BUILD)/signoff/$(DESIGN)/power/instances.tsv
-POWER_OUT = $(BUILD)/power
-IDLE_BUILD = $(abspath $(BUILD))/tests/idle
-POWER_RUN = $(LAYOUT) flow/power.tcl
+POWER_REPORT ?= $(GRADE_SIGNOFF)/power/instances.tsv
+POWER_OUT = $(BUILD)/power/$(GRADE_PS)
+IDLE_BUILD = $(abspath $(BUILD))/tests/idle/$(GRADE_PS)
+POWER_RUN = env CLOCK_PERIOD_PS=$(GRADE_PS) $(LAYOUT) flow/power.tcl
 POWER_NETLIST = $(POWER_DB)/final.v
 POWER_BREAKDOWN = $(PYTHON) flow/power_breakdown.py --netlist $(POWER_NETLIST) --lef $(LEF_FILES) \
-                  --limits signoff/$(DESIGN).limits.toml
+                  --limits $(GRADE_LIMITS)
 
 define power_summary
 	$(POWER_BREAKDOWN) $(1) > $(2); status=$$?; cat $(2); exit $$status
@@ -324,7 +355,7 @@ IDLE_POWER = env POWER_DATABASE=$(POWER_DB) POWER_CORNER=TT POWER_SPEF=$(POWER_S
 power-idle:
 	@mkdir -p $(POWER_OUT)
 	$(MAKE) -C tests/idle $(if $(filter random,$(IDLE_START)),random,all) BUILD=$(IDLE_BUILD) \
-	  DATABASE=$(abspath $(POWER_DB)) THREADS=$(THREADS)
+	  DATABASE=$(abspath $(POWER_DB)) DESIGN_JSON=$(abspath $(GRADE_DESIGN_JSON)) THREADS=$(THREADS)
 	@echo "power run > $(POWER_OUT)/$(IDLE_NAME).log"
 	@$(IDLE_POWER) POWER_SCOPE=idle_tb/dut POWER_TABLE=$(POWER_OUT)/$(IDLE_NAME).tsv $(POWER_RUN) \
 	  > $(POWER_OUT)/$(IDLE_NAME).log 2>&1; \
@@ -333,15 +364,27 @@ power-idle:
 	@$(call power_summary,$(POWER_OUT)/$(IDLE_NAME).tsv,$(POWER_OUT)/$(IDLE_NAME).txt)
 
 # A group sent inside the window must fail the idle run, and the run's activity read one scope too high, where
-# no name matches an instance, must fail the annotation check.
+# no name matches an instance, must fail the annotation check. So must the run read against the other grade's
+# period, since its clock then toggles other than twice a period.
+OTHER_GRADE_PS = $(filter-out $(GRADE_PS),$(GRADES))
+
 power-idle-bad:
 	@mkdir -p $(POWER_OUT)
-	$(MAKE) -C tests/idle all bad BUILD=$(IDLE_BUILD) DATABASE=$(abspath $(POWER_DB)) THREADS=$(THREADS)
+	$(MAKE) -C tests/idle all bad BUILD=$(IDLE_BUILD) DATABASE=$(abspath $(POWER_DB)) \
+	  DESIGN_JSON=$(abspath $(GRADE_DESIGN_JSON)) THREADS=$(THREADS)
 	@if $(IDLE_POWER) POWER_SCOPE=idle_tb POWER_TABLE=$(POWER_OUT)/idle_bad_scope.tsv $(POWER_RUN) \
 	    > $(POWER_OUT)/idle_bad_scope.log 2>&1; then \
 	  grep -E '^(FIGURE|PASS)' $(POWER_OUT)/idle_bad_scope.log; echo "the annotation check passed a wrong scope"; exit 1; \
 	else \
 	  grep -E '^(FIGURE|FAIL)' $(POWER_OUT)/idle_bad_scope.log; grep -q '^FAIL power annotation' $(POWER_OUT)/idle_bad_scope.log; \
+	fi
+	@if $(IDLE_POWER) POWER_SCOPE=idle_tb/dut POWER_TABLE=$(POWER_OUT)/idle_bad_period.tsv \
+	    env CLOCK_PERIOD_PS=$(OTHER_GRADE_PS) $(LAYOUT) flow/power.tcl > $(POWER_OUT)/idle_bad_period.log 2>&1; then \
+	  grep -E '^(ACTIVITY|FIGURE|PASS)' $(POWER_OUT)/idle_bad_period.log; \
+	  echo "the annotation check passed a run at the other grade's period"; exit 1; \
+	else \
+	  grep -E '^(ACTIVITY|FIGURE clock|FAIL)' $(POWER_OUT)/idle_bad_period.log; \
+	  grep -q '^FAIL power annotation: the fastest register clock pin toggles' $(POWER_OUT)/idle_bad_period.log; \
 	fi
 
 # The locked bench's workload test on the netlist of one stage's database (POWER_STAGE: place, cts, global_route,
@@ -353,11 +396,12 @@ POWER_WINDOW ?= steady
 WORKLOAD_START ?= unknown
 WORKLOAD_NAME = workload_$(POWER_STAGE)$(if $(filter whole,$(POWER_WINDOW)),_whole)$(if $(filter random,$(WORKLOAD_START)),_random)
 POWER_NAME = $(WORKLOAD_NAME)$(if $(filter command line,$(origin WORKLOAD_SPEF)),_given_spef)
-WORKLOAD_BUILD = $(abspath $(BUILD))/tests/workload/$(WORKLOAD_NAME)
+WORKLOAD_BUILD = $(abspath $(BUILD))/tests/workload/$(GRADE_PS)/$(WORKLOAD_NAME)
 WORKLOAD_NETLIST = $(if $(filter final,$(POWER_STAGE)),$(abspath $(POWER_DB))/final.v,$(WORKLOAD_BUILD)/netlist.v)
 WORKLOAD_SPEF ?= $(if $(filter final,$(POWER_STAGE)),$(POWER_SPEF_DIR)/$(DESIGN)_TT.spef,$(POWER_DB)/$(POWER_STAGE).spef)
 WORKLOAD_TEST = $(MAKE) -C tests/workload BUILD=$(WORKLOAD_BUILD) DATABASE=$(abspath $(POWER_DB)) STAGE=$(POWER_STAGE) \
-                NETLIST=$(WORKLOAD_NETLIST) WINDOW=$(POWER_WINDOW) START=$(WORKLOAD_START) THREADS=$(THREADS)
+                NETLIST=$(WORKLOAD_NETLIST) WINDOW=$(POWER_WINDOW) START=$(WORKLOAD_START) THREADS=$(THREADS) \
+                DESIGN_JSON=$(abspath $(GRADE_DESIGN_JSON))
 WORKLOAD_POWER = env POWER_DATABASE=$(POWER_DB) POWER_STAGE=$(POWER_STAGE) POWER_CORNER=TT POWER_SPEF=$(WORKLOAD_SPEF) \
                  POWER_SAIF=$(WORKLOAD_BUILD)/activity.saif
 
@@ -389,7 +433,7 @@ power-workload-bad:
 	fi
 
 # The power run on the activity and parasitics of a sign-off run (POWER_SIGNOFF), to compare with its own table
-POWER_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)
+POWER_SIGNOFF ?= $(GRADE_SIGNOFF)
 POWER_SIGNOFF_SPEF ?= $(POWER_SIGNOFF)/parasitics/TT.spef
 SIGNOFF_ACTIVITY_NAME = signoff_activity$(if $(filter $(POWER_SIGNOFF)/%,$(POWER_SIGNOFF_SPEF)),,_own_spef)
 
@@ -476,12 +520,21 @@ test-scan: $(LAYOUT_OUT)/final.def
 signoff-function:
 	$(SIGNOFF) signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-# Legality, supplies, routing and slack of the routed design. A miss that signoff/pending lists leaves the run
-# open, and any other miss fails it. The constraints are judged by the early run on the placed design, since the
-# whole run's constraint audit takes about 40 minutes here.
+# Legality, supplies, routing and slack of the routed design under the first grade's configuration, then slack
+# alone under the other's, one run after the other, each with the lock check of its own locked files. Only slack
+# depends on the grade, so the other items, which read the layout alone, are run once. The lock check rides in
+# these runs because alone, in a checkout with no lock beside it, it judges nothing and the run fails. A miss that
+# signoff/pending lists leaves a run open, and any other miss fails it. The constraints are judged by the early
+# run on the placed design, since the whole run's constraint audit takes about 40 minutes here.
+LAYOUT_ITEMS := lock,macros,placement,grid,routing,slack
+
 signoff-layout: $(OUT)/final.gds
-	$(SIGNOFF) signoff/$(DESIGN).toml -j $(LAYOUT_SIGNOFF_JOBS) --only macros,placement,grid,routing,slack \
-	  --out $(BUILD)/signoff/layout
+	@status=0; items=$(LAYOUT_ITEMS); for config in $(SIGNOFF_CONFIGS); do \
+	  echo "$(SIGNOFF) signoff/$$config.toml -j $(LAYOUT_SIGNOFF_JOBS) --only $$items --out $(BUILD)/signoff/layout_$$config"; \
+	  $(SIGNOFF) signoff/$$config.toml -j $(LAYOUT_SIGNOFF_JOBS) --only $$items --out $(BUILD)/signoff/layout_$$config \
+	    || status=1; \
+	  items=lock,slack; \
+	done; exit $$status
 
 check-vt: $(LAYOUT_OUT)/final.def
 	$(PYTHON) checks/vt_share.py $(LAYOUT_OUT)/final.def
@@ -500,12 +553,13 @@ check-vt-bad:
 	fi
 
 # The steps that every landing must pass. The flow comes first, since it is the longest chain, and the other
-# steps run beside it under make -j.
-ci: gds early check-floorplan check-floorplan-bad check-floorplan-spare-bad signoff-function test-model test-seq \
-    test-lane test-smoke test-chain test-reset-x signoff-layout equivalence rtl-equivalence rtl-equivalence-bad
+# steps run beside it under make -j. The layout is built once, at LAYOUT_PERIOD_PS, and judged at both grades.
+ci: gds early check-floorplan check-floorplan-bad check-floorplan-spare-bad signoff-function test-model \
+    test-seq test-lane test-smoke test-chain test-reset-x signoff-layout equivalence rtl-equivalence rtl-equivalence-bad
 
-# Every result from the RTL to GDS, the project's own checks on the layout, and the whole sign-off run.
-# SIGNOFF_FLAGS=--release applies the release bars.
+# Every result from the RTL to GDS, the project's own checks on the layout, and the whole sign-off run of each
+# grade's configuration, one after the other, each with its own folder and log. SIGNOFF_FLAGS applies to both:
+# --release applies the release bars, and --record writes each configuration's rows of runs/signoff.csv.
 .PHONY: signoff-run
 signoff: gds views handoff check-views check-views-bad check-stack check-stack-bad check-floorplan check-floorplan-bad \
     check-floorplan-spare-bad check-vt check-vt-bad test-scan test-reset-x test-chain check-clock check-clock-bad \
@@ -514,8 +568,13 @@ signoff: gds views handoff check-views check-views-bad check-stack check-stack-b
 
 signoff-run:
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) \
-	  > $(BUILD)/signoff/$(DESIGN).log 2>&1; status=$$?; tail -4 $(BUILD)/signoff/$(DESIGN).log; exit $$status
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  echo "$(SIGNOFF) signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config" \
+	    "> $(BUILD)/signoff/$$config.log"; \
+	  $(SIGNOFF) signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config \
+	    > $(BUILD)/signoff/$$config.log 2>&1 || status=1; \
+	  tail -4 $(BUILD)/signoff/$$config.log; \
+	done; exit $$status
 
 # Hold buffers of the routed database by the endpoints they serve and the stage that added them
 .PHONY: hold-census
@@ -536,35 +595,43 @@ macro-paths: $(OUT)/final.def
 
 # HAND-OFF CHECKS
 # The views against flat timing of the routed block at each corner, and two abutted instances timed flat on
-# the chains.
-.PHONY: check-views check-views-bad check-stack check-stack-bad
+# the chains, each at both grades. The bad inputs are run at GRADE_PS.
+.PHONY: check-views check-views-bad check-stack check-stack-bad $(addprefix check-views-,$(GRADES)) \
+        $(addprefix check-stack-,$(GRADES))
 VIEWS_CHECK = $(LAYOUT) checks/views_agreement.tcl
 STACK_CHECK = $(LAYOUT) checks/stacked_chains.tcl
 BAD_VIEW = $(LAYOUT_OUT)/views_check/bad/$(DESIGN)_SS.lib
 
-check-views: $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_OUT)/views/$(DESIGN)_$(corner).lib)
-	$(VIEWS_CHECK)
+check-views: $(addprefix check-views-,$(GRADES))
+
+$(addprefix check-views-,$(GRADES)): check-views-%: $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_OUT)/views/$(DESIGN)_$(corner).lib)
+	CLOCK_PERIOD_PS=$* VIEWS_CHECK_DIR=$(LAYOUT_OUT)/views_check/$* $(VIEWS_CHECK)
 
 # A copy of the SS view whose late clock to scan_out[3] is 20 ps slower must fail the check at that port.
 check-views-bad: $(LAYOUT_OUT)/views/$(DESIGN)_SS.lib
 	@mkdir -p $(dir $(BAD_VIEW))
 	$(PYTHON) tests/cases/shift_view_arc.py $< $(BAD_VIEW) 'scan_out[3]' 20
-	@if VIEW_CORNERS=SS VIEW_MODEL_SS=$(BAD_VIEW) VIEWS_CHECK_DIR=$(dir $(BAD_VIEW)) $(VIEWS_CHECK) \
-	    > $(LAYOUT_OUT)/views_bad.txt 2>&1; then \
-	  grep -E '^(CORNER|FIGURE|PASS)' $(LAYOUT_OUT)/views_bad.txt; echo "the views check passed a view shifted by 20 ps"; exit 1; \
+	@if CLOCK_PERIOD_PS=$(GRADE_PS) VIEW_CORNERS=SS VIEW_MODEL_SS=$(BAD_VIEW) VIEWS_CHECK_DIR=$(dir $(BAD_VIEW)) \
+	    $(VIEWS_CHECK) > $(LAYOUT_OUT)/views_bad_$(GRADE_PS).txt 2>&1; then \
+	  grep -E '^(PERIOD|CORNER|FIGURE|PASS)' $(LAYOUT_OUT)/views_bad_$(GRADE_PS).txt; \
+	  echo "the views check passed a view shifted by 20 ps"; exit 1; \
 	else \
-	  grep -E '^(CORNER|FIGURE|FAIL|ERROR)' $(LAYOUT_OUT)/views_bad.txt; \
-	  grep -q '^FAIL views_agreement: SS scan_out\[3\] setup' $(LAYOUT_OUT)/views_bad.txt; \
+	  grep -E '^(PERIOD|CORNER|FIGURE|FAIL|ERROR)' $(LAYOUT_OUT)/views_bad_$(GRADE_PS).txt; \
+	  grep -q '^FAIL views_agreement: SS scan_out\[3\] setup' $(LAYOUT_OUT)/views_bad_$(GRADE_PS).txt; \
 	fi
 
-check-stack: $(LAYOUT_OUT)/final.def
-	$(STACK_CHECK)
+check-stack: $(addprefix check-stack-,$(GRADES))
+
+$(addprefix check-stack-,$(GRADES)): check-stack-%: $(LAYOUT_OUT)/final.def
+	CLOCK_PERIOD_PS=$* STACK_DIR=$(LAYOUT_OUT)/stack/$* $(STACK_CHECK)
 
 # The north instance clocked 150 ps after the south one must fail hold on the chain.
+STACK_BAD = $(LAYOUT_OUT)/stack_bad_$(GRADE_PS)
+
 check-stack-bad: $(LAYOUT_OUT)/final.def
-	@if NORTH_CLOCK_DELAY=150 STACK_DIR=$(LAYOUT_OUT)/stack_bad $(STACK_CHECK) > $(LAYOUT_OUT)/stack_bad.txt 2>&1; then \
-	  grep -E '^(CLOCK|FIGURE|PASS)' $(LAYOUT_OUT)/stack_bad.txt; echo "the stack check passed a north clock 150 ps late"; exit 1; \
+	@if CLOCK_PERIOD_PS=$(GRADE_PS) NORTH_CLOCK_DELAY=150 STACK_DIR=$(STACK_BAD) $(STACK_CHECK) > $(STACK_BAD).txt 2>&1; then \
+	  grep -E '^(MODE|CLOCK|FIGURE|PASS)' $(STACK_BAD).txt; echo "the stack check passed a north clock 150 ps late"; exit 1; \
 	else \
-	  grep -E '^(CLOCK|FIGURE|FAIL|ERROR)' $(LAYOUT_OUT)/stack_bad.txt; \
-	  grep -qE '^FAIL stacked_chains: (func|shift) hold' $(LAYOUT_OUT)/stack_bad.txt; \
+	  grep -E '^(MODE|CLOCK|FIGURE|FAIL|ERROR)' $(STACK_BAD).txt; \
+	  grep -qE '^FAIL stacked_chains: (func|shift) hold' $(STACK_BAD).txt; \
 	fi
