@@ -7,6 +7,13 @@ instance's chain outputs land on the next instance's chain inputs with no
 wiring at the top. These notes give what the chip needs to place, power,
 clock and time the block. Figures name the run in runs/ that measured them.
 
+The block comes in two speed grades of one layout: 800 ps at SS (1.25 GHz)
+and the specification's 851 ps (1.175 GHz). The GDS, LEF, netlist, SPEF and
+Liberty views are the same for both. The chip team picks the grade by the
+functional SDC it reads for the block (``helike_sc_func_800.sdc`` or
+``helike_sc_func_851.sdc``) and sets its own clock to that period. Port
+budgets are the same absolute times at both grades.
+
 Outline and abutment
 --------------------
 
@@ -52,32 +59,37 @@ VDD and VSS are pins on the M9 straps of the block's mesh, which run north
 to south every 10.8 um across the whole block (the shapes of
 ``helike_sc.lef``). The chip's grid must join every strap. The block's
 static drop, from those pins to the cells and macros, was measured by
-sign-off at the power of the workload run at TT (release 2.1, run r28;
-release 2.0 gave 2.03% and 2.13%, 1.1 2.03% and 1.66%):
+sign-off at the power of the workload run at TT, at each grade's period
+and with each grade's macro estimates (release 3.0, run r33; 2.1 gave
+2.03% and 1.66%, 2.0 2.03% and 2.13%):
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block's drop
+     - block's drop at 851 ps
+     - block's drop at 800 ps
      - limit
-     - left for the chip's grid
+     - left for the chip's grid at 800 ps
    * - VDD
      - 2.03% (14.2 mV)
+     - 2.17% (15.2 mV)
      - 3%
-     - 0.97% (6.8 mV)
+     - 0.83% (5.8 mV)
    * - VSS
-     - 1.66% (11.6 mV)
+     - 1.86% (13.0 mV)
+     - 1.98% (13.8 mV)
      - 3%
-     - 1.34% (9.4 mV)
+     - 1.02% (7.1 mV)
 
 The drops add, so the chip's grid must hold its own drop to the M9 pins
 within the share left. Sign-off took the pins as ideal sources.
 
 The drop assumes, for each macro, the power that its Liberty view gives on
-the workload run plus the specification's estimate for the macro (1.5 mW a
-register file macro, 0.8 mW another), added on top. The worst drop sits at
-the input buffer macros, which draw the most:
+the workload run plus the grade's estimate for the macro (at 851 ps the
+specification's 1.5 mW a register file macro and 0.8 mW another, at 800 ps
+1.6 and 0.86 mW), added on top. The worst drop sits at the input buffer
+macros, which draw the most (at 800 ps):
 
 .. list-table::
    :header-rows: 1
@@ -89,30 +101,28 @@ the input buffer macros, which draw the most:
      - assumed, each
    * - input buffer (fakeregfile_128x64)
      - 4
-     - 6.46 mW
-     - 0.8 mW
-     - 7.26 mW
+     - 6.87 mW
+     - 0.86 mW
+     - 7.73 mW
    * - register file (fakeram_256x128)
      - 8
-     - 3.30 mW
-     - 1.5 mW
-     - 4.80 mW
+     - 3.52 mW
+     - 1.6 mW
+     - 5.12 mW
    * - constants (fakeram7_256x32)
      - 1
-     - 3.29 mW
-     - 0.8 mW
-     - 4.09 mW
+     - 3.49 mW
+     - 0.86 mW
+     - 4.35 mW
 
-In all release 2.1 draws 112.2 mW on that run (run r28): 55.6 mW of macros
-by their Liberty views, 16.0 mW of macro estimates and 40.6 mW of standard
-cells (2.0: 113.9 mW with 42.4 mW of standard cells; 1.1: 111.9 mW with
-40.4; 1.0: 122.4 mW with 50.9). A chip grid planned on the estimates alone
-would take the macros at 16.0 mW, not 71.6 mW. With no pixels and the clock
-running, the standard cells draw 2.61 mW (2.0: 2.95 mW) and the macros'
-views the same as on the workload (``make power-idle``, run r28). The
-workload run of 2.0 and 2.1 is 3% shorter than 1.1's for the same pixels,
-since a state expands in at most 119 cycles, so the same energy reads as
-3% more power (run r25).
+In all release 3.0 draws 119.8 mW at 800 ps on that run (run r33): 59.1
+mW of macros by their Liberty views, 17.1 mW of macro estimates and 43.6 mW
+of standard cells. At 851 ps it draws 112.57 mW, with 41.0 mW of standard
+cells (2.1: 112.2 mW with 40.6 mW). A chip grid planned on the estimates
+alone would take the macros at 17.1 mW, not 76.2 mW. With no pixels and
+the clock running, the standard cells draw 2.66 mW at 800 ps and 2.50 mW at
+851 ps (``make power-idle``, run r33), and the macros' views the same as on
+the workload.
 
 Clock
 -----
@@ -130,29 +140,32 @@ to every flop and to the 17 macro clock pins. The insertion delay from the
      - skew (ps)
      - limit
    * - SS
-     - 282.9
-     - 313.0
-     - 30.1
+     - 276.4
+     - 306.8
+     - 30.5
      - at most 380 ps and 60 ps of skew
    * - TT
-     - 215.5
-     - 242.7
-     - 27.2
+     - 199.5
+     - 231.9
+     - 32.4
      - none
    * - FF
-     - 176.8
-     - 203.3
-     - 26.4
+     - 158.0
+     - 191.8
+     - 33.8
      - none
 
 These are ``make check-clock`` and ``make clock-corners`` on the routed
-database of release 2.1 (run r28). Each macro clock pin has a leaf buffer
-2.7 to 3.8 um from it (the write and read clocks of an input buffer macro
-share theirs), fed from a tap of its own half or one across the spine, and
-the 17 macro pins arrive at 282.9 to 296.5 ps at SS. Release 2.0 gave 268.3
-to 298.8 ps at SS, 202.8 to 227.5 at TT and 165.8 to 189.8 at FF (run r20),
-so a chip balanced to 2.0 sees 2.1's latest arrival 14.2 ps later at SS,
-15.2 ps later at TT and 13.5 ps later at FF. Releases 1.1 and 1.2 gave
+database of release 3.0 (run r33). The tree and its arrivals are the same
+at both grades. Each macro clock pin has a leaf buffer 2.5 to 4.2 um from
+it (the write and read clocks of an input buffer macro share theirs), fed
+through a drive buffer from a tap of its own half or one across the spine,
+and the 17 macro pins arrive at 278.0 to 290.2 ps at SS. Release 2.1 gave
+282.9 to 313.0 ps at SS, 215.5 to 242.7 at TT and 176.8 to 203.3 at FF
+(run r28), so a chip balanced to 2.1 sees 3.0's latest arrival 6.2 ps
+earlier at SS, 10.8 ps earlier at TT and 11.5 ps earlier at FF. Release
+2.0 gave 268.3 to 298.8 ps at SS, 202.8 to 227.5 at TT and 165.8 to 189.8
+at FF (run r20). Releases 1.1 and 1.2 gave
 274.2 to 325.3 ps at SS (51.1 ps of skew), 205.5 to 244.4 ps at TT and
 166.3 to 198.6 ps at FF (runs r14 and r17). The figures include the flops
 behind the 108 clock gates and leave out the 80 spare flops, whose clock
@@ -219,6 +232,17 @@ forwarded like any other, and the unchanged state is expanded again.
 A driver for 1.0 and 1.1 must never send a state packet with an index
 above 3. Indices 2 and 3 are harmless on every release. Release 2.0 has the
 fix in its RTL.
+
+What a driver sees change in release 3.0
+----------------------------------------
+
+Nothing but the speed grade: pins, packets, registers, function, programs
+and the port budgets are those of 2.1, and the locked bench of 2.1 passes
+unchanged at both grades. At 800 ps a workload runs in the same cycles as
+at 851 ps, so it takes 6% less time and the block draws 6.5% more
+power (above). The clock arrives 6 to 12 ps earlier than 2.1's at each
+corner ("Clock"), and the views name another reference pin for the port
+budgets (Views).
 
 What a driver sees change in release 2.1
 ----------------------------------------
@@ -288,7 +312,10 @@ registers, as the top's registers see it:
      -
 
 Inputs are driven by a BUFx4 (RVT) and outputs load 4 fF. In shift mode
-every port has the 300 ps chain budget, against the 10 ns shift clock.
+every port has the 300 ps chain budget, against the 10 ns shift clock. The
+budgets are the same at both grades, so at 800 ps every path from or to a
+port keeps 51 ps less inside the block, and two abutted instances still fit
+a chain's 300 ps out and 300 ps in within 800 ps less the uncertainty.
 
 Spare cells
 -----------
@@ -316,7 +343,8 @@ check-floorplan-spare-bad``).
 
 .. include:: spares.rst
 
-The spares add 1.5% to the cells and little else (release 2.1, run r28):
+The spares add 1.5% to the cells and little else (release 3.0, run r33;
+power at 800 ps):
 
 .. list-table::
    :header-rows: 1
@@ -325,23 +353,23 @@ The spares add 1.5% to the cells and little else (release 2.1, run r28):
      - with spares
      - without spares
    * - logic cells of the routed block
-     - 90,328
-     - 88,968
+     - 91,045
+     - 89,685
    * - placed standard-cell area
-     - 13,445 um2, 68.20% of the die with macro halos
-     - 13,306 um2, 67.89%
+     - 13,425 um2, 68.16% of the die with macro halos
+     - 13,286 um2, 67.85%
    * - SLVT share
-     - 4.5%
-     - 4.6%
+     - 2.7%
+     - 2.8%
    * - standard-cell power on the workload at TT
-     - 40.6259 mW (spares 0.116 uW, all leakage)
-     - 40.6258 mW
+     - 43.6394 mW (spares 0.116 uW, all leakage)
+     - 43.6392 mW
    * - standard-cell power, idle at TT
-     - 2.6126 mW (spares about 0.1 uW, all leakage)
-     - 2.6125 mW
+     - 2.6588 mW (spares about 0.1 uW, all leakage)
+     - 2.6587 mW
    * - standard-cell leakage at SS
-     - 0.5449 mW (spares 1.048 uW)
-     - 0.6497 mW
+     - 0.4653 mW (spares 1.0 uW)
+     - 0.4643 mW
 
 The floorplan check judges its 64% target on the synthesized cells, which
 hold no spares, and gives the placed area both ways. The threshold share
@@ -375,34 +403,44 @@ cells by type and region and checks that the hand-off netlist holds as many.
    * - ``helike_sc_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - extracted parasitics; ASAP7 has one set of extraction rules, so the
        three are the same extraction
-   * - ``helike_sc_func.sdc``, ``helike_sc_shift.sdc``
-     - the block's constraints of each mode with every port budget resolved
+   * - ``helike_sc_func_800.sdc``, ``helike_sc_func_851.sdc``,
+       ``helike_sc_shift.sdc``
+     - the block's constraints of the functional mode at each grade and of
+       the shift mode, with every port budget resolved; the two functional
+       files differ only in the clock's period
 
 The corners are SS (0.63 V, 100 C), TT and FF. The models count no OCV
 derate and no driving cell on ``clk``, so the top applies its own 5% derate
 to the block's arcs as to any cell.
 
-The port budgets of both modes' SDC count from one register clock pin: the
+The Liberty views hold no period, so one set serves both grades: written
+again at 851 ps, the SS and FF views, the LEF and the SDCs came out byte for
+byte the same, and the TT view differed only in its minimum period entry
+(510.74762 against 510.74765 ps).
+
+The port budgets of every mode's SDC count from one register clock pin: the
 one whose arrival at SS lies nearest the mean arrival of all register clock
 pins, ties going to the first full name in sorted order, so the same netlist
 and parasitics always give the same pin. ``make views`` prints it. For
-release 2.1 it is ``g_lane[0].u_lane.c_m1[6]$_DFF_P_/CLK`` in both modes (run
-r28); release 2.0 named ``u_seq.dot_index[24]$_DFFE_PP_/CLK``, and releases
-1.1 and 1.2 other pins.
+release 3.0 it is ``g_lane[2].u_lane.u_fma.product_rows_m2[2][34]$_DFF_P_/CLK``
+in all three SDCs (run r33); release 2.1 named
+``g_lane[0].u_lane.c_m1[6]$_DFF_P_/CLK``, 2.0
+``u_seq.dot_index[24]$_DFFE_PP_/CLK``, and releases 1.1 and 1.2 other pins.
 
 - ``make check-views`` times every boundary path of the routed block flat
   and through each model, with zero port delays and a 4 fF load, and fails
-  when a port's setup or hold slack differs by more than 10 ps. Release
-  2.1: worst difference 0.57 ps at SS, 0.43 at TT and 0.36 at FF, over 641
-  ports (run r28; 2.0: 0.52, 0.39 and 0.35; 1.1 in run r14: 0.56, 0.48 and
-  0.35). Only that slew and
+  when a port's setup or hold slack differs by more than 10 ps, at each
+  grade. Release 3.0: worst difference 0.94 ps at SS, 0.43 at TT and 0.50
+  at FF, over 641 ports, at both grades (run r33; 2.1: 0.57, 0.43 and
+  0.36; 2.0: 0.52, 0.39 and 0.35). Only that slew and
   load point of the tables is compared.
 - ``make check-stack`` builds two instances, south and north, joined only at
   their chain pins, and times the 51 nets between them flat, each instance
   with its own copy of the parasitics, at SS for setup and FF for hold in
-  both modes. Release 2.1: setup +163.3 ps in func mode (+9312.3 ps in
-  shift) at SS and hold +88.1 ps in both modes at FF (run r28; 2.0: +134.9,
-  +9283.9 and +95.4 ps; 1.1 in run r14: +170.3, +9319.3 and +84.5 ps). The resistance of a net across the
+  both modes, at each grade. Release 3.0: setup +86.2 ps in func mode at
+  800 ps and +137.2 ps at 851 ps (+9286.2 ps in shift) at SS, and hold
+  +79.1 ps in both modes at FF (run r33; 2.1 at 851 ps: +163.3, +9312.3
+  and +88.1 ps). The resistance of a net across the
   boundary is not joined to its driver in this analysis, so wire delay on
   those nets is left out (at most 3.2 ps on an output and 0.8 ps on an
   input).

@@ -1,16 +1,180 @@
 Helike-SC releases
 ==================
 
-Release 2.1 is release 2.0 with its standard-cell power brought back under
-2.0's own targets: the same function, pins, outline, spare cells and locked
-limits, a new layout from synthesis on. Release 2.0 is a new base release
-of the hardened Helike-SC block, the eight-lane fragment shader core at
-1.175 GHz in ASAP7: new RTL and a new layout from synthesis on, in the
+Release 3.0 is the 1.25 GHz speed grade of release 2.1: one layout, closed
+at 800 ps at SS, that signs off at 800 ps and at the specification's
+851 ps, with 2.1's function, programs, pins, outline, spare cells and locked
+bench. Release 2.1 is release 2.0 with its standard-cell power brought back
+under 2.0's own targets: the same function, pins, outline, spare cells and
+locked limits, a new layout from synthesis on. Release 2.0 is a new base
+release of the hardened Helike-SC block, the eight-lane fragment shader core
+at 1.175 GHz in ASAP7: new RTL and a new layout from synthesis on, in the
 frozen outline and under the same locked limits. It answers the functional
 and clock reviews of release 1.1 (F1 to F3, E1, R2 in
 doc/design_review.rst). Release 1.2 is release 1.1's routed database with
 the reserved-index fix as an ECO, and release 1.1 the block of design commit
 910b2d5.
+
+Release 3.0
+-----------
+
+What changed from 2.1 (K1 to K4 and H4 in doc/design_review.rst; runs r30
+to r34):
+
+- Two sign-off configurations read the one netlist, DEF and GDS:
+  ``signoff/helike_sc.toml`` with design.json (851 ps) and the
+  specification's limits, and ``signoff/helike_sc_1250.toml`` with
+  design_1250.json (800 ps) and the locked limits of the faster grade,
+  whose macro estimates are scaled by 851/800 for the IR-drop check. Each
+  func mode sets ``CLOCK_PERIOD_PS``, from which the one body of
+  constraints takes its period. ``make signoff`` runs both whole sign-offs
+  in turn, CI judges the layout's slack at both grades, and the project's
+  own power, views, stack and clock checks take the grade of ``GRADE_PS``.
+- Synthesis and the layout stages read 800 ps. 2.1's RTL synthesized at
+  800 ps drew 64.01% with halos, inside the window (r31). No RTL unit
+  changed, and ``make rtl-equivalence`` proves the multiply-add equal to
+  2.1's (K3).
+- The flow times the scan enable as data over the whole periods within the
+  10 ns shift period; at 800 ps its paths to the clock gates' test enables
+  had drawn a repair of 20,496 gates after the tree (r32).
+- Until the tree exists, the setup uncertainty carries the tree's skew
+  target of 39 ps instead of the 60 ps limit, which drew 38,687 threshold
+  swaps at placement that the routed tree did not need (r32).
+- The threshold recovery after the ECO leaves a failing smallest slice as
+  it was and goes on, and then turns LVT cells with slack into RVT: 11,104
+  swaps and 2.7% SLVT, where 2.1's method stopped at the first failing
+  slice (r32).
+- ``make stage-report`` gives each pipeline stage's and port group's worst
+  path, total negative slack and failing endpoints, and ``make
+  macro-paths`` each macro's worst write and read path with its clock
+  pessimism (H4). The lane unit test has 1,849 near-tie multiply-add
+  vectors (K3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1 (r28, r29; layout of d253c02)
+     - release 3.0 at 851 ps (r33, r34)
+     - release 3.0 at 800 ps (r33, r34)
+     - limit or target
+   * - setup WNS, func: SS / TT / FF
+     - +27.4 / +152.1 / +205.1 ps
+     - +60.8 / +178.1 / +225.7 ps
+     - +9.8 / +127.1 / +174.7 ps
+     - 0 ps at the grade's period
+   * - hold WNS, func and shift: SS / TT / FF
+     - +30.7 / +19.4 / +11.0 ps
+     - +25.8 / +17.4 / +10.0 ps
+     - +25.8 / +17.4 / +10.0 ps
+     - 0 ps
+   * - setup WNS, shift: SS / TT / FF
+     - +9176.4 / +9371.0 / +9436.9 ps
+     - +9209.8 / +9383.6 / +9441.5 ps
+     - +9209.8 / +9383.6 / +9441.5 ps
+     - 0 ps at 10 ns
+   * - clock insertion and skew: SS / TT / FF
+     - 313.0, 30.1 / 242.7, 27.2 / 203.3, 26.4 ps
+     - 306.8, 30.5 / 231.9, 32.4 / 191.8, 33.8 ps
+     - the same tree
+     - 380 ps at every corner and 60 ps; own 39.0 ps at SS
+   * - tree builder's buffers and leaves; macro tap buffers
+     - 810, 680; 13 leaf and 12 drive
+     - 805, 632; 13 leaf and 13 drive
+     - the same tree
+     - 
+   * - synthesized cells; routed cells
+     - 78,303; 88,968 and 1,360 spares
+     - 78,809; 89,685 and 1,360 spares
+     - the same layout
+     - about 85,000
+   * - utilization with halos, synthesized
+     - 63.85%
+     - 63.94%
+     - the same netlist
+     - 64% +- 0.5%
+   * - SLVT share
+     - 4.5% (4.6% without spares)
+     - 2.7% (2.8% without spares)
+     - the same layout
+     - 35%
+   * - static IR drop, worst rail
+     - 2.03%
+     - 2.03%
+     - 2.17%
+     - 3% per rail
+   * - power_mw (sign-off)
+     - 112.20
+     - 112.57
+     - 119.84
+     - 
+   * - standard cells, workload at TT (sign-off's table)
+     - 40.63 mW (40.63 without spares)
+     - 40.98 mW (40.98 without spares)
+     - 43.64 mW (43.64 without spares)
+     - own: 41.6 mW at 851 ps, 44.25 mW at 800 ps
+   * - standard cells, idle at TT
+     - 2.6126 mW (2.6125 without spares)
+     - 2.5034 mW (2.5033 without spares)
+     - 2.6588 mW (2.6587 without spares)
+     - own: 2.9298 mW at 851 ps, 3.117 mW at 800 ps
+   * - clock tree buffers, workload; idle
+     - 6.07 mW; 1.818 mW
+     - 5.91 mW; 1.735 mW
+     - 6.30 mW; 1.845 mW
+     - 
+   * - views against flat timing: SS / TT / FF
+     - 0.57 / 0.43 / 0.36 ps
+     - 0.94 / 0.43 / 0.50 ps
+     - 0.94 / 0.43 / 0.50 ps
+     - 10 ps
+   * - two stacked instances on the chains
+     - +163.3 ps setup, +88.1 ps hold
+     - +137.2 ps setup, +79.1 ps hold
+     - +86.2 ps setup, +79.1 ps hold
+     - 0 ps
+   * - coverage, lines / branches
+     - 98.71% / 97.92%
+     - 98.71% / 97.92%
+     - 98.71% / 97.92%
+     - own: at least 2.1's
+   * - mutants caught, all / control
+     - 27 of 30 / 19 of 20
+     - 27 of 30 / 19 of 20
+     - 27 of 30 / 19 of 20
+     - 85% / 70%; own: at least 2.1's
+   * - CI time of a clean clone
+     - 898 s (15.0 minutes)
+     - @CI@
+     - 
+     - own: under 30 minutes
+
+Known weaknesses of 3.0, and what stays open:
+
+- Setup at SS at 800 ps is +9.8 ps, the least of the layouts tried (r32):
+  the threshold recovery takes slack down to the ECO's 5 ps margin at the
+  flow's estimate, for 0.48 mW less on the workload than a layout that
+  kept +23.2 ps.
+- The flops of the multiply-add's M2 stage are upsized and partly SLVT at
+  800 ps, and the flops draw 0.3 mW more than 2.1's at 851 ps activity; a
+  retiming inside the multiply-add was not needed for the targets and was
+  not tried.
+- Macro write paths keep 10.5 to 30.8 ps at 800 ps at the flow's
+  extraction, with 7.5 to 18.7 ps of clock pessimism on their branches
+  (H4). They do not limit, so the macro taps were not changed: all 13
+  leaf buffers are fed through drive buffers from taps 16.7 to 163.9 um
+  away, eight of them over 85 um, and stand 2.5 to 4.2 um from their pins
+  (``make clock-census``, r33).
+- The RTL-to-RTL check decided the multiply-add against 2.1 in seconds,
+  but on a retimed copy it left a planted fault undecided after 2,084 s,
+  so a real retiming may need a larger budget than CI's (doc/verification.rst).
+- ``make power-workload-bad`` stops at its first bad input at both grades:
+  the locked bench's ``combine`` test ends with a bench error under the
+  project's simulator, on the RTL as on the netlist, while sign-off's bench
+  passes it, so the window and clock-net bad inputs were not run there.
+- Every weakness of 2.1 and 2.0 below that concerns the macros' views,
+  power basis, DRC sampling, LVS and the views and stack checks holds for
+  3.0.
 
 Release 2.1
 -----------

@@ -169,6 +169,24 @@ Their gate opens only when they load, so no run reaches that arm, and it
 cost one branch (97.69%, layout c7 of run r28). The arm was dropped; the
 last arm is now the export itself.
 
+Release 3.0
+-----------
+
+Release 3.0 keeps 2.1's RTL, bench and programs, and is laid out once for
+800 ps. Sign-off runs the locked bench under each configuration at that
+configuration's period (design.json at 0.851 ns, design_1250.json at
+0.800 ns), on the RTL and on the synthesized and final netlists, and the
+power check holds the workload's clock to the mode's SDC. In the whole runs
+of run r33 both configurations passed bench (15 of 15 items), gatesim
+(24 of 24) and equiv, with coverage of 98.71% of lines and 97.92% of
+branches and 27 of 30 and 19 of 20 mutants caught, as in 2.1. The bench
+counts the same 3,921 cycles on the workload at both grades, since the
+pipeline and every program are unchanged.
+
+No RTL unit changed, so ``make rtl-equivalence`` proves the multiply-add
+alone against its 2.1 version, and the near-tie vectors below run in
+``make test-lane`` in every CI run.
+
 Multiply-add against release 2.1
 --------------------------------
 
