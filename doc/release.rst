@@ -685,10 +685,13 @@ Rebuilding a release
 
 From a clean checkout with the installed tools (tools/README.rst) and the
 sign-off command, ``make signoff SIGNOFF_FLAGS=--release`` rebuilds every
-result of release 2.0 from the RTL to GDS, makes the views and the hand-off
-folder, runs the project's own checks and then the whole sign-off with the
-release bars. Earlier releases are rebuilt from their own commits, each in
-a worktree beside the checkout:
+result of release 3.0 from the RTL to GDS, makes the views and the hand-off
+folder, runs the project's own checks and then the whole sign-off of each
+grade's configuration with the release bars. Earlier releases are rebuilt
+from their own commits, each in a worktree beside the checkout. A checkout
+that sees a later release's lock fails an earlier release's lock check,
+since the earlier commit lacks the later locked files, so the project's own
+records rebuild an earlier release where no later lock applies (run r30):
 
 .. list-table::
    :header-rows: 1
@@ -706,6 +709,12 @@ a worktree beside the checkout:
      - 9a8ce19
      - ``make eco-layout signoff-eco-function``, or ``make signoff
        SIGNOFF_FLAGS=--release`` for both of its layouts
+   * - 2.0
+     - f813e4b
+     - ``make signoff SIGNOFF_FLAGS=--release``
+   * - 2.1
+     - 69945fa
+     - ``make signoff SIGNOFF_FLAGS=--release``
 
 For example ``git worktree add ../helike-1.2 9a8ce19``. The 1.2 line was run
 from a clean worktree as far as its ECO layout and its lock, design and

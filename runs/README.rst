@@ -3,7 +3,9 @@ Runs
 
 One row per run that decided something. Slacks are at SS (0.63 V, 100 C)
 with 5% derates; before the clock tree the setup uncertainty holds the 60 ps
-skew allowance (85 ps in all). Hold is at FF. Cell counts leave out taps and
+skew allowance (85 ps in all) up to release 2.1, and the tree's 39 ps skew
+target (64 ps in all) from 3.0, whose runs are at 800 ps unless they say
+otherwise. Hold is at FF. Cell counts leave out taps and
 fill. ``signoff.csv`` holds the main figures of the last whole sign-off run,
 which the command's record check compares later runs with.
 
@@ -291,3 +293,43 @@ which the command's record check compares later runs with.
      - 0 router violations, sign-off DRC passed
      - as r28; layout bit for bit the same
      - r29_release_2_1_signoff.rst
+   * - r30
+     - 69945fa (release 2.1), clean clones
+     - make signoff with the release bars: on another machine 28 passed and the lock failed on the new locked file; here, where no later lock applies, SIGNOFF PASS, 28 passed, lock not applicable, 1,901 s
+     - +27.4 (sign-off, 851 ps)
+     - 0
+     - +11.0 (sign-off)
+     - as r28
+     - sign-off DRC passed
+     - as r28; layout bit for bit the same
+     - r30_release_2_1_repeat.rst
+   * - r31
+     - fccea02 (layout e1)
+     - 2.1's RTL synthesized and laid out at 800 ps; sign-off's slack, electrical and clocks under helike_sc_1250: passed
+     - -17.1 placed (85 ps unc.), +21.4 (sign-off)
+     - -180.0 placed
+     - +11.4 (sign-off)
+     - none
+     - 0 router violations
+     - 78,997 synthesized, 64.01%; 92,934 placed with spares; standard cells 41.86 mW whole run at 851 ps
+     - r31_speed_grade_measure.rst
+   * - r32
+     - 6b95a84 to aa6ed07 (layouts e2 to e7)
+     - four attempts at their causes: scan enable in the flow, skew allowance at placement, power recovery at global route (not adopted), threshold recovery; slack and power under sign-off for e2, e3, e7
+     - +9.8 to +23.2 (sign-off)
+     - 0
+     - +10.0 to +11.9 (sign-off)
+     - none
+     - 0 router violations
+     - standard cells 41.38 to 42.42 mW whole run at 851 ps, idle 2.503 to 2.704 mW
+     - r32_speed_grade_closure.rst
+   * - r33
+     - aa6ed07 (release layout, = e7)
+     - GDS, views, own checks at both grades and whole sign-off runs with --record: helike_sc_1250 and helike_sc both SIGNOFF PASS, 28 passed
+     - +9.8 at 800 ps, +60.8 at 851 ps (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - none
+     - 0 router violations, sign-off DRC passed
+     - 78,809 synthesized, 91,045 placed with spares, 63.94%; SLVT 2.7%; standard cells 43.64 mW at 800 ps and 40.98 mW at 851 ps, idle 2.6588 and 2.5034 mW
+     - r33_release_3_0_layout.rst
