@@ -168,10 +168,15 @@ Known weaknesses of 3.0, and what stays open:
 - The RTL-to-RTL check decided the multiply-add against 2.1 in seconds,
   but on a retimed copy it left a planted fault undecided after 2,084 s,
   so a real retiming may need a larger budget than CI's (doc/verification.rst).
-- ``make power-workload-bad`` stops at its first bad input at both grades:
-  the locked bench's ``combine`` test ends with a bench error under the
+- ``make power-workload-bad`` stops after its first bad input at both
+  grades: its second step runs the locked bench's ``combine`` test, which
+  ends with a bench error in clamp case 8 (length 17, overflow) under the
   project's simulator, on the RTL as on the netlist, while sign-off's bench
-  passes it, so the window and clock-net bad inputs were not run there.
+  passes it. The same happens on 2.1's rebuild of run r30, so it dates from
+  the 2.0 bench, whose overflow cases 1.x did not have. The window-length
+  and clock-net bad inputs were therefore not run by that target; the
+  wrong-scope and wrong-period annotation cases were run by hand at both
+  grades and failed as they must.
 - Every weakness of 2.1 and 2.0 below that concerns the macros' views,
   power basis, DRC sampling, LVS and the views and stack checks holds for
   3.0.
