@@ -175,8 +175,8 @@ Known weaknesses of 3.0, and what stays open:
   passes it. The same happens on 2.1's rebuild of run r30, so it dates from
   the 2.0 bench, whose overflow cases 1.x did not have. The window-length
   and clock-net bad inputs were therefore not run by that target; the
-  wrong-scope and wrong-period annotation cases were run by hand at both
-  grades and failed as they must.
+  wrong-scope and wrong-period annotation cases were run outside it at
+  both grades and failed as they must.
 - Every weakness of 2.1 and 2.0 below that concerns the macros' views,
   power basis, DRC sampling, LVS and the views and stack checks holds for
   3.0.
