@@ -55,8 +55,8 @@ to r34):
 
    * - figure
      - release 2.1 (r28, r29; layout of d253c02)
-     - release 3.0 at 851 ps (r33, r34)
-     - release 3.0 at 800 ps (r33, r34)
+     - release 3.0 at 851 ps (r33, r34; layout of aa6ed07)
+     - release 3.0 at 800 ps (r33, r34; layout of aa6ed07)
      - limit or target
    * - setup WNS, func: SS / TT / FF
      - +27.4 / +152.1 / +205.1 ps

@@ -66,7 +66,7 @@ both grades, and two abutted instances meet timing on the chains at both
 
 ## Targets and measured results
 
-| target | requirement or own target | release 2.1 (r28, r29; layout of d253c02) | release 3.0 at 851 ps (r33, r34) | release 3.0 at 800 ps (r33, r34) |
+| target | requirement or own target | release 2.1 (r28, r29; layout of d253c02) | release 3.0 at 851 ps (r33, r34; layout of aa6ed07) | release 3.0 at 800 ps (r33, r34; layout of aa6ed07) |
 |---|---|---|---|---|
 | setup, func: SS / TT / FF | WNS >= 0 at the grade's period | +27.4 / +152.1 / +205.1 ps | +60.8 / +178.1 / +225.7 ps | +9.8 / +127.1 / +174.7 ps |
 | setup, shift: SS / TT / FF | 10 ns, WNS >= 0 | +9.18 / +9.37 / +9.44 ns | +9.21 / +9.38 / +9.44 ns | +9.21 / +9.38 / +9.44 ns |
