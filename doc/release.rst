@@ -145,8 +145,8 @@ to r34):
      - 85% / 70%; own: at least 2.1's
    * - CI time of a clean clone
      - 898 s (15.0 minutes)
-     - @CI@
-     - 
+     - 1,037 s (17.3 minutes), one CI for both grades
+     - as at 851 ps
      - own: under 30 minutes
 
 Known weaknesses of 3.0, and what stays open:

@@ -333,3 +333,13 @@ which the command's record check compares later runs with.
      - 0 router violations, sign-off DRC passed
      - 78,809 synthesized, 91,045 placed with spares, 63.94%; SLVT 2.7%; standard cells 43.64 mW at 800 ps and 40.98 mW at 851 ps, idle 2.6588 and 2.5034 mW
      - r33_release_3_0_layout.rst
+   * - r34
+     - aa6ed07 (layout of r33); clean clone of ee043dc; CI at 3abe6b6
+     - make signoff with the release bars from a clean clone: helike_sc_1250 and helike_sc both SIGNOFF PASS, 29 passed, 2,760 s for the whole make; CI of a clean clone 1,037 s
+     - +9.8 at 800 ps, +60.8 at 851 ps (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - as r33
+     - 0 router violations, sign-off DRC passed
+     - as r33; layout bit for bit the same
+     - r34_release_3_0_signoff.rst

@@ -86,7 +86,7 @@ both grades, and two abutted instances meet timing on the chains at both
 | clock tree | own (2.1): near 1.1's buffers and power | 810 buffers, 6.07 mW; idle 1.818 mW | 831 buffers, 5.91 mW; idle 1.735 mW | 831 buffers, 6.30 mW; idle 1.845 mW |
 | coverage, lines / branches | own: at least 2.1's | 98.71% / 97.92% | 98.71% / 97.92% (one bench for both) | 98.71% / 97.92% |
 | mutants caught, all / control | 85% / 70%; own: at least 2.1's | 27 of 30 / 19 of 20 | 27 of 30 / 19 of 20 | 27 of 30 / 19 of 20 |
-| CI time | about 30 minutes; own: under 30 minutes | 15.0 minutes (clean clone, empty HOME, run r29) | @CI@ | |
+| CI time | about 30 minutes; own: under 30 minutes | 15.0 minutes (clean clone, empty HOME, run r29) | 17.3 minutes (clean clone, empty HOME, run r34), one CI for both grades | as at 851 ps |
 
 Sign-off figures come from the whole runs of each configuration on the 3.0
 layout (runs r33 and r34, the second with the release bars from a clean
@@ -117,8 +117,8 @@ routed netlist against the RTL and that of each changed RTL unit against
 release 2.1 with its bad input, side by side. The
 layout stages fail on any router violation, the ECO stage on negative
 setup or hold slack at either corner, and the sign-off runs on any miss
-that signoff/pending does not list. A clean clone of the 2.1 tree
-with an empty HOME passed .ci/run in 898 s (15.0 minutes, run r29).
+that signoff/pending does not list. A clean clone of the 3.0 tree
+with an empty HOME passed .ci/run in 1,037 s (17.3 minutes, run r34).
 
 `make signoff` rebuilds the block from the RTL to GDS, makes the hand-off
 views and folder, runs the project's own checks (views against flat
