@@ -14,8 +14,8 @@ passed (3 of 3).
 
 The second run was here, in a clone outside the project's folder, where no
 lock is found, so that no newer lock applies to the earlier release. Sign-off
-then reports the lock check as not applicable (``there is no ../shared/lock,
-so nothing was compared``) and judges every other check. It ran with six
+then reports the lock check as not applicable, since nothing is there to
+compare, and judges every other check. It ran with six
 threads and six sign-off cores beside a short timing run, in 1,901 s for the
 whole make, and ended ``SIGNOFF PASS helike_sc: 28 passed; not applicable:
 lock, frozen, antenna, rebuilt, levels, faults``. Its ``synth.v`` and
