@@ -483,16 +483,21 @@ module helike_sc
   // IDLE
   // ---------------------------------------------------------------------------
 
-  // Idle is registered to keep it off the apply path. It cannot go stale, because nothing can start
-  // once the pixel port has closed for a waiting packet, and the sequencer starts only from the decoder
-  // or from reset. An expansion counts as busy, so that no packet changes the state it reads.
+  // Idle is registered to keep it off the apply path, so it is a cycle late. At the edge that ends the
+  // reset state's expansion, which no waiting packet holds the port for, pix_ready can rise as idle is set.
+  // A packet is therefore applied only while pix_ready is also low, so that no group starts as it is
+  // applied. An expansion counts as busy, so that no packet changes the state it reads.
+  logic idle_registered;
+
   always_ff @(posedge clk) begin
     if (reset[RESET_CFG]) begin
-      core_idle <= 1'b0;
+      idle_registered <= 1'b0;
     end else begin
-      core_idle <= ib_empty & groups_empty & pipeline_empty & out_empty & ~seq_busy;
+      idle_registered <= ib_empty & groups_empty & pipeline_empty & out_empty & ~seq_busy;
     end
   end
+
+  assign core_idle = idle_registered & ~pix_ready;
 
   // ---------------------------------------------------------------------------
   // ASSERTIONS
