@@ -46,7 +46,7 @@ module helike_ib
   logic              complete;
   logic [GROUPS-1:0] busy;
   logic [3:0]        first_free;
-  logic [3:0]        second_free;
+  logic [3:0]        other_free;
   logic              one_free;
   logic              two_free;
   logic [3:0]        next_free;
@@ -60,18 +60,22 @@ module helike_ib
   assign receiving_next = (start & ~pix_last) | (receiving & ~(transfer & pix_last));
 
   // FREE SLOT SEARCH
-  // Both candidates come from flops only, so the pins reach the ready flop through one mux.
+  // Both candidates come from flops only, so the pins reach the ready flop through one mux. A start takes
+  // next_free, which need not be the lowest free slot when a lower one was freed at the edge before, so the
+  // slot after a start is the lowest free one other than next_free.
   always_comb begin
     first_free = '0;
-    second_free = '0;
+    other_free = '0;
     one_free = 1'b0;
     two_free = 1'b0;
     for (int i = GROUPS - 1; i >= 0; i--) begin
       if (!busy[i]) begin
-        second_free = first_free;
         two_free = one_free;
         first_free = 4'(i);
         one_free = 1'b1;
+      end
+      if (!busy[i] && next_free != 4'(i)) begin
+        other_free = 4'(i);
       end
     end
   end
@@ -115,7 +119,7 @@ module helike_ib
       end else if (write_beat) begin
         beat_count <= beat_count + 4'd1;
       end
-      next_free <= new_group ? second_free : first_free;
+      next_free <= new_group ? other_free : first_free;
       pix_ready <= transfer ? ready_after_beat : ready_without_beat;
     end
   end
