@@ -328,16 +328,29 @@ module helike_cfg
   // ASSERTIONS
   // ---------------------------------------------------------------------------
 
-  // Checks stay off until the reset is known, since the reset flops power up unknown.
+  // Checks stay off until the reset is known, since the reset flops power up unknown, and from a scan
+  // shift until the next reset has acted, since a shift loads every register.
+  logic shifted;
+  logic checks_off;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = reset !== 1'b0 || scan_en !== 1'b0 || shifted !== 1'b0;
 
   // A held word stays on the chain output until the neighbor takes it.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (checks_off)
     cfg_out_valid && !cfg_out_ready |=> cfg_out_valid && $stable(cfg_out_data) && $stable(cfg_out_first));
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (checks_off)
     !(pop && !head_valid));
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (checks_off)
     (state_write || const_write) |-> core_idle || state_q == WRITE_CONST);
 
 endmodule

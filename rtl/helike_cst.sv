@@ -53,8 +53,23 @@ module helike_cst (
     read_data <= macro_data;
   end
 
-  // Constants are written only while the core is idle. The check waits for a known reset.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Checks stay off until the reset is known, since the reset flops power up unknown, and from a scan
+  // shift until the next reset has acted, since a shift loads every register.
+  logic shifted;
+  logic checks_off;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = reset !== 1'b0 || scan_en !== 1'b0 || shifted !== 1'b0;
+
+  // Constants are written only while the core is idle.
+  assert property (@(posedge clk) disable iff (checks_off)
     !(read_enable && write_enable));
 
 endmodule

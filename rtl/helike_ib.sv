@@ -323,12 +323,25 @@ module helike_ib
   // ASSERTIONS
   // ---------------------------------------------------------------------------
 
-  // Checks stay off until the reset is known, since the reset flops power up unknown.
+  // Checks stay off until the reset is known, since the reset flops power up unknown, and from a scan
+  // shift until the next reset has acted, since a shift loads every register.
+  logic shifted;
+  logic checks_off;
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = reset !== 1'b0 || scan_en !== 1'b0 || shifted !== 1'b0;
+
+  assert property (@(posedge clk) disable iff (checks_off)
     new_group |-> !busy[next_free]);
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (checks_off)
     free_valid |-> busy[free_slot] && !(receiving && receive_slot == free_slot));
 
 endmodule

@@ -245,13 +245,26 @@ module helike_issue
   // ASSERTIONS
   // ---------------------------------------------------------------------------
 
-  // Checks stay off until the reset is known, since the reset flops power up unknown.
+  // Checks stay off until the reset is known, since the reset flops power up unknown, and from a scan
+  // shift until the next reset has acted, since a shift loads every register.
+  logic shifted;
+  logic checks_off;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = reset !== 1'b0 || scan_en !== 1'b0 || shifted !== 1'b0;
 
   // A register source never sits in the bank of the instruction's own slot.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (checks_off)
     issue_valid |-> !rf_read_enable[instruction.slot]);
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (checks_off)
     valid[LAST] && carry[LAST].dst_kind == DST_REG |-> carry[LAST].dst_reg[1:0] == carry[LAST].slot);
 
 endmodule

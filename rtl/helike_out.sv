@@ -228,15 +228,28 @@ module helike_out #(
   // ASSERTIONS
   // ---------------------------------------------------------------------------
 
-  // Checks stay off until the reset is known, since the reset flops power up unknown.
+  // Checks stay off until the reset is known, since the reset flops power up unknown, and from a scan
+  // shift until the next reset has acted, since a shift loads every register.
+  logic shifted;
+  logic checks_off;
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = reset !== 1'b0 || scan_en !== 1'b0 || shifted !== 1'b0;
+
+  assert property (@(posedge clk) disable iff (checks_off)
     export_valid |-> in_use[export_entry] && !written[export_entry][export_comp]);
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (checks_off)
     grant_valid |-> entry_available && !in_use[entry_tail]);
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (checks_off)
     res_valid && !res_ready |=> res_valid && $stable(res_data) && $stable(res_kill) && $stable(res_last));
 
 endmodule

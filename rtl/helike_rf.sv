@@ -154,9 +154,23 @@ module helike_rf (
   end
 
   // ASSERTIONS
-  // The slot rule keeps a bank's read and its write-back in different cycles. The check waits for
-  // a known reset, since the reset flops power up unknown.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Checks stay off until the reset is known, since the reset flops power up unknown, and from a scan
+  // shift until the next reset has acted, since a shift loads every register.
+  logic shifted;
+  logic checks_off;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = reset !== 1'b0 || scan_en !== 1'b0 || shifted !== 1'b0;
+
+  // The slot rule keeps a bank's read and its write-back in different cycles.
+  assert property (@(posedge clk) disable iff (checks_off)
     (read_enable & bank_write) == 4'd0);
 
 endmodule

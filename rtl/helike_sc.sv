@@ -503,16 +503,30 @@ module helike_sc
   // ASSERTIONS
   // ---------------------------------------------------------------------------
 
-  // The kind bits agree with the write-back control that the issue pipeline carries. The checks wait
-  // for a known reset, since the reset flops power up unknown.
-  assert property (@(posedge clk) disable iff (reset[RESET_SCHED] !== 1'b0)
+  // Checks stay off until the reset is known, since the reset flops power up unknown, and from a scan
+  // shift until the next reset has acted, since a shift loads every register.
+  logic shifted;
+  logic checks_off;
+
+  always_ff @(posedge clk) begin
+    if (|reset) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = (|reset) !== 1'b0 || scan_en !== 1'b0 || shifted !== 1'b0;
+
+  // The kind bits agree with the write-back control that the issue pipeline carries.
+  assert property (@(posedge clk) disable iff (checks_off)
     export_valid == $past(export_stage[8]));
 
-  assert property (@(posedge clk) disable iff (reset[RESET_SCHED] !== 1'b0)
+  assert property (@(posedge clk) disable iff (checks_off)
     export_valid && export_alpha_test |-> $past(alpha_stage[7], 2));
 
   // No packet is applied while the sequencer expands a program.
-  assert property (@(posedge clk) disable iff (reset[RESET_CFG] !== 1'b0)
+  assert property (@(posedge clk) disable iff (checks_off)
     (state_write || const_write) |-> !seq_busy);
 
 endmodule

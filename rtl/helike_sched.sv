@@ -374,14 +374,27 @@ module helike_sched
   // ASSERTIONS
   // ---------------------------------------------------------------------------
 
-  // Checks stay off until the reset is known, since the reset flops power up unknown.
-
   instruction_t issued_instruction;
 
   assign issued_instruction = program_store[granted_pc];
 
+  // Checks stay off until the reset is known, since the reset flops power up unknown, and from a scan
+  // shift until the next reset has acted, since a shift loads every register.
+  logic shifted;
+  logic checks_off;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = reset !== 1'b0 || scan_en !== 1'b0 || shifted !== 1'b0;
+
   // The registered readiness must match the instruction that actually issues.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (checks_off)
     any_ready |-> issued_instruction.slot == cycle
                   && (issued_instruction.deps & pending[grant_group]) == '0
                   && 5'(granted_pc) < length
@@ -389,13 +402,13 @@ module helike_sched
 
   // Every resident group without an entry waits in arrival order, and the oldest one takes the
   // next free entry, so no younger group can take an entry that the oldest was refused.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (checks_off)
     arrival_count == 5'($countones(resident & ~has_entry)));
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (checks_off)
     arrival_count != 5'd0 && entry_available |-> grant_valid && resident[grant_slot] && !has_entry[grant_slot]);
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (checks_off)
     $onehot0(grant));
 
 endmodule

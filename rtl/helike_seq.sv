@@ -501,10 +501,25 @@ module helike_seq
     end
   end
 
-  expansion_time: assert property (@(posedge clk) disable iff (reset)
+  // Checks stay off until the reset is known, since the reset flops power up unknown, and from a scan
+  // shift until the next reset has acted, since a shift loads every register.
+  logic shifted;
+  logic checks_off;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = reset !== 1'b0 || scan_en !== 1'b0 || shifted !== 1'b0;
+
+  expansion_time: assert property (@(posedge clk) disable iff (checks_off)
     busy && !start |-> expansion_count < 8'(EXPANSION_CYCLES));
 
-  two_memory_operands: assert property (@(posedge clk) disable iff (reset)
+  two_memory_operands: assert property (@(posedge clk) disable iff (checks_off)
     state == CHECK |-> !(memory_kind(pending.a) && memory_kind(pending.b) && memory_kind(pending.c)));
 
   for (genvar e = 0; e < PROGRAM_SIZE; e++) begin : g_invariant
@@ -512,22 +527,22 @@ module helike_seq
 
     assign checked = !busy && (5'(e) < length);
 
-    source_bank: assert property (@(posedge clk) disable iff (reset)
+    source_bank: assert property (@(posedge clk) disable iff (checks_off)
       checked |-> sources_outside_slot(program_store[e]));
 
-    source_pairs: assert property (@(posedge clk) disable iff (reset)
+    source_pairs: assert property (@(posedge clk) disable iff (checks_off)
       checked |-> distinct_banks(program_store[e].a, program_store[e].b)
                   && distinct_banks(program_store[e].a, program_store[e].c)
                   && distinct_banks(program_store[e].b, program_store[e].c));
 
-    destination_bank: assert property (@(posedge clk) disable iff (reset)
+    destination_bank: assert property (@(posedge clk) disable iff (checks_off)
       checked && program_store[e].dst_kind == DST_REG |-> program_store[e].dst_reg[1:0] == program_store[e].slot);
 
-    backward_deps: assert property (@(posedge clk) disable iff (reset)
+    backward_deps: assert property (@(posedge clk) disable iff (checks_off)
       checked |-> (program_store[e].deps >> e) == '0);
 
     // The fog color is folded only into an unclamped result, and the fog terms and exports never clamp.
-    fog_unsaturated: assert property (@(posedge clk) disable iff (reset)
+    fog_unsaturated: assert property (@(posedge clk) disable iff (checks_off)
       checked && fog_color_addend(program_store[e].c) |-> !program_store[e].saturate);
   end
 
