@@ -100,7 +100,7 @@ $(OUT)/final_%.png: $(OUT)/final.def flow/picture.tcl
 picture: $(OUT)/place.png $(OUT)/final.png $(OUT)/final_units.png $(OUT)/final_clock.png $(OUT)/final_spares.png
 
 # CLOCK TREE, ROUTING, ECO AND FINAL DATABASE
-.PHONY: cts route final gds eco check-clock check-clock-bad check-clock-spare-bad clock-corners
+.PHONY: cts route final gds eco check-clock check-clock-bad check-clock-spare-bad check-clock-target-bad clock-corners
 cts: $(OUT)/cts.odb
 route: $(OUT)/route.odb
 eco: $(OUT)/eco.odb
@@ -109,8 +109,14 @@ gds: $(OUT)/final.gds
 
 BACK_SETTINGS = flow/settings.tcl flow/settings_back.tcl constraints/func.sdc $(OUT)/period_layout.txt
 
-$(OUT)/cts.stamp: $(OUT)/place.odb $(OUT)/period_layout.txt FORCE
-	$(call stamp,$(OUT)/place.odb $(BACK_SETTINGS) flow/cts.tcl flow/scan_order.tcl)
+# The tree builder's options are kept in a file, so that a change to them builds the tree again.
+$(OUT)/cts_args.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(CTS_ARGS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(OUT)/cts.stamp: $(OUT)/place.odb $(OUT)/period_layout.txt $(OUT)/cts_args.txt FORCE
+	$(call stamp,$(OUT)/place.odb $(BACK_SETTINGS) flow/cts.tcl flow/scan_order.tcl $(OUT)/cts_args.txt)
 
 $(OUT)/cts.odb: $(OUT)/cts.stamp
 	$(call run_logged,cts,$(LAYOUT) flow/cts.tcl)
@@ -233,6 +239,21 @@ check-clock-spare-bad: $(LAYOUT_OUT)/final.def
 	else \
 	  grep -E '^(CLOCK (spare|flop)|FAIL|ERROR)' $(LAYOUT_OUT)/clock_spare_bad.txt; \
 	  grep -q '^FAIL clock_insertion: 1 flop clock pins have no clock arrival' $(LAYOUT_OUT)/clock_spare_bad.txt; \
+	fi
+
+# A tree above its own target but within the specification's limit must fail the check: the two buffers nearest to
+# the latest flop's clock pin are turned to RVT, which on release 3.0's tree gave 55.4 ps of skew.
+check-clock-target-bad: $(LAYOUT_OUT)/final.def
+	@CLOCK_DATABASE=$(LAYOUT_OUT)/final.odb $(CLOCK_CHECK) > $(LAYOUT_OUT)/clock_target_good.txt 2>&1 \
+	  || { grep -E '^(FIGURE|FAIL|ERROR)' $(LAYOUT_OUT)/clock_target_good.txt; exit 1; }
+	sink=$$(sed -n 's|^CLOCK latest .* ps at \(.*\)/CLK$$|\1|p' $(LAYOUT_OUT)/clock_target_good.txt); \
+	  test -n "$$sink" || { echo "the clock check named no latest flop"; exit 1; }; \
+	  $(PYTHON) tests/cases/slow_clock_path.py $(LAYOUT_OUT)/final.def $(LAYOUT_OUT)/final_slow_clock.def "$$sink" 2
+	@if CLOCK_DATABASE=$(LAYOUT_OUT)/final_slow_clock.def $(CLOCK_CHECK) > $(LAYOUT_OUT)/clock_target_bad.txt 2>&1; then \
+	  grep -E '^(FIGURE|PASS)' $(LAYOUT_OUT)/clock_target_bad.txt; echo "the clock check passed a tree above its target"; exit 1; \
+	else \
+	  grep -E '^(FIGURE|FAIL|ERROR)' $(LAYOUT_OUT)/clock_target_bad.txt; \
+	  grep -q "^FAIL clock_insertion: skew .* over the tree's target" $(LAYOUT_OUT)/clock_target_bad.txt; \
 	fi
 
 # CLOCK TREE CENSUS AND PICTURE
@@ -563,7 +584,7 @@ ci: gds early check-floorplan check-floorplan-bad check-floorplan-spare-bad sign
 .PHONY: signoff-run
 signoff: gds views handoff check-views check-views-bad check-stack check-stack-bad check-floorplan check-floorplan-bad \
     check-floorplan-spare-bad check-vt check-vt-bad test-scan test-reset-x test-chain check-clock check-clock-bad \
-    check-clock-spare-bad clock-corners equivalence
+    check-clock-spare-bad check-clock-target-bad clock-corners equivalence
 	$(MAKE) --no-print-directory signoff-run
 
 signoff-run:

@@ -17,8 +17,9 @@ if {$database eq ""} { fail_to_run "CLOCK_DATABASE names no database" }
 if {![file readable $database]} { fail_to_run "cannot read $database" }
 set insertion_limit [setting INSERTION_LIMIT $insertion_limit]
 set skew_limit [setting SKEW_LIMIT $skew_limit]
+set skew_target [setting SKEW_TARGET $skew_target]
 set macro_clock_pins [setting MACRO_CLOCK_PINS $macro_clock_pins]
-foreach value [list $insertion_limit $skew_limit $macro_clock_pins] {
+foreach value [list $insertion_limit $skew_limit $skew_target $macro_clock_pins] {
   if {![string is double -strict $value]} { fail_to_run "limit '$value' is not a number" }
 }
 # The limits are absolute, and no arrival depends on the period, but constraints/func.sdc needs the grade's.
@@ -166,12 +167,16 @@ if {[llength $all_times]} {
   if {$corner eq "SS" && $skew > $skew_limit} {
     lappend failures [format "skew %.1f ps over %s ps" $skew $skew_limit]
   }
+  # Placement and synthesis priced only the tree's target, so a tree above it spends setup that the budget counts.
+  if {$corner eq "SS" && $skew > $skew_target} {
+    lappend failures [format "skew %.1f ps over the tree's target of %s ps" $skew $skew_target]
+  }
 }
 
 foreach failure $failures { puts "FAIL clock_insertion: $failure" }
 if {[llength $failures]} { exit 1 }
 if {$corner eq "SS"} {
-  puts "PASS clock_insertion: $flop_count flops and $macro_count macro clock pins within $insertion_limit ps and $skew_limit ps of skew"
+  puts "PASS clock_insertion: $flop_count flops and $macro_count macro clock pins within $insertion_limit ps and the tree's target of $skew_target ps of skew (limit $skew_limit ps)"
 } else {
   puts "PASS clock_insertion: $flop_count flops and $macro_count macro clock pins on the tree at $corner, which has no limit"
 }

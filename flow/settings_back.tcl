@@ -45,6 +45,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set insertion_limit 380            ;# ps at SS, every flop and macro clock pin
 set skew_limit 60                  ;# ps
+set skew_target 39                 ;# ps at SS, the tree builder's bound, priced as setup uncertainty before the tree
 set macro_clock_pins 17            ;# one on each 1RW macro, read and write clocks on each input-buffer macro
 set cts_setup_margin 10            ;# ps
 
