@@ -13,9 +13,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))eqcheck.mk
 include $(dir $(lastword $(MAKEFILE_LIST)))rtl_equivalence.mk
 
 # CLOCK TREE AND STREAM-OUT
-# The tree builder's own skew bound, without which it spends skew on timing, and the slew that its leaves aim at
-# on the registers' clock pins, in ps at SS. Without -max_slew it aims at the libraries' 37.5 ps and eases that only
-# where the rows lack room, so that the tree's size followed the placement: 808 to 1,014 buffers on four
-# placements, and 694 on 1.1's, where the aim had been eased to 45 ps.
-export CTS_ARGS = -max_skew 50 -max_slew 45
+# The tree builder's own skew bound, the flow's skew target, without which it spends skew on timing, and the slew
+# that its leaves aim at on the registers' clock pins, in ps at SS. Without -max_slew it aims at the libraries'
+# 37.5 ps and eases that only where the rows lack room, so that the tree's size followed the placement: 808 to
+# 1,014 buffers on four placements, and 694 on 1.1's, where the aim had been eased to 45 ps.
+SKEW_TARGET_PS := $(shell sed -n 's/^set skew_target  *\([0-9.]*\).*/\1/p' flow/settings_back.tcl)
+$(if $(SKEW_TARGET_PS),,$(error flow/settings_back.tcl gives no skew_target))
+export CTS_ARGS = -max_skew $(SKEW_TARGET_PS) -max_slew 45
 STREAM    = $(or $(PYTHON_EXE),/opt/eda/bin/python3) flow/gds.py
