@@ -241,15 +241,15 @@ check-clock-spare-bad: $(LAYOUT_OUT)/final.def
 	  grep -q '^FAIL clock_insertion: 1 flop clock pins have no clock arrival' $(LAYOUT_OUT)/clock_spare_bad.txt; \
 	fi
 
-# A tree above its own target but within the specification's limit must fail the check: the two buffers nearest to
-# the latest flop's clock pin are turned to RVT, which on release 3.0's tree gave 55.4 ps of skew.
+# A tree above its own target must fail the check: the two buffers nearest to the latest flop's clock pin are turned
+# to RVT, which adds 25 to 28 ps of skew, and the limit is set out of reach so that only the target judges.
 check-clock-target-bad: $(LAYOUT_OUT)/final.def
 	@CLOCK_DATABASE=$(LAYOUT_OUT)/final.odb $(CLOCK_CHECK) > $(LAYOUT_OUT)/clock_target_good.txt 2>&1 \
 	  || { grep -E '^(FIGURE|FAIL|ERROR)' $(LAYOUT_OUT)/clock_target_good.txt; exit 1; }
 	sink=$$(sed -n 's|^CLOCK latest .* ps at \(.*\)/CLK$$|\1|p' $(LAYOUT_OUT)/clock_target_good.txt); \
 	  test -n "$$sink" || { echo "the clock check named no latest flop"; exit 1; }; \
 	  $(PYTHON) tests/cases/slow_clock_path.py $(LAYOUT_OUT)/final.def $(LAYOUT_OUT)/final_slow_clock.def "$$sink" 2
-	@if CLOCK_DATABASE=$(LAYOUT_OUT)/final_slow_clock.def $(CLOCK_CHECK) > $(LAYOUT_OUT)/clock_target_bad.txt 2>&1; then \
+	@if CLOCK_DATABASE=$(LAYOUT_OUT)/final_slow_clock.def SKEW_LIMIT=1000 $(CLOCK_CHECK) > $(LAYOUT_OUT)/clock_target_bad.txt 2>&1; then \
 	  grep -E '^(FIGURE|PASS)' $(LAYOUT_OUT)/clock_target_bad.txt; echo "the clock check passed a tree above its target"; exit 1; \
 	else \
 	  grep -E '^(FIGURE|FAIL|ERROR)' $(LAYOUT_OUT)/clock_target_bad.txt; \
