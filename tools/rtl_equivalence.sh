@@ -58,11 +58,40 @@ for unit in "${units[@]}"; do
     --stages "$dir/inputs/stages" -o "$dir/inputs/netlist.v" $unit_sources > "$dir/synth.log" 2>&1 \
     || { tail -20 "$dir/synth.log"; exit 1; }
 
+  # SAME NETLIST
+  # Where the release's RTL synthesizes to the same netlist, byte for byte, and synthesis proved each netlist equal
+  # to its RTL as read (PROOF-001), the two RTL versions are equal without a search. This serves units whose
+  # edits touch only their assertions, such as the sequencer, whose program store no reset sets, so that the
+  # search below finds no relation within its budget.
+  gatesyn --top "$unit" $synthesis_libs --same-polarity --threads "$THREADS" --period "$PERIOD_PS" \
+    -o "$dir/release_netlist.v" $release_sources > "$dir/release_synth.log" 2>&1 \
+    || { tail -20 "$dir/release_synth.log"; exit 1; }
+  if cmp -s "$dir/inputs/netlist.v" "$dir/release_netlist.v"; then
+    if grep -q 'PROOF-001.*proved' "$dir/synth.log" && grep -q 'PROOF-001.*proved' "$dir/release_synth.log"; then
+      echo "$unit: the current and the release RTL synthesize to the same netlist, each proved by synthesis (PROOF-001)"
+      if [ -n "$fault" ]; then
+        echo "ERROR: the planted fault ($fault) left the netlist unchanged"
+        status=1
+      fi
+      continue
+    fi
+    echo "$unit: the same netlist from both RTL versions, but synthesis did not prove both (PROOF-001); searching"
+  fi
+
   # PROOFS
   # The netlist is proved against the current RTL and then against release 2.1's, so the two RTL versions are
   # equal through it. With a fault only the second proof counts, and it must end in a difference.
+  # A pipeline without a reset is compared once it has filled, and a unit with state from its reset on.
+  if [[ " $SETTLED_UNITS " == *" $unit "* ]]; then
+    mode=settled
+    mode_keys="settle_ticks: $SETTLE_TICKS"
+  else
+    grep -q '^ *input  *logic  *reset,' "$root/rtl/$unit.sv" || fail "$unit has no reset input and is not listed as settled"
+    mode=reset
+    mode_keys='reset: {reset: 1}\nreset_cycles: 2'
+  fi
   for golden in current release; do
-    sed -e "s|@GOLDEN@|$golden|g" -e "s|@TOP@|$unit|" -e "s|@LIBERTY@|$liberty|" -e "s|@SETTLE_TICKS@|$SETTLE_TICKS|" \
+    sed -e "s|@GOLDEN@|$golden|g" -e "s|@TOP@|$unit|" -e "s|@LIBERTY@|$liberty|" -e "s|@MODE@|$mode|" -e "s|@MODE_KEYS@|$mode_keys|" \
       -e "s|@THREADS@|$THREADS|" -e "s|@BUDGET@|$BUDGET_S|" "$root/tools/rtl_equivalence_job.yaml.in" > "$dir/$golden.yaml"
     start=$(date +%s)
     (cd "$dir" && eqcheck --config "$golden.yaml" > "$golden.run.log" 2>&1)
