@@ -177,14 +177,11 @@ chains (``make check-stack-bad``).
 Reset
 -----
 
-``rst_n`` is active low and registered at the pin. The units enter reset at
-the second clock edge after it falls and leave it at the third edge after it
-rises, so it needs no timing at the top beyond the 300 ps input budget.
-During reset ``pix_ready``, ``cfg_in_ready``, ``res_valid`` and
-``cfg_out_valid`` are low. After reset ``cfg_in_ready`` rises first, and
-``pix_ready`` rises once the reset state has been expanded (at most 119
-cycles). doc/interface.rst ("Reset") gives what a reset of one instance does
-to its neighbours.
+``rst_n`` is active low and registered at the pin, so it needs no timing at
+the top beyond the 300 ps input budget. The interface notes
+(doc/interface.rst, "Reset") give the edges at which the ports enter and
+leave reset, what is lost, and what a reset of one instance does to its
+neighbours.
 
 Scan
 ----

@@ -10,10 +10,11 @@ Ports
 -----
 
 Every valid/ready port follows the usual rule: a transfer happens in a cycle
-in which valid and ready are both high. A ready that the block drives comes
-from a flop. A ready that the block receives goes straight to the load enable
-of its output register, so two abutted instances agree on every transfer.
-All ports are synchronous to ``clk``.
+in which valid and ready are both high. A source holds valid and its data
+until the transfer, as the block does on ``res_`` and ``cfg_out_``. A ready
+that the block drives comes from a flop. A ready that the block receives
+goes straight to the load enable of its output register, so two abutted
+instances agree on every transfer. All ports are synchronous to ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -120,14 +121,16 @@ All ports are synchronous to ``clk``.
      - north
      - scan chain outputs, ``scan_out[k]`` at the x of ``scan_in[k]``
 
-``cfg_in_valid``, ``cfg_in_first`` and ``cfg_in_data`` go straight into flops,
-and ``cfg_out_valid``, ``cfg_out_first``, ``cfg_out_data`` and
-``cfg_in_ready`` come straight from flops. The scan outputs are tied low in
-the RTL and driven by the chains that the flow stitches. In the laid-out
-block each ``scan_out[k]`` shows the last flop of its chain in every mode.
-That flop holds datapath state with no reset, so ``scan_out`` is unknown
-after reset until the chain is shifted, and a neighbor must read it only in
-shift mode.
+``cfg_in_first`` and ``cfg_in_data`` go straight into the skid buffer's
+flops. ``cfg_in_valid`` forms the push term, which sets the skid buffer's
+count and write pointer, the next value of ``cfg_in_ready`` and the enables
+of the two entry clock gates. ``cfg_out_valid``, ``cfg_out_first``,
+``cfg_out_data`` and ``cfg_in_ready`` come straight from flops. The scan
+outputs are tied low in the RTL and driven by the chains that the flow
+stitches. In the laid-out block each ``scan_out[k]`` shows the last flop of
+its chain in every mode. That flop holds datapath state with no reset, so
+``scan_out`` is unknown after reset until the chain is shifted, and a
+neighbor must read it only in shift mode.
 
 Pixel input
 -----------
@@ -141,11 +144,16 @@ A group is eight beats, attributes 0 to 7 in order. The first beat carries
   dropped. This is how the port finds the next group boundary after a reset.
 - A group ends with the beat that carries ``pix_last``. Beats after the eighth
   and before ``pix_last`` are dropped. A group that ends early is run with the
-  attributes it did not receive left as whatever the buffer held, so its
-  results are not specified; later groups are unaffected.
+  attributes it did not receive left as whatever the buffer held. It still
+  leaves one result in its place, with its format's beats and its uncovered
+  pixels killed. Its other data and kill bits are not specified. Later groups
+  are unaffected.
 - ``pix_ready`` is high when a group slot is free or a group is being
   received, the sequencer has a program, no packet is waiting to be applied
-  at a group boundary, and the logic is out of reset.
+  at a group boundary, and the logic is out of reset. A group's slot becomes
+  free at the edge at which its last instruction writes back, before its
+  results leave, and a ``pix_ready`` that was low for want of a slot rises
+  at the next edge.
 
 Result output
 -------------
@@ -231,9 +239,13 @@ Framing and forwarding
   when every instance on the way has applied it.
 - Applying waits until the core is idle: no group resident or being received,
   nothing in the pipeline, no staging entry in use, the result register
-  empty and no expansion running. While an applied packet waits, ``pix_ready`` falls at the next group
-  boundary (never between ``pix_first`` and ``pix_last``) and stays low until
-  the new program has been expanded.
+  empty and no expansion running. While a packet waits to be applied,
+  ``pix_ready`` falls at the next group boundary (never between ``pix_first``
+  and ``pix_last``) and stays low until the new program has been expanded.
+  With ``cfg_out_ready`` high and no other word in the skid buffer, a
+  packet's fifth word taken at edge T makes ``pix_ready`` low after edge
+  T + 2 when no group is being received. A group whose first beat is taken
+  at edge T + 2 or earlier runs on the old state.
 - A state packet is applied in one cycle, and the sequencer then expands the
   new state before ``pix_ready`` rises again. The expansion takes at most 119
   cycles, counted from the cycle after the sequencer is started, which is the
@@ -254,8 +266,9 @@ Framing and forwarding
   expansion, since programs read constants at run time, so ``pix_ready`` can
   rise again once the fourth row is written.
 - The first four words of a held packet are forwarded while it waits.
-- Packets arriving back to back hold the pixel port off for as long as they
-  keep coming. The driver must leave gaps for pixels.
+- Between two packets no packet waits, so ``pix_ready`` can rise and a group
+  can start while the next packet's words pass the decoder. That packet then
+  waits until the core is idle again.
 
 State registers
 ---------------
@@ -394,18 +407,26 @@ Reset
 -----
 
 The block has one clock domain and one reset. ``rst_n`` is registered at the
-pin, so the units enter reset at the second clock edge after it falls, and
-from the third cycle on ``pix_ready``, ``cfg_in_ready``, ``res_valid`` and
-``cfg_out_valid`` are low. The units leave reset at the third edge after
-``rst_n`` rises. Transfers in the cycles before reset reaches the ports
-complete normally. Resident groups, staged results,
-words in the skid buffer and a partly gathered packet are lost. The state
-registers return to their reset values and the constant memory keeps its
-contents, except that a reset during the four cycles of a constant write
-leaves that constant unspecified. After reset:
+pin and pipelined to the units. Edges are counted from the first clock edge
+that samples ``rst_n`` at its new value, as edge 1. ``rst_n`` low at one
+clock edge is a full reset.
 
-- ``cfg_in_ready`` rises in the first cycle after the internal reset ends. The
-  decoder is out of frame until a word with ``cfg_in_first``.
+- When ``rst_n`` falls, ``pix_ready`` and ``cfg_in_ready`` are low after
+  edge 2, and ``res_valid`` and ``cfg_out_valid`` after edge 3. Transfers up
+  to then complete at the ports, but a beat or word taken at edge 2 is lost
+  with the reset.
+- When ``rst_n`` rises, the units are held in reset through edge 4 and run
+  from edge 5. ``cfg_in_ready`` is first high after edge 5, so the first
+  transfer on the chain is at edge 6.
+
+Resident groups, staged results, words in the skid buffer, a partly gathered
+packet and a gathered packet that waits to be applied are lost, and the
+fifth word of a waiting packet is never forwarded. The state registers
+return to their reset values and the constant memory keeps its contents,
+except that a reset during the four cycles of a constant write leaves that
+constant unspecified. After reset:
+
+- The decoder is out of frame until a word with ``cfg_in_first``.
 - ``pix_ready`` rises once the sequencer has expanded the reset state (at
   most 119 cycles, as for a state packet). A state packet that arrives meanwhile is
   gathered and waits until that expansion has ended. Beats are dropped until one with ``pix_first``.
