@@ -178,10 +178,9 @@ Reset
 -----
 
 ``rst_n`` is active low and registered at the pin, so it needs no timing at
-the top beyond the 300 ps input budget. The interface notes
-(doc/interface.rst, "Reset") give the edges at which the ports enter and
-leave reset, what is lost, and what a reset of one instance does to its
-neighbours.
+the top beyond the 300 ps input budget. Helike-SC interface, "Reset", gives
+the edges at which the ports enter and leave reset, what is lost, and what a
+reset of one instance does to its neighbours.
 
 Scan
 ----

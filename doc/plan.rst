@@ -464,7 +464,7 @@ Clock, reset and modes
 There is one clock, ``clk``, at 851 ps or 800 ps in ``func`` (``scan_en`` =
 0), by speed grade, and at 10 ns in ``shift`` (``scan_en`` = 1). ``rst_n`` is registered at the pin and
 spread by a pipelined tree. The edges at which the ports enter and leave
-reset are in the interface notes (doc/interface.rst, "Reset"). Every control
+reset are given in Helike-SC interface, "Reset". Every control
 flop has a synchronous reset. The datapath, the macros and the instruction
 store have none. Scan uses muxed scan flops in 16 chains of equal length,
 inserted and stitched by the flow. Clock gates carry
