@@ -17,7 +17,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))rtl_equivalence.mk
 # that its leaves aim at on the registers' clock pins, in ps at SS. Without -max_slew it aims at the libraries'
 # 37.5 ps and eases that only where the rows lack room, so that the tree's size followed the placement: 808 to
 # 1,014 buffers on four placements, and 694 on 1.1's, where the aim had been eased to 45 ps.
-SKEW_TARGET_PS := $(shell sed -n 's/^set skew_target  *\([0-9.]*\).*/\1/p' flow/settings_back.tcl)
-$(if $(SKEW_TARGET_PS),,$(error flow/settings_back.tcl gives no skew_target))
+BACK_SETTINGS_FILE := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../flow/settings_back.tcl)
+SKEW_TARGET_PS := $(shell sed -n 's/^set skew_target  *\([0-9.]*\).*/\1/p' $(BACK_SETTINGS_FILE))
+$(if $(SKEW_TARGET_PS),,$(error $(BACK_SETTINGS_FILE) gives no skew_target))
 export CTS_ARGS = -max_skew $(SKEW_TARGET_PS) -max_slew 45
 STREAM    = $(or $(PYTHON_EXE),/opt/eda/bin/python3) flow/gds.py
