@@ -576,10 +576,12 @@ where placement puts them: held beside those buffers they made the skew
 at SS. In release
 1.1 the B macros took their clock from taps 95 to 142 um away, and the skew
 at SS rose from 39.0 ps to 51.1 ps. The insertion delay is at most 380 ps at
-SS, and the skew at most 60 ps; checks/clock_insertion.tcl measures both at
-every flop and macro clock pin. Our own target from 2.0 on is a skew at SS
-no worse than release 1.0's 39.0 ps. Hold is met at FF with 8 ps of
-uncertainty.
+SS, and the skew at most 60 ps. Our own target from 2.0 on is a skew at SS
+no worse than release 1.0's 39.0 ps, and from 3.1 the tree builder is
+bounded at that target (``skew_target`` in flow/settings_back.tcl), which is
+what the constraints price before the tree. checks/clock_insertion.tcl
+measures insertion and skew at every flop and macro clock pin and fails
+above the target at SS. Hold is met at FF with 8 ps of uncertainty.
 
 Hold repair adds one delay cell or more wherever the data arrive too early.
 Most of that need came from scan links between flops on different leaves:
