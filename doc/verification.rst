@@ -42,6 +42,139 @@ sustained_rate_pct`` (100.0 in r15, against the specification's 95%).
      - 24 of 24 items
      - every run passes
 
+Reset expansion, short groups and scan shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These cases sit in the existing runs, so ``design.json`` still lists twelve.
+Each one goes through the monitor's model check, and a failure inside a case
+carries its name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cases
+   * - reset, state
+     - Groups of eight beats (mask 0xFF) are offered back to back from the
+       first cycle after reset, with ``res_ready`` and ``cfg_out_ready`` high.
+       A state packet (reset run) or a constant packet (state run) has its
+       last word taken once in every cycle from the first that ``cfg_in``
+       allows, 9 cycles after reset, to 3 cycles after ``pix_ready`` rises
+       with no packet (30 cycles after reset). That is 21 cycles before the
+       end of the reset state's expansion to 3 after it. ``pix_ready`` must
+       stay high from ``pix_first`` to ``pix_last``. Between the last word
+       and its forward there must be at least 4 cycles with ``pix_ready`` low
+       and no group in the core. A group whose first beat is taken before the
+       last word leaves ``cfg_out`` must match the reset state exactly, and a
+       later one the packet's state. A state that multiplies by the constant
+       then checks the value written.
+   * - framing
+     - On the reset state, with ``pix_valid`` high throughout, groups of 8,
+       8, 7, 7, 5, 4, 1, 4, 3 and 8 beats are sent back to back eight times.
+       Before each round the core is drained and the start is delayed by one
+       more cycle (0 to 7). Then 600 groups follow, a third of them ending
+       after 1 to 7 beats. The one-beat group carries ``pix_first`` and
+       ``pix_last`` together. Every group must leave exactly one result, in
+       order, and the counts of accepted and checked groups must match what
+       was sent.
+   * - stall, both seeds
+     - The 12-instruction search example is set and ten groups are sent with
+       ``res_ready`` high in half the cycles. Forty cycles after the last
+       beat, ``scan_en`` is high for 100 cycles with the other inputs idle,
+       then ``rst_n`` is low for four cycles. Nothing is judged from the
+       start of the shift until the reset. Three groups on the reset state
+       and three on the search example follow and must match.
+
+A group that ends early is also checked where its result does not depend
+on the attributes it missed. The monitor runs the model with the missing
+attributes filled four ways (0, all ones, 0x3C00_3800 and 0x4B1E_87C3) and
+compares every pixel whose word and kill bit agree under all four. The
+framing run judges 1,816 such pixels of short groups. Full groups are
+compared in full, as before.
+
+The plusargs ``+test=state_at_reset_end``, ``constant_at_reset_end``,
+``short_groups`` and ``scan_shift`` run each case alone. Sign-off never
+passes them.
+
+Figures
+^^^^^^^
+
+Measured with the bench as committed in the branch that adds this section,
+using ``signoff run signoff/helike_sc_1250.toml --only design,bench -j 4``
+with four cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - this tree
+     - design 14 of 14 items, bench 15 of 15 items, ``rtl_simulation_s``
+       16.7 s. The reset run grew from 31,206 to 36,571 cycles, state from
+       30,531 to 34,044, framing from 2,432 to 7,300, stall from 3,565 to
+       4,383 and stall with seed 3 from 3,741 to 4,554. The other runs count
+       the same cycles as before.
+   * - the same bench on the RTL of commit 2f3dfbc (a scratch copy with
+       ``tb/`` replaced, ``--only bench``)
+     - bench 10 of 15 items, with the five runs below failing and the other
+       seven passing
+   * - the same runs of 2f3dfbc with the RTL's assertions off
+       (``+verilator+noassert``, outside sign-off)
+     - reset and state fail as below. Framing fails on the bench's own
+       check in round 2, where 4 groups never leave. Both stall runs pass.
+
+The runs on 2f3dfbc stopped as follows (cycles counted from the first
+clock edge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stop
+   * - reset
+     - ``BENCH FAIL: pix_ready low after beat 2 of a group in state packet
+       with its last word 28 cycles after reset (pix_ready after 30)``,
+       cycle 35,356
+   * - state
+     - ``BENCH FAIL: last word taken at cycle 33093 and forwarded at 33101,
+       with at most 1 cycles of pix_ready low and no group in the core
+       between in constant packet with its last word 28 cycles after reset
+       (pix_ready after 30)``, cycle 33,101
+   * - framing
+     - the assertion ``new_group |-> !busy[next_free]`` of
+       ``helike_ib.sv`` at 1,288 ns (cycle 1,611), in round 2 of the
+       sequence
+   * - stall and stall with seed 3
+     - the assertion on ``export_valid`` of ``helike_out.sv`` at cycles
+       3,892 and 4,072, 10 and 7 cycles after ``scan_en`` rose
+   * - framing without assertions
+     - ``BENCH FAIL: not drained within 2000 cycles: 0 beats and 0 words
+       queued, 4 groups and 0 words outstanding in short groups on the reset
+       state``, cycle 3,570
+
+Limits
+^^^^^^
+
+- Groups are pinned to a state by the cycle in which the packet's last word
+  leaves ``cfg_out``. This relies on the word leaving in the cycle in which
+  ``pix_ready`` rises after the apply, which holds for this RTL with
+  ``cfg_out_ready`` high (every offset of both sweeps) but is not part of
+  the interface notes.
+- The reset state reads no constant, so a constant written while a group is
+  in the core changes no result of that sweep. The constant case is caught
+  by the rule of 4 quiet cycles alone.
+- On 2f3dfbc only the delayed rounds of the short-group sequence hit the
+  fault (round 2 first), and the rounds without delay pass. Without the
+  RTL's assertions the bench sees the fault only as groups that never leave.
+- The RTL holds no scan chains, so the shift only opens the clock gates.
+  The gate-level runs hold ``scan_en`` low, and there the case sees 100
+  idle cycles and a reset. A scratch copy of the bench with ``scan_en``
+  tied low passed both stall runs on this RTL, outside sign-off.
+- The fillings for short groups are fixed. A result that depends on a
+  missing attribute but agrees under all four fillings would be judged
+  against the model and could fail where the RTL is right.
+- Coverage, mutants and the gate-level runs were not run with these cases.
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 

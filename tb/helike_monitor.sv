@@ -69,6 +69,7 @@ module helike_monitor
   int groups_accepted = 0;
   int groups_checked = 0;
   int beats_with_data = 0;
+  int early_pixels_checked = 0;      // pixels of groups that ended early, judged where the model settles them
   int groups_dropped = 0;
   int words_checked = 0;
   int packets_confirmed = 0;
@@ -85,6 +86,8 @@ module helike_monitor
   int          pix_ready_rise_cycle = -1;
   int          reset_release_cycle = -1;
   string case_name = "";             // named in failure messages while a directed case runs
+  bit          exact_versions = 0;    // a group runs on the latest state whose last word had left cfg_out
+  bit          ignore_outputs = 0;    // set for a scan shift, cleared by the next reset
 
   // MODEL STATE
   helike_config versions [$];
@@ -197,27 +200,59 @@ module helike_monitor
     word_count = 0;
     held_res_valid = 0;
     held_cfg_valid = 0;
+    ignore_outputs = 0;
     resets_seen++;
   endfunction
 
   // RESULT CHECK
 
-  function automatic bit agrees(helike_config state, group_record group);
+  // Fillings of the attributes that a group ending early did not receive. Its
+  // pixels that give the same word and kill bit under every filling are
+  // judged. The first filling is the record's own zeros.
+  localparam logic [31:0] FILLINGS [4] = '{32'h0000_0000, 32'hFFFF_FFFF, 32'h3C00_3800, 32'h4B1E_87C3};
+
+  function automatic bit agrees(helike_config state, group_record group, output int settled);
     logic [255:0] data [2];
     logic [7:0] kill;
+    logic [31:0] filled [8][8];
+    logic [255:0] other_data [2];
+    logic [7:0] other_kill;
+    logic [7:0] judged [2];
     int count;
+    settled = 0;
     count = state.beat_count();
     if (collected != count)
       return 0;
     state.run_group(group.attributes, group.mask, data, kill);
+    judged = '{8'hFF, 8'hFF};
+
+    // pixels of an early group that do not depend on the missing attributes
+    if (group.early) begin
+      for (int f = 1; f < $size(FILLINGS); f++) begin
+        filled = group.attributes;
+        for (int p = 0; p < 8; p++)
+          for (int k = group.beats; k < 8; k++)
+            filled[p][k] = FILLINGS[f];
+        state.run_group(filled, group.mask, other_data, other_kill);
+        for (int i = 0; i < count; i++)
+          for (int p = 0; p < 8; p++)
+            if (other_data[i][32 * p +: 32] !== data[i][32 * p +: 32] || other_kill[p] !== kill[p])
+              judged[i][p] = 0;
+      end
+    end
+
     for (int i = 0; i < count; i++) begin
       if (observed_last[i] !== (i == count - 1))
         return 0;
-      if (group.early)
-        continue;
-      if (observed_kill[i] !== kill || observed_data[i] !== data[i])
-        return 0;
+      for (int p = 0; p < 8; p++)
+        if (judged[i][p]) begin
+          if (observed_kill[i][p] !== kill[p] || observed_data[i][32 * p +: 32] !== data[i][32 * p +: 32])
+            return 0;
+          settled++;
+        end
     end
+    if (!group.early)
+      settled = 0;
     return 1;
   endfunction
 
@@ -246,6 +281,8 @@ module helike_monitor
     int upper;
     int found;
     int last_found;
+    int settled;
+    int found_settled;
     group = expected.pop_front();
     lower = chosen_version > group.lower ? chosen_version : group.lower;
     upper = group.same_as_previous ? chosen_upper : group.upper;
@@ -256,18 +293,21 @@ module helike_monitor
         fail($sformatf("bench error: group %0d may run on a state that reads an unwritten constant", group.id));
         return;
       end
-      if (agrees(versions[v], group)) begin
-        if (found < 0)
+      if (agrees(versions[v], group, settled)) begin
+        if (found < 0) begin
           found = v;
+          found_settled = settled;
+        end
         last_found = v;
       end
     end
     if (found < 0) begin
       report_mismatch(versions[lower <= upper ? lower : upper], group);
       if (lower > upper)
-        fail($sformatf({"group %0d accepted at cycle %0d: no state can apply (versions %0d to %0d, ",
-                        "bounds %0d to %0d, previous group %s)"}, group.id, group.first_cycle, lower, upper,
-                       group.lower, group.upper, group.same_as_previous ? "outstanding" : "done"));
+        fail({$sformatf("group %0d accepted at cycle %0d: no state can apply (versions %0d to %0d, ", group.id,
+                        group.first_cycle, lower, upper),
+              $sformatf("bounds %0d to %0d, previous group %s)", group.lower, group.upper,
+                        group.same_as_previous ? "outstanding" : "done")});
       else
         fail($sformatf("group %0d result differs from the model (states %0d to %0d)", group.id, lower, upper));
     end else begin
@@ -275,6 +315,7 @@ module helike_monitor
       chosen_upper = last_found;
       last_version_used = found;
       groups_checked++;
+      early_pixels_checked += found_settled;
     end
     last_data = observed_data;
     last_kill = observed_kill;
@@ -392,7 +433,7 @@ module helike_monitor
       receiving.beats = 0;
       receiving.first_cycle = cycle;
       receiving.lower = forwarded_version;
-      receiving.upper = idle_version;
+      receiving.upper = exact_versions ? forwarded_version : idle_version;
       receiving.same_as_previous = expected.size() > 0;
       for (int p = 0; p < 8; p++)
         for (int k = 0; k < 8; k++)
@@ -437,7 +478,7 @@ module helike_monitor
                        cfg_in_ready, res_valid, cfg_out_valid));
       // Until the pipelined reset arrives the core runs on, so transfers in
       // these cycles are real and are tracked as usual.
-      if (started) begin
+      if (started && !ignore_outputs) begin
         track_idle();
         observe_result();
         observe_cfg_out();
@@ -457,7 +498,7 @@ module helike_monitor
       end
       low_edges = 0;
       high_edges++;
-      if (started) begin
+      if (started && !ignore_outputs) begin
         if (high_edges <= RELEASE_QUIET_EDGES &&
             (pix_ready !== 1'b0 || cfg_in_ready !== 1'b0 || res_valid !== 1'b0 || cfg_out_valid !== 1'b0))
           fail($sformatf("%0d cycle(s) after reset: pix_ready %b cfg_in_ready %b res_valid %b cfg_out_valid %b",

@@ -32,6 +32,7 @@ module helike_tb;
   real  period_ns = 0.851;
   logic clk = 0;
   logic rst_n = 0;
+  logic scan_en = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -66,7 +67,7 @@ module helike_tb;
   helike_sc dut (
     .clk           (clk),
     .rst_n         (rst_n),
-    .scan_en       (1'b0),
+    .scan_en       (scan_en),
     .cfg_id        (INSTANCE),
     .pix_valid     (pix_valid),
     .pix_ready     (pix_ready),
@@ -229,10 +230,9 @@ module helike_tb;
       step(1);
       waited++;
       if (waited > limit)
-        fail($sformatf({"not drained within %0d cycles: %0d beats and %0d words queued, ",
-                        "%0d groups and %0d words outstanding"},
-                       limit, pixels.queue.size(), chain.queue.size(), monitor.expected.size(),
-                       monitor.forwards.size()));
+        fail({$sformatf("not drained within %0d cycles: %0d beats and %0d words queued, ", limit,
+                        pixels.queue.size(), chain.queue.size()),
+              $sformatf("%0d groups and %0d words outstanding", monitor.expected.size(), monitor.forwards.size())});
     end
   endtask
 
@@ -893,6 +893,7 @@ module helike_tb;
     res_ready_percent = 100;
     cfg_out_ready_percent = 100;
     drain();
+    scan_shift();
   endtask
 
   // Keeps the pixel source busy so that packets meet groups in every phase.
@@ -1131,6 +1132,7 @@ module helike_tb;
     if (monitor.last_version_used != monitor.versions.size() - 1)
       fail("groups sent after the last reserved packet did not use its state");
     packet_during_expansion(0);
+    packet_at_reset_end(1);
   endtask
 
   task automatic run_framing();
@@ -1187,6 +1189,7 @@ module helike_tb;
     drain();
     if (monitor.groups_dropped < 1)
       fail("no partial group was dropped");
+    short_groups(600);
 
     // constant packet cut after two data words leaves the constant unchanged
     cfg_out_ready_percent = 100;
@@ -1355,6 +1358,7 @@ module helike_tb;
       fail($sformatf("only %0d resets seen", monitor.resets_seen));
     reset_during_expansion();
     packet_during_expansion(1);
+    packet_at_reset_end(0);
   endtask
 
   task automatic run_overflow();
@@ -1667,6 +1671,244 @@ module helike_tb;
     monitor.case_name = "";
   endtask
 
+  // PACKET AT THE END OF THE RESET EXPANSION
+  // Groups are offered from the first cycle after reset, and the packet's last
+  // word is moved one cycle at a time from the first cycle that cfg_in allows
+  // to three cycles after pix_ready rises with no packet. A packet is applied
+  // with the core empty and pix_ready low, and a constant's four writes keep
+  // both so, so at least APPLY_QUIET_CYCLES such cycles must lie between the
+  // last word and its forward. With cfg_out free the last word leaves as
+  // pix_ready rises after the apply, so the monitor pins a group taken before
+  // that cycle to the reset state and a later one to the packet's state.
+  localparam int APPLY_QUIET_CYCLES = 4;
+  localparam int WINDOW_CONSTANT = 12;
+  localparam int WINDOW_GROUPS = 4;
+
+  function automatic void send_window_packet(bit constant);
+    if (constant)
+      send_constant(WINDOW_CONSTANT, stimulus::random_float(), stimulus::random_float(), stimulus::random_float(),
+                    stimulus::random_float());
+    else
+      send_state(0, standard_stage0(), standard_stage1(),
+                 stimulus::control_word(0, 0, 1, 0, 2, 0, 3, 0, 0, 0, FUNC_GREATER), F32_QUARTER);
+  endfunction
+
+  task automatic packet_at_reset_end(bit constant);
+    attributes_t attributes;
+    string what;
+    int settle;
+    int release_cycle;
+    int first_group;
+    int fifth;
+    int lead;
+    int target;
+    int quiet;
+    int longest;
+    int waited;
+    int taken_before;
+    int highest_lead;
+    int leads_hit;
+    int with_groups;
+    bit hit [int];
+    what = constant ? "constant" : "state";
+    measure_settle(settle);
+    cfg_out_ready_percent = 100;
+    res_ready_percent = 100;
+    pixels.valid_percent = 100;
+    chain.valid_percent = 100;
+    monitor.exact_versions = 1;
+    highest_lead = -1000;
+    with_groups = 0;
+
+    // offset -1 queues the packet during reset
+    for (int offset = -1; offset <= settle - 3; offset++) begin
+      monitor.case_name = $sformatf("%s packet sent %0d cycles after reset with groups offered", what, offset);
+      drain();
+      @(negedge clk);
+      release_cycle = monitor.reset_release_cycle;
+      rst_n = 0;
+      repeat (6)
+        @(negedge clk);
+      for (int g = 0; g < WINDOW_GROUPS; g++) begin
+        stimulus::random_attributes(attributes, 0, 0);
+        pixels.queue.push_group(attributes, 8'hFF);
+      end
+      fifth = monitor.fifth_word_cycle;
+      target = monitor.packets_confirmed + 1;
+      if (offset < 0)
+        send_window_packet(constant);
+      repeat (2)
+        @(negedge clk);
+      rst_n = 1;
+      wait_until("reset release", monitor.reset_release_cycle, release_cycle);
+      release_cycle = monitor.reset_release_cycle;
+      first_group = monitor.next_group_id;
+      if (offset >= 0) begin
+        wait_cycle(release_cycle + offset);
+        send_window_packet(constant);
+      end
+
+      wait_until("last word of the packet", monitor.fifth_word_cycle, fifth);
+      fifth = monitor.fifth_word_cycle;
+      lead = release_cycle + settle - fifth;
+      monitor.case_name = $sformatf("%s packet with its last word %0d cycles after reset (pix_ready after %0d)",
+                                    what, fifth - release_cycle, settle);
+      quiet = 0;
+      longest = 0;
+      waited = 0;
+      taken_before = 0;
+      while (monitor.packets_confirmed < target) begin
+        quiet = pix_ready === 1'b0 && monitor.core_empty() ? quiet + 1 : 0;
+        if (quiet > longest)
+          longest = quiet;
+        taken_before = monitor.next_group_id - first_group;
+        @(negedge clk);
+        waited++;
+        if (waited > 1000)
+          fail("packet not forwarded within 1000 cycles of its last word");
+      end
+      if (longest < APPLY_QUIET_CYCLES)
+        fail({$sformatf("last word taken at cycle %0d and forwarded at %0d, ", fifth, monitor.fifth_forward_cycle),
+              $sformatf("with at most %0d cycles of pix_ready low and no group in the core between", longest)});
+      if (taken_before > 0)
+        with_groups++;
+      hit[lead] = 1;
+      if (lead > highest_lead)
+        highest_lead = lead;
+      drain();
+      if (monitor.last_version_used != monitor.versions.size() - 1)
+        fail("no group taken after the packet ran on its state");
+    end
+    monitor.exact_versions = 0;
+
+    leads_hit = 0;
+    for (int cycle = -3; cycle <= highest_lead; cycle++)
+      if (hit.exists(cycle))
+        leads_hit++;
+    if (leads_hit != highest_lead + 4 || with_groups == 0)
+      fail($sformatf("last words taken in %0d of the cycles from %0d before to 3 after pix_ready, %0d with groups",
+                     leads_hit, highest_lead, with_groups));
+
+    // the constant as written
+    if (constant) begin
+      monitor.case_name = "constant written at the end of the reset expansion";
+      set_state(same_ops(OP_MODULATE, ARG_TEXTURE, ARG_CONSTANT, 0, WINDOW_CONSTANT), 32'h0,
+                stimulus::control_word(0, 0, 1, 0, 2, 0, 3, 0, 1, 0, FUNC_ALWAYS), F32_ZERO, F32_ZERO, F32_ZERO,
+                32'h0);
+      push_random_groups(2, 0, 0);
+      drain();
+    end
+    $display("%s packet at the end of the reset expansion: last words %0d to -3 cycles before pix_ready, %0d %s",
+             what, highest_lead, with_groups, "of them with a group taken first");
+    monitor.case_name = "";
+  endtask
+
+  // SHORT GROUPS
+  // A group that ends in its first beat is the only one after which the next
+  // start can come in the following cycle.
+  int short_lengths [10] = '{8, 8, 7, 7, 5, 4, 1, 4, 3, 8};
+  localparam int SHORT_ROUNDS = 8;
+
+  function automatic void push_short_group(int beats);
+    attributes_t attributes;
+    logic [255:0] data;
+    stimulus::random_attributes(attributes, 0, 0);
+    for (int k = 0; k < beats; k++) begin
+      for (int p = 0; p < 8; p++)
+        data[32 * p +: 32] = attributes[p][k];
+      pixels.queue.push(k == 0, k == beats - 1, 8'hFF, data);
+    end
+  endfunction
+
+  task automatic expect_groups(string what, int count, int accepted, int checked);
+    if (monitor.groups_accepted != accepted + count || monitor.groups_checked != checked + count)
+      fail($sformatf("%s: %0d groups sent, %0d accepted and %0d results checked", what, count,
+                     monitor.groups_accepted - accepted, monitor.groups_checked - checked));
+  endtask
+
+  task automatic short_groups(int random_count);
+    int accepted;
+    int checked;
+    int early;
+    int pixels_before;
+    pixels.valid_percent = 100;
+    res_ready_percent = 100;
+    monitor.case_name = "short groups on the reset state";
+    set_state(32'h0011_0011, 32'h0, 32'h0700_3210, F32_ZERO, F32_ZERO, F32_ZERO, 32'h0);
+    pixels_before = monitor.early_pixels_checked;
+
+    // the same sequence from an empty core, started one cycle later each time
+    for (int round = 0; round < SHORT_ROUNDS; round++) begin
+      accepted = monitor.groups_accepted;
+      checked = monitor.groups_checked;
+      step(round);
+      foreach (short_lengths[i])
+        push_short_group(short_lengths[i]);
+      drain(2000);
+      expect_groups($sformatf("round %0d", round), $size(short_lengths), accepted, checked);
+    end
+
+    // random lengths, a third of them short
+    accepted = monitor.groups_accepted;
+    checked = monitor.groups_checked;
+    early = 0;
+    for (int i = 0; i < random_count; i++)
+      if ($urandom_range(2) == 0) begin
+        push_short_group($urandom_range(1, 7));
+        early++;
+      end else begin
+        push_short_group(8);
+      end
+    drain();
+    expect_groups("random lengths", random_count, accepted, checked);
+    if (monitor.early_pixels_checked == pixels_before)
+      fail("no pixel of a short group was judged");
+    $display("short groups: %0d rounds of %0d, then %0d random with %0d short, %0d pixels of short groups judged",
+             SHORT_ROUNDS, $size(short_lengths), random_count, early, monitor.early_pixels_checked - pixels_before);
+    monitor.case_name = "";
+  endtask
+
+  // SCAN SHIFT
+  // A shift loads registers behind open clock gates, so nothing is judged from
+  // its start to the next reset. Gate-level runs hold scan_en low, and the case
+  // then sees idle cycles.
+  task automatic scan_shift();
+    int checked;
+    monitor.case_name = "scan shift with groups in flight";
+    set_state(SEARCH_EXAMPLE[0], SEARCH_EXAMPLE[1], SEARCH_EXAMPLE[2], F32_ZERO, F32_ZERO, F32_ZERO, 32'h0);
+    if (monitor.newest.overflow || monitor.newest.length != 12)
+      fail($sformatf("bench error: expected a 12-instruction program in %s", monitor.newest.describe()));
+    res_ready_percent = 50;
+    push_random_groups(10, 0, 0);
+    while (pixels.queue.size() > 0)
+      step(1);
+    step(40);
+
+    @(negedge clk);
+    $display("scan shift from cycle %0d, %0d groups outstanding", monitor.cycle + 1, monitor.expected.size());
+    monitor.ignore_outputs = 1;
+    scan_en = 1;
+    repeat (100)
+      @(negedge clk);
+    scan_en = 0;
+    rst_n = 0;
+    repeat (4)
+      @(negedge clk);
+    rst_n = 1;
+    res_ready_percent = 100;
+
+    // normal traffic after the reset
+    monitor.case_name = "traffic after a scan shift and reset";
+    checked = monitor.groups_checked;
+    push_random_groups(3, 0, 0);
+    set_state(SEARCH_EXAMPLE[0], SEARCH_EXAMPLE[1], SEARCH_EXAMPLE[2], F32_ZERO, F32_ZERO, F32_ZERO, 32'h0);
+    push_random_groups(3, 0, 0);
+    drain();
+    if (monitor.groups_checked != checked + 6)
+      fail($sformatf("%0d groups checked after the reset, expected 6", monitor.groups_checked - checked));
+    monitor.case_name = "";
+  endtask
+
   // MAIN
 
   string test_name;
@@ -1716,6 +1958,11 @@ module helike_tb;
           reset_during_expansion();
           packet_during_expansion(1);
         end
+        // the cases of the reset state's last cycles, short groups and scan shift alone
+        "state_at_reset_end": packet_at_reset_end(0);
+        "constant_at_reset_end": packet_at_reset_end(1);
+        "short_groups": short_groups(600);
+        "scan_shift": scan_shift();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       drain();
