@@ -60,8 +60,8 @@ to south every 10.8 um across the whole block (the shapes of
 ``helike_sc.lef``). The chip's grid must join every strap. The block's
 static drop, from those pins to the cells and macros, was measured by
 sign-off at the power of the workload run at TT, at each grade's period
-and with each grade's macro estimates (release 3.0, run r33; 2.1 gave
-2.03% and 1.66%, 2.0 2.03% and 2.13%):
+and with each grade's macro estimates (release 3.1, run r35; 3.0 gave
+2.03% and 1.86% at 851 ps, 2.17% and 1.98% at 800 ps):
 
 .. list-table::
    :header-rows: 1
@@ -73,14 +73,14 @@ and with each grade's macro estimates (release 3.0, run r33; 2.1 gave
      - left for the chip's grid at 800 ps
    * - VDD
      - 2.03% (14.2 mV)
-     - 2.17% (15.2 mV)
+     - 2.16% (15.2 mV)
      - 3%
-     - 0.83% (5.8 mV)
+     - 0.84% (5.8 mV)
    * - VSS
-     - 1.86% (13.0 mV)
-     - 1.98% (13.8 mV)
+     - 1.66% (11.6 mV)
+     - 1.77% (12.4 mV)
      - 3%
-     - 1.02% (7.1 mV)
+     - 1.23% (8.6 mV)
 
 The drops add, so the chip's grid must hold its own drop to the M9 pins
 within the share left. Sign-off took the pins as ideal sources.
@@ -115,14 +115,14 @@ macros, which draw the most (at 800 ps):
      - 0.86 mW
      - 4.35 mW
 
-In all release 3.0 draws 119.8 mW at 800 ps on that run (run r33): 59.1
-mW of macros by their Liberty views, 17.1 mW of macro estimates and 43.6 mW
-of standard cells. At 851 ps it draws 112.57 mW, with 41.0 mW of standard
-cells (2.1: 112.2 mW with 40.6 mW). A chip grid planned on the estimates
-alone would take the macros at 17.1 mW, not 76.2 mW. With no pixels and
-the clock running, the standard cells draw 2.66 mW at 800 ps and 2.50 mW at
-851 ps (``make power-idle``, run r33), and the macros' views the same as on
-the workload.
+In all release 3.1 draws 119.6 mW at 800 ps on that run (run r35): 59.1
+mW of macros by their Liberty views, 17.1 mW of macro estimates and 43.4 mW
+of standard cells. At 851 ps it draws 112.4 mW, with 40.8 mW of standard
+cells (3.0: 119.8 and 112.6 mW, with 43.6 and 41.0 mW). A chip grid planned
+on the estimates alone would take the macros at 17.1 mW, not 76.2 mW. With
+no pixels and the clock running, the standard cells draw 2.64 mW at 800 ps
+and 2.49 mW at 851 ps (``make power-idle``, run r35), and the macros' views
+the same as on the workload.
 
 Clock
 -----
@@ -140,31 +140,32 @@ to every flop and to the 17 macro clock pins. The insertion delay from the
      - skew (ps)
      - limit
    * - SS
-     - 276.4
-     - 306.8
-     - 30.5
-     - at most 380 ps and 60 ps of skew
+     - 278.1
+     - 312.7
+     - 34.6
+     - at most 380 ps and 60 ps of skew (own target 39 ps)
    * - TT
-     - 199.5
-     - 231.9
-     - 32.4
+     - 206.3
+     - 236.0
+     - 29.7
      - none
    * - FF
-     - 158.0
-     - 191.8
-     - 33.8
+     - 165.6
+     - 194.7
+     - 29.1
      - none
 
 These are ``make check-clock`` and ``make clock-corners`` on the routed
-database of release 3.0 (run r33). The tree and its arrivals are the same
-at both grades. Each macro clock pin has a leaf buffer 2.5 to 4.2 um from
+database of release 3.1 (run r35). The tree and its arrivals are the same
+at both grades. Each macro clock pin has a leaf buffer 2.5 to 3.9 um from
 it (the write and read clocks of an input buffer macro share theirs), fed
 through a drive buffer from a tap of its own half or one across the spine,
-and the 17 macro pins arrive at 278.0 to 290.2 ps at SS. Release 2.1 gave
+and the 17 macro pins arrive at 282.6 to 297.5 ps at SS. Release 3.0 gave
+276.4 to 306.8 ps at SS, 199.5 to 231.9 at TT and 158.0 to 191.8 at FF
+(run r33), so a chip balanced to 3.0 sees 3.1's latest arrival 5.9 ps
+later at SS, 4.1 ps later at TT and 2.9 ps later at FF. Release 2.1 gave
 282.9 to 313.0 ps at SS, 215.5 to 242.7 at TT and 176.8 to 203.3 at FF
-(run r28), so a chip balanced to 2.1 sees 3.0's latest arrival 6.2 ps
-earlier at SS, 10.8 ps earlier at TT and 11.5 ps earlier at FF. Release
-2.0 gave 268.3 to 298.8 ps at SS, 202.8 to 227.5 at TT and 165.8 to 189.8
+(run r28). Release 2.0 gave 268.3 to 298.8 ps at SS, 202.8 to 227.5 at TT and 165.8 to 189.8
 at FF (run r20). Releases 1.1 and 1.2 gave
 274.2 to 325.3 ps at SS (51.1 ps of skew), 205.5 to 244.4 ps at TT and
 166.3 to 198.6 ps at FF (runs r14 and r17). The figures include the flops
@@ -228,6 +229,27 @@ forwarded like any other, and the unchanged state is expanded again.
 A driver for 1.0 and 1.1 must never send a state packet with an index
 above 3. Indices 2 and 3 are harmless on every release. Release 2.0 has the
 fix in its RTL.
+
+What a driver sees change in release 3.1
+----------------------------------------
+
+Pins, packets, registers, programs and the port budgets are those of 3.0,
+at both grades. Three faults of 3.0 are mended, so that the block now does
+what Helike-SC interface states in these cases:
+
+- A state or constant packet whose fifth word arrives while the reset state
+  is being expanded waits for a group that has started, and that group runs
+  on the reset state ("Framing and forwarding"). In 3.0 the packet could be
+  applied in the cycle after the expansion ended, while the group's first
+  beats were taken, and the group then ran on the packet's state.
+- A group that starts in the cycle after a one-beat group gets a free slot.
+  In 3.0 it could be given the one-beat group's slot.
+- The RTL's assertions stay off while ``scan_en`` is high and until the
+  next reset, so a simulation of the RTL in scan shift runs on. The
+  netlists are not affected.
+
+The clock arrives 3 to 6 ps later than 3.0's at each corner ("Clock"), and
+the views name another reference pin for the port budgets (Views).
 
 What a driver sees change in release 3.0
 ----------------------------------------
@@ -339,7 +361,7 @@ check-floorplan-spare-bad``).
 
 .. include:: spares.rst
 
-The spares add 1.5% to the cells and little else (release 3.0, run r33;
+The spares add 1.5% to the cells and little else (release 3.1, run r35;
 power at 800 ps):
 
 .. list-table::
@@ -349,23 +371,23 @@ power at 800 ps):
      - with spares
      - without spares
    * - logic cells of the routed block
-     - 91,045
-     - 89,685
+     - 90,965
+     - 89,605
    * - placed standard-cell area
-     - 13,425 um2, 68.16% of the die with macro halos
-     - 13,286 um2, 67.85%
+     - 13,444 um2, 68.20% of the die with macro halos
+     - 13,305 um2, 67.89%
    * - SLVT share
-     - 2.7%
-     - 2.8%
+     - 3.7%
+     - 3.8%
    * - standard-cell power on the workload at TT
-     - 43.6394 mW (spares 0.116 uW, all leakage)
-     - 43.6392 mW
+     - 43.4456 mW (spares 0.116 uW, all leakage)
+     - 43.4454 mW
    * - standard-cell power, idle at TT
-     - 2.6588 mW (spares about 0.1 uW, all leakage)
-     - 2.6587 mW
+     - 2.6433 mW (spares about 0.1 uW, all leakage)
+     - 2.6432 mW
    * - standard-cell leakage at SS
-     - 0.4653 mW (spares 1.0 uW)
-     - 0.4643 mW
+     - 0.4660 mW (spares 1.0 uW)
+     - 0.4649 mW
 
 The floorplan check judges its 64% target on the synthesized cells, which
 hold no spares, and gives the placed area both ways. The threshold share
@@ -409,34 +431,35 @@ The corners are SS (0.63 V, 100 C), TT and FF. The models count no OCV
 derate and no driving cell on ``clk``, so the top applies its own 5% derate
 to the block's arcs as to any cell.
 
-The Liberty views hold no period, so one set serves both grades: written
-again at 851 ps, the SS and FF views, the LEF and the SDCs came out byte for
-byte the same, and the TT view differed only in its minimum period entry
-(510.74762 against 510.74765 ps).
+The Liberty views hold no period, so one set serves both grades: on release
+3.0's layout, written again at 851 ps, the SS and FF views, the LEF and the
+SDCs came out byte for byte the same, and the TT view differed only in its
+minimum period entry (510.74762 against 510.74765 ps).
 
 The port budgets of every mode's SDC count from one register clock pin: the
 one whose arrival at SS lies nearest the mean arrival of all register clock
 pins, ties going to the first full name in sorted order, so the same netlist
 and parasitics always give the same pin. ``make views`` prints it. For
-release 3.0 it is ``g_lane[2].u_lane.u_fma.product_rows_m2[2][34]$_DFF_P_/CLK``
-in all three SDCs (run r33); release 2.1 named
+release 3.1 it is ``g_lane[6].u_lane.u_fma.addend_row_m2[65]$_DFF_P_/CLK``
+in all three SDCs (run r35); release 3.0 named
+``g_lane[2].u_lane.u_fma.product_rows_m2[2][34]$_DFF_P_/CLK``, 2.1
 ``g_lane[0].u_lane.c_m1[6]$_DFF_P_/CLK``, 2.0
 ``u_seq.dot_index[24]$_DFFE_PP_/CLK``, and releases 1.1 and 1.2 other pins.
 
 - ``make check-views`` times every boundary path of the routed block flat
   and through each model, with zero port delays and a 4 fF load, and fails
   when a port's setup or hold slack differs by more than 10 ps, at each
-  grade. Release 3.0: worst difference 0.94 ps at SS, 0.43 at TT and 0.50
-  at FF, over 641 ports, at both grades (run r33; 2.1: 0.57, 0.43 and
-  0.36; 2.0: 0.52, 0.39 and 0.35). Only that slew and
+  grade. Release 3.1: worst difference 0.93 ps at SS, 0.61 at TT and 0.52
+  at FF, over 641 ports, at both grades (run r35; 3.0: 0.94, 0.43 and
+  0.50; 2.1: 0.57, 0.43 and 0.36). Only that slew and
   load point of the tables is compared.
 - ``make check-stack`` builds two instances, south and north, joined only at
   their chain pins, and times the 51 nets between them flat, each instance
   with its own copy of the parasitics, at SS for setup and FF for hold in
-  both modes, at each grade. Release 3.0: setup +86.2 ps in func mode at
-  800 ps and +137.2 ps at 851 ps (+9286.2 ps in shift) at SS, and hold
-  +79.1 ps in both modes at FF (run r33; 2.1 at 851 ps: +163.3, +9312.3
-  and +88.1 ps). The resistance of a net across the
+  both modes, at each grade. Release 3.1: setup +61.9 ps in func mode at
+  800 ps and +112.9 ps at 851 ps (+9261.9 ps in shift) at SS, and hold
+  +99.8 ps in both modes at FF (run r35; 3.0: +86.2, +137.2, +9286.2 and
+  +79.1 ps). The resistance of a net across the
   boundary is not joined to its driver in this analysis, so wire delay on
   those nets is left out (at most 3.2 ps on an output and 0.8 ps on an
   input).

@@ -1,7 +1,9 @@
 Helike-SC releases
 ==================
 
-Release 3.0 is the 1.25 GHz speed grade of release 2.1: one layout, closed
+Release 3.1 is release 3.0 with three RTL faults mended and the clock tree
+held to the skew target that the constraints price, in a new layout from
+synthesis on at both grades. Release 3.0 is the 1.25 GHz speed grade of release 2.1: one layout, closed
 at 800 ps at SS, that signs off at 800 ps and at the specification's
 851 ps, with 2.1's function, programs, pins, outline, spare cells and locked
 bench. Release 2.1 is release 2.0 with its standard-cell power brought back
@@ -14,6 +16,151 @@ and clock reviews of release 1.1 (F1 to F3, E1, R2 in
 doc/design_review.rst). Release 1.2 is release 1.1's routed database with
 the reserved-index fix as an ECO, and release 1.1 the block of design commit
 910b2d5.
+
+Release 3.1
+-----------
+
+What changed from 3.0 (runs r35 and r36):
+
+- A packet is applied only while ``pix_ready`` is low. The registered idle
+  flag lags the port by a cycle, and at the end of the reset state's
+  expansion, which no waiting packet holds the port for, a packet whose
+  fifth word had arrived during the expansion was applied while a group
+  was being received.
+- A start gives the next group the lowest free slot other than its own. A
+  group that began right after a one-beat group was given that group's
+  slot when a lower slot had been freed the cycle before.
+- Each unit holds its assertions off while ``scan_en`` is high and until
+  its reset has acted, so the RTL simulates a scan shift. The flop behind
+  this is read only by the assertions, and synthesis removes it.
+- The tree builder is bounded at the 39 ps skew target that the
+  constraints add before the tree, where it had been bounded at 50 ps, and
+  ``make check-clock`` fails above the target at SS (the 60 ps limit
+  stays), with ``make check-clock-target-bad`` as its bad input.
+- The bench has a case for each of the three faults, and each fails on
+  3.0's RTL (doc/verification.rst).
+- ``make rtl-equivalence`` leaves out the input buffer and the top, whose
+  function changed on purpose, and shows each other unit that differs from
+  2.1 to synthesize to 2.1's netlist byte for byte. The four-lane limits
+  file of the locked set is in signoff/. No configuration reads it yet.
+
+No ECO was made, so no ECO script or patch belongs to this release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0 at 800 ps (r33, r34; layout of aa6ed07)
+     - release 3.1 at 851 ps (r35, r36; layout of 18111fa)
+     - release 3.1 at 800 ps (r35, r36; layout of 18111fa)
+     - limit or target
+   * - setup WNS, func: SS / TT / FF
+     - +9.8 / +127.1 / +174.7 ps
+     - +61.9 / +176.0 / +221.8 ps
+     - +10.9 / +125.0 / +170.8 ps
+     - 0 ps at the grade's period
+   * - hold WNS, func and shift: SS / TT / FF
+     - +25.8 / +17.4 / +10.0 ps
+     - +30.6 / +19.4 / +8.1 ps
+     - +30.6 / +19.4 / +8.1 ps
+     - 0 ps
+   * - setup WNS, shift: SS / TT / FF
+     - +9209.8 / +9383.6 / +9441.5 ps
+     - +9210.9 / +9368.5 / +9437.4 ps
+     - +9210.9 / +9368.5 / +9437.4 ps
+     - 0 ps at 10 ns
+   * - clock insertion and skew: SS / TT / FF
+     - 306.8, 30.5 / 231.9, 32.4 / 191.8, 33.8 ps
+     - 312.7, 34.6 / 236.0, 29.7 / 194.7, 29.1 ps
+     - the same tree
+     - 380 ps at every corner and 60 ps; own 39 ps at SS
+   * - tree buffers, builder's, leaves; macro tap buffers
+     - 831, 805, 632; 13 leaf and 13 drive
+     - 818, 792, 633; 13 leaf and 13 drive
+     - the same tree
+     -
+   * - synthesized cells; routed cells
+     - 78,809; 89,685 and 1,360 spares
+     - 79,212; 89,605 and 1,360 spares
+     - the same layout
+     - about 85,000
+   * - utilization with halos, synthesized; placed
+     - 63.94%; 68.16%
+     - 64.00%; 68.20%
+     - the same layout
+     - 64% +- 0.5%
+   * - SLVT share
+     - 2.7% (2.8% without spares)
+     - 3.7% (3.8% without spares)
+     - the same layout
+     - 35%
+   * - static IR drop, VDD / VSS
+     - 2.17% / 1.98%
+     - 2.03% / 1.66%
+     - 2.16% / 1.77%
+     - 3% per rail
+   * - power_mw (sign-off)
+     - 119.84
+     - 112.39
+     - 119.64
+     -
+   * - standard cells, workload at TT (sign-off's table)
+     - 43.64 mW (43.64 without spares)
+     - 40.80 mW (40.80 without spares)
+     - 43.45 mW (43.45 without spares)
+     - own: 41.6 mW at 851 ps, 44.25 mW at 800 ps
+   * - standard cells, idle at TT
+     - 2.6588 mW (2.6587 without spares)
+     - 2.4889 mW (2.4887 without spares)
+     - 2.6433 mW (2.6432 without spares)
+     - own: 2.9298 mW at 851 ps, 3.117 mW at 800 ps
+   * - clock tree buffers, workload; idle
+     - 6.30 mW; 1.845 mW
+     - 5.75 mW; 1.719 mW
+     - 6.12 mW; 1.828 mW
+     -
+   * - views against flat timing: SS / TT / FF
+     - 0.94 / 0.43 / 0.50 ps
+     - 0.93 / 0.61 / 0.52 ps
+     - 0.93 / 0.61 / 0.52 ps
+     - 10 ps
+   * - two stacked instances on the chains
+     - +86.2 ps setup, +79.1 ps hold
+     - +112.9 ps setup, +99.8 ps hold
+     - +61.9 ps setup, +99.8 ps hold
+     - 0 ps
+   * - coverage, lines / branches
+     - 98.71% / 97.92%
+     - 99.01% / 98.48%
+     - 99.01% / 98.48%
+     - own: at least 2.1's
+   * - mutants caught, all / control
+     - 27 of 30 / 19 of 20
+     - 27 of 30 / 19 of 20
+     - 27 of 30 / 19 of 20
+     - 85% / 70%; own: at least 2.1's
+   * - CI time of a clean clone
+     - 1,037 s (17.3 minutes)
+     - 1,117 s (18.6 minutes), clean clone of f6cdd26
+     - one CI for both grades
+     - own: under 30 minutes
+
+Known weaknesses of 3.1, and what stays open:
+
+- Setup at SS at 800 ps is +10.9 ps: the threshold recovery still takes
+  slack down to the ECO's 5 ps margin at the flow's estimate, as in 3.0.
+  Its tree is nearer the target than 3.0's (34.6 ps against 30.5 ps at SS)
+  and SLVT rose from 2.7% to 3.7%.
+- Hold at FF is +8.1 ps, on a lane's write data into a register file macro,
+  whose typical-only view makes it an estimate.
+- The RTL-to-RTL check accepts a unit whose two versions synthesize to the
+  same netlist on the strength of the synthesis tool's own proof of each
+  netlist. The sequencer could not be decided by a search: from its reset
+  the proof stayed undecided after 782 s, because no reset sets its
+  program store.
+- Every weakness of 3.0 below that concerns the multiply-add's M2 flops,
+  the macro taps, ``make power-workload-bad``, the macros' views, power
+  basis, DRC sampling, LVS and the views and stack checks holds for 3.1.
 
 Release 3.0
 -----------

@@ -99,7 +99,7 @@ passes them.
 Figures
 ^^^^^^^
 
-Measured with the bench as committed in the branch that adds this section,
+Measured with the bench of commit 0092025,
 using ``signoff run signoff/helike_sc_1250.toml --only design,bench -j 4``
 with four cores.
 
@@ -173,7 +173,10 @@ Limits
 - The fillings for short groups are fixed. A result that depends on a
   missing attribute but agrees under all four fillings would be judged
   against the model and could fail where the RTL is right.
-- Coverage, mutants and the gate-level runs were not run with these cases.
+- With these cases sign-off's coverage is 99.01% of lines and 98.48% of
+  branches (97.27% and 96.10% with 3.0's bench on the same RTL, which never
+  raises ``scan_en``), 27 of 30 and 19 of 20 mutants are caught, and the
+  gate-level runs pass (run r36).
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -239,9 +242,11 @@ Makefile fails when the bad input passes.
      - a copy of the RTL with a flop left out of reset
    * - ``check-clock``
      - insertion delay and skew at SS from the routed database to every
-       flop and the 17 macro clock pins: 318.4 ps and 39.0 ps on r08;
-       ``clock-corners`` reports TT and FF
-     - a skew limit of 0 ps
+       flop and the 17 macro clock pins, against the 380 ps and 60 ps
+       limits and the tree's own 39 ps target: 312.7 ps and 34.6 ps on
+       r35; ``clock-corners`` reports TT and FF
+     - a skew limit of 0 ps; the two buffers nearest the latest flop turned
+       to RVT, judged with the limit out of reach (62.2 ps on r35)
    * - ``check-floorplan``
      - utilization with halos, aspect ratio, halos, macro orientation, pin
        sides, chain pin pairs, routing layers and chain lengths
@@ -253,8 +258,9 @@ Makefile fails when the bad input passes.
      - the routed netlist against the RTL, scan outputs removed
      - two inputs of one gate swapped
    * - ``rtl-equivalence``
-     - every RTL unit that differs from release 2.1, or the multiply-add
-       where none does, against its 2.1 version as a sequential circuit
+     - every RTL unit that differs from release 2.1 but for the input
+       buffer and the top, or the multiply-add where none does, against
+       its 2.1 version
      - copies of the multiply-add whose M2 loses the sticky bit or the
        lowest row bit of the aligned addend
    * - ``test-lane``
@@ -316,9 +322,18 @@ branches and 27 of 30 and 19 of 20 mutants caught, as in 2.1. The bench
 counts the same 3,921 cycles on the workload at both grades, since the
 pipeline and every program are unchanged.
 
-No RTL unit changed, so ``make rtl-equivalence`` proves the multiply-add
-alone against its 2.1 version, and the near-tie vectors below run in
-``make test-lane`` in every CI run.
+In release 3.0 no RTL unit changed, so ``make rtl-equivalence`` proved the
+multiply-add alone against its 2.1 version, and the near-tie vectors below
+run in ``make test-lane`` in every CI run.
+
+In release 3.1 the input buffer and the top change in function, and seven
+other units (the decoder, constants, issue pipeline, output staging,
+register file, scheduler and sequencer) only in their assertions. Each of
+the seven synthesizes to the same netlist as its 2.1 version, so ``make
+rtl-equivalence`` passes them without a search, in 11 s (run r35). A
+search was tried first: from their reset the issue pipeline was proved in
+2 s and the others in 3 s or less, but the sequencer was left undecided
+after 782 s, since no reset sets its program store.
 
 Multiply-add against release 2.1
 --------------------------------
@@ -335,17 +350,22 @@ RTL against 2.1
 
 ``make rtl-equivalence`` takes the units of ``RTL_EQ_UNITS``. By default
 these are the files under ``rtl/`` whose text differs from commit 69945fa,
-or ``helike_fma`` when none does, so that the check always runs. The 2.1
-tree is taken from the repository's history, and each version is read in
-the order of its own ``design.json`` with the unit as its top. The current
-version is synthesized, and the netlist is proved equal to the current RTL
-and then to the 2.1 RTL, so that the two RTL versions are equal through it.
+less ``helike_ib`` and ``helike_sc``, whose function changed on purpose in
+release 3.1, or ``helike_fma`` when none is left, so that the check always
+runs. The 2.1 tree is taken from the repository's history, and each
+version is read in the order of its own ``design.json`` with the unit as
+its top. Both versions are synthesized. Where the two netlists are the
+same byte for byte, and synthesis reports its proof of each netlist
+against the RTL it read, the two RTL versions are equal and no search
+runs. Otherwise the current netlist is proved equal to the current RTL and
+then to the 2.1 RTL, so that the two RTL versions are equal through it.
 
-Registers are not paired one to one. The ports (``result`` and
-``result_next``) are compared from the fourth clock on, from any power-up.
-The multiply-add has no reset, and after four clocks every register holds
-what the inputs put into it, so equal ports from then on mean the same
-function at the same latency.
+Registers are not paired one to one. For the multiply-add the ports
+(``result`` and ``result_next``) are compared from the fourth clock on,
+from any power-up. It has no reset, and after four clocks every register
+holds what the inputs put into it, so equal ports from then on mean the
+same function at the same latency. Every other unit is compared from two
+clocks of its own reset on.
 
 The check fails, and never skips, where the history lacks commit 69945fa
 (a shallow clone), where a library, reference or netlist is missing, and
@@ -447,12 +467,15 @@ near-tie operands and agreed with the model on every one.
 Limits
 ~~~~~~
 
-- Only the multiply-add was proved, because no RTL file differs from
-  2.1 yet. The settled comparison after four clocks fits units without a
-  reset and without state that outlives the pipeline. The sequencer, the
-  lane (three clock inputs) and the top level were not tried, and a
-  change to ``helike_pkg.sv``, which holds no module, fails the check
-  until the units that read it are listed in ``RTL_EQ_UNITS``.
+- The settled comparison after four clocks fits units without a reset
+  and without state that outlives the pipeline, and the comparison from
+  the reset did not decide the sequencer. The seven units of 3.1 pass
+  because their netlists are the same as 2.1's, which rests on the
+  synthesis tool's proof of each netlist and not on a second tool. The
+  lane (three clock inputs) was not tried, the top and the input buffer
+  are left out, and a change to ``helike_pkg.sv``, which holds no module,
+  fails the check until the units that read it are listed in
+  ``RTL_EQ_UNITS``.
 - We tried a copy of the multiply-add with the final selection of M2
   (negated, incremented or plain sum) moved behind the M2 registers,
   outside the repository. Its netlist was proved equal to the 2.1 RTL in

@@ -343,3 +343,13 @@ which the command's record check compares later runs with.
      - 0 router violations, sign-off DRC passed
      - as r33; layout bit for bit the same
      - r34_release_3_0_signoff.rst
+   * - r35
+     - 18111fa
+     - GDS from synthesis with the three RTL repairs and the tree bounded at its 39 ps target; both whole sign-offs SIGNOFF PASS, 29 passed, with 3.0's bench
+     - +10.9 at 800 ps, +61.9 at 851 ps (sign-off); +18.2 routed before the ECO
+     - 0
+     - +8.1 (sign-off)
+     - none
+     - 0 router violations, sign-off DRC passed
+     - 79,212 synthesized, 90,965 placed with spares, 64.00%; SLVT 3.7%; skew 34.6 ps at SS; standard cells 43.45 mW at 800 ps and 40.80 mW at 851 ps, idle 2.6433 and 2.4889 mW
+     - r35_release_3_1_layout.rst

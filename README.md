@@ -9,14 +9,25 @@ each. From release 3.0 one layout serves two speed grades: it is closed at
 800 ps at SS (1.25 GHz) and signs off both at 800 ps and at the
 specification's 851 ps (1.175 GHz).
 
-![routed block by unit](runs/r33_units.png)
+![routed block by unit](runs/r35_units.png)
 
-The routed block of release 3.0 by unit (run r33): input buffer macros and
+The routed block of release 3.1 by unit (run r35): input buffer macros and
 the spine at mid-height beside the west pixel pins, register file halves A
 (south) and B (north) with lanes 0 to 3 and 4 to 7 round them, output
-staging at the east edge. runs/r33_clock_levels.png draws the clock tree by
+staging at the east edge. runs/r35_clock_levels.png draws the clock tree by
 level with its macro taps, and runs/r20_spares.png the spare cells, which
 stand as in 2.0.
+
+Release 3.1 is release 3.0 with three faults of its RTL mended and its
+clock tree held to its own skew target, in a new layout from synthesis on.
+A packet whose fifth word arrives during the reset state's expansion is
+applied only once no group is being received, a group that follows a
+one-beat group gets a free slot, and the RTL's assertions stay off from a
+scan shift until the next reset. The tree builder is bounded at the 39 ps
+that the constraints price before the tree, and the clock check fails
+above it at SS. The bench has a case for each fault, and each fails on
+3.0's RTL. Pins, packets, programs, outline and spare-cell plan are those
+of 3.0. No ECO was made, so no ECO script or patch belongs to 3.1.
 
 Release 3.0 is the 1.25 GHz speed grade of release 2.1: the same function,
 programs, pins, outline, spare-cell plan and locked bench, and no RTL
@@ -37,7 +48,7 @@ Release 2.1 brought standard-cell power back under 2.0's own targets, and
 1.1 (doc/design_review.rst, doc/release.rst). doc/integration.rst says what
 a chip team sets for each grade and what a driver sees change.
 
-`make gds` builds release 3.0. The earlier releases stay rebuildable from
+`make gds` builds release 3.1. The earlier releases stay rebuildable from
 their own commits, each in a worktree beside this checkout, with its own
 `make signoff SIGNOFF_FLAGS=--release`:
 
@@ -48,6 +59,7 @@ their own commits, each in a worktree beside this checkout, with its own
 | 1.2 | `git worktree add ../helike-1.2 9a8ce19` | `make eco-layout signoff-eco-function`, or `make signoff SIGNOFF_FLAGS=--release` for both of its layouts |
 | 2.0 | `git worktree add ../helike-2.0 f813e4b` | `make signoff SIGNOFF_FLAGS=--release` |
 | 2.1 | `git worktree add ../helike-2.1 69945fa` | `make signoff SIGNOFF_FLAGS=--release` |
+| 3.0 | `git worktree add ../helike-3.0 2f3dfbc` | `make signoff SIGNOFF_FLAGS=--release` |
 
 The 1.2 line was tried from a clean worktree as far as its ECO layout and
 `signoff run signoff/helike_sc_eco1.toml --only lock,design,bench`, which
@@ -62,35 +74,35 @@ shift SDC) with a manifest, which also counts the spare cells, into
 build/handoff/. One Liberty set serves both grades. The models agree with
 flat timing of the routed block within 10 ps at every port and corner at
 both grades, and two abutted instances meet timing on the chains at both
-(run r33).
+(run r35).
 
 ## Targets and measured results
 
-| target | requirement or own target | release 2.1 (r28, r29; layout of d253c02) | release 3.0 at 851 ps (r33, r34; layout of aa6ed07) | release 3.0 at 800 ps (r33, r34; layout of aa6ed07) |
+| target | requirement or own target | release 3.0 at 800 ps (r33, r34; layout of aa6ed07) | release 3.1 at 851 ps (r35, r36; layout of 18111fa) | release 3.1 at 800 ps (r35, r36; layout of 18111fa) |
 |---|---|---|---|---|
-| setup, func: SS / TT / FF | WNS >= 0 at the grade's period | +27.4 / +152.1 / +205.1 ps | +60.8 / +178.1 / +225.7 ps | +9.8 / +127.1 / +174.7 ps |
-| setup, shift: SS / TT / FF | 10 ns, WNS >= 0 | +9.18 / +9.37 / +9.44 ns | +9.21 / +9.38 / +9.44 ns | +9.21 / +9.38 / +9.44 ns |
-| hold, both modes: SS / TT / FF | >= 0 | +30.7 / +19.4 / +11.0 ps | +25.8 / +17.4 / +10.0 ps | +25.8 / +17.4 / +10.0 ps |
-| insertion delay, skew | <= 380 ps at every corner, <= 60 ps; own skew target 39.0 ps at SS | 313.0 ps, 30.1 ps (TT 242.7, 27.2; FF 203.3, 26.4) | 306.8 ps, 30.5 ps (TT 231.9, 32.4; FF 191.8, 33.8), one tree for both | as at 851 ps |
+| setup, func: SS / TT / FF | WNS >= 0 at the grade's period | +9.8 / +127.1 / +174.7 ps | +61.9 / +176.0 / +221.8 ps | +10.9 / +125.0 / +170.8 ps |
+| setup, shift: SS / TT / FF | 10 ns, WNS >= 0 | +9.21 / +9.38 / +9.44 ns | +9.21 / +9.37 / +9.44 ns | +9.21 / +9.37 / +9.44 ns |
+| hold, both modes: SS / TT / FF | >= 0 | +25.8 / +17.4 / +10.0 ps | +30.6 / +19.4 / +8.1 ps | +30.6 / +19.4 / +8.1 ps |
+| insertion delay, skew | <= 380 ps at every corner, <= 60 ps; own skew target 39.0 ps at SS | 306.8 ps, 30.5 ps (TT 231.9, 32.4; FF 191.8, 33.8) | 312.7 ps, 34.6 ps (TT 236.0, 29.7; FF 194.7, 29.1), one tree for both | as at 851 ps |
 | sustained rate, standard workload | >= 95% of 8 pixels / 12 cycles | 99.6% | 99.6% | 99.6% |
-| size | about 85,000 cells | 78,303 synthesized, 88,968 routed and 1,360 spares | 78,809 synthesized, 89,685 routed and 1,360 spares | as at 851 ps |
-| outline | 1.6:1 at 64% with halos; die 44,659 to 44,660 um2 | 167.076 x 267.300 um (63.85% from the synthesized cells) | as 2.1 (63.94%) | as at 851 ps |
-| SLVT share | <= 35% of cells | 4.5% (4.6% without spares) | 2.7% (2.8% without spares) | as at 851 ps |
-| static IR drop | <= 3% per rail, macro estimates of the grade | 2.03% | 2.03% | 2.17% |
-| port budgets and port skew | pix 380, res 425, chains 300 ps | met; port skew 9.1 ps at SS | met; port skew 9.6 ps at SS | met; port skew 9.6 ps at SS |
+| size | about 85,000 cells | 78,809 synthesized, 89,685 routed and 1,360 spares | 79,212 synthesized, 89,605 routed and 1,360 spares | as at 851 ps |
+| outline | 1.6:1 at 64% with halos; die 44,659 to 44,660 um2 | 167.076 x 267.300 um (63.94% from the synthesized cells) | as 3.0 (64.00%) | as at 851 ps |
+| SLVT share | <= 35% of cells | 2.7% (2.8% without spares) | 3.7% (3.8% without spares) | as at 851 ps |
+| static IR drop | <= 3% per rail, macro estimates of the grade | 2.17% | 2.03% | 2.16% |
+| port budgets and port skew | pix 380, res 425, chains 300 ps | met; port skew 9.6 ps at SS | met; port skew 11.2 ps at SS | met; port skew 11.2 ps at SS |
 | DRC, LVS | clean | sign-off DRC and LVS passed | sign-off DRC and LVS passed | sign-off DRC and LVS passed |
-| hand-off views against flat timing | within 10 ps, each corner | 0.57, 0.43, 0.36 ps | 0.94, 0.43, 0.50 ps | 0.94, 0.43, 0.50 ps |
-| two instances stacked | chains meet timing | setup +163.3 ps, hold +88.1 ps | setup +137.2 ps, hold +79.1 ps | setup +86.2 ps, hold +79.1 ps |
-| standard-cell power, workload at TT | own: at most 41.6 mW at 851 ps, 44.25 mW at 800 ps | 40.63 mW (power_mw 112.2) | 40.98 mW, the same without spares (power_mw 112.6) | 43.64 mW, the same without spares (power_mw 119.8) |
-| idle standard-cell power at TT | own: at most 2.9298 mW at 851 ps, 3.117 mW at 800 ps | 2.6126 mW (2.6125 without spares) | 2.5034 mW (2.5033 without spares) | 2.6588 mW (2.6587 without spares) |
-| clock tree | own (2.1): near 1.1's buffers and power | 810 buffers, 6.07 mW; idle 1.818 mW | 831 buffers, 5.91 mW; idle 1.735 mW | 831 buffers, 6.30 mW; idle 1.845 mW |
-| coverage, lines / branches | own: at least 2.1's | 98.71% / 97.92% | 98.71% / 97.92% (one bench for both) | 98.71% / 97.92% |
+| hand-off views against flat timing | within 10 ps, each corner | 0.94, 0.43, 0.50 ps | 0.93, 0.61, 0.52 ps | 0.93, 0.61, 0.52 ps |
+| two instances stacked | chains meet timing | setup +86.2 ps, hold +79.1 ps | setup +112.9 ps, hold +99.8 ps | setup +61.9 ps, hold +99.8 ps |
+| standard-cell power, workload at TT | own: at most 41.6 mW at 851 ps, 44.25 mW at 800 ps | 43.64 mW, the same without spares (power_mw 119.8) | 40.80 mW, the same without spares (power_mw 112.4) | 43.45 mW, the same without spares (power_mw 119.6) |
+| idle standard-cell power at TT | own: at most 2.9298 mW at 851 ps, 3.117 mW at 800 ps | 2.6588 mW (2.6587 without spares) | 2.4889 mW (2.4887 without spares) | 2.6433 mW (2.6432 without spares) |
+| clock tree | own (2.1): near 1.1's buffers and power | 831 buffers, 6.30 mW; idle 1.845 mW | 818 buffers, 5.75 mW; idle 1.719 mW | 818 buffers, 6.12 mW; idle 1.828 mW |
+| coverage, lines / branches | own: at least 2.1's (98.71% / 97.92%) | 98.71% / 97.92% | 99.01% / 98.48% (one bench for both) | 99.01% / 98.48% |
 | mutants caught, all / control | 85% / 70%; own: at least 2.1's | 27 of 30 / 19 of 20 | 27 of 30 / 19 of 20 | 27 of 30 / 19 of 20 |
-| CI time | about 30 minutes; own: under 30 minutes | 15.0 minutes (clean clone, empty HOME, run r29) | 17.3 minutes (clean clone, empty HOME, run r34), one CI for both grades | as at 851 ps |
+| CI time | about 30 minutes; own: under 30 minutes | 17.3 minutes (clean clone, empty HOME, run r34) | 18.6 minutes (clean clone of f6cdd26, before the bench cases; run r36), one CI for both grades | as at 851 ps |
 
-Sign-off figures come from the whole runs of each configuration on the 3.0
-layout (runs r33 and r34, the second with the release bars from a clean
-checkout); those of 2.1 from runs r28 and r29. power_mw is sign-off's,
+Sign-off figures come from the whole runs of each configuration on the 3.1
+layout (runs r35 and r36, the second with the release bars from a clean
+checkout); those of 3.0 from runs r33 and r34. power_mw is sign-off's,
 with the macros' Liberty power and the grade's macro estimates; the
 standard-cell share is `make power-breakdown` on its table, and idle power
 is `make power-idle`, each at the grade of `GRADE_PS`. Every path and power
@@ -113,12 +125,12 @@ the model and unit tests, the smoke, chain and four-state reset
 simulations, `signoff run --only lock,macros,placement,grid,routing,slack`
 on the routed design under `signoff/helike_sc_1250.toml` and then `--only
 lock,slack` under `signoff/helike_sc.toml`, the equivalence check of the
-routed netlist against the RTL and that of each changed RTL unit against
-release 2.1 with its bad input, side by side. The
-layout stages fail on any router violation, the ECO stage on negative
+routed netlist against the RTL and that of each RTL unit changed since
+release 2.1, other than the two changed on purpose in 3.1, against its 2.1
+version with its bad input, side by side. The layout stages fail on any router violation, the ECO stage on negative
 setup or hold slack at either corner, and the sign-off runs on any miss
-that signoff/pending does not list. A clean clone of the 3.0 tree
-with an empty HOME passed .ci/run in 1,037 s (17.3 minutes, run r34).
+that signoff/pending does not list. A clean clone of the 3.1 tree
+with an empty HOME passed .ci/run in 1,117 s (18.6 minutes, run r36).
 
 `make signoff` rebuilds the block from the RTL to GDS, makes the hand-off
 views and folder, runs the project's own checks (views against flat
@@ -160,7 +172,7 @@ draws it by level.
   checks, with the known weaknesses.
 - doc/integration.rst: outline, pins, supplies, clock, scan, budgets and
   views for chip integration.
-- doc/release.rst: what releases 2.1, 2.0, 1.2, 1.1 and 1.0 hold, their
+- doc/release.rst: what releases 3.1, 3.0, 2.1, 2.0, 1.2, 1.1 and 1.0 hold, their
   figures and what was not checked.
 - doc/spares.rst: the spare cells by type and region (generated).
 - runs/: the table of runs and a record of each run that decided something.
