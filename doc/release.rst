@@ -141,7 +141,7 @@ No ECO was made, so no ECO script or patch belongs to this release.
      - 85% / 70%; own: at least 2.1's
    * - CI time of a clean clone
      - 1,037 s (17.3 minutes)
-     - 1,117 s (18.6 minutes), clean clone of f6cdd26
+     - 2,548 s (42.5 minutes), clean clone of 281158c
      - one CI for both grades
      - own: under 30 minutes
 
@@ -158,6 +158,10 @@ Known weaknesses of 3.1, and what stays open:
   netlist. The sequencer could not be decided by a search: from its reset
   the proof stayed undecided after 782 s, because no reset sets its
   program store.
+- CI took 2,548 s (42.5 minutes) on the 3.1 tree, over its 30-minute
+  aim. The layout sign-off checks took about 2.5 times as long as in r34
+  on the same kind of layout, and they run one configuration after the
+  other (run r36).
 - Every weakness of 3.0 below that concerns the multiply-add's M2 flops,
   the macro taps, ``make power-workload-bad``, the macros' views, power
   basis, DRC sampling, LVS and the views and stack checks holds for 3.1.

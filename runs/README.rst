@@ -353,3 +353,13 @@ which the command's record check compares later runs with.
      - 0 router violations, sign-off DRC passed
      - 79,212 synthesized, 90,965 placed with spares, 64.00%; SLVT 3.7%; skew 34.6 ps at SS; standard cells 43.45 mW at 800 ps and 40.80 mW at 851 ps, idle 2.6433 and 2.4889 mW
      - r35_release_3_1_layout.rst
+   * - r36
+     - 18111fa (layout of r35); record at 0092025 merged (ee499ef); clean clone and CI of 281158c
+     - record runs of both configurations, SIGNOFF PASS, 28 passed; make signoff with the release bars from a clean clone: helike_sc_1250 and helike_sc both SIGNOFF PASS, 29 passed, record 18 of 18, 6,635 s for the whole make; CI of a clean clone 2,548 s
+     - +10.9 at 800 ps, +61.9 at 851 ps (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - as r35
+     - 0 router violations, sign-off DRC passed
+     - as r35; layout bit for bit the same
+     - r36_release_3_1_signoff.rst

@@ -98,7 +98,7 @@ both grades, and two abutted instances meet timing on the chains at both
 | clock tree | own (2.1): near 1.1's buffers and power | 831 buffers, 6.30 mW; idle 1.845 mW | 818 buffers, 5.75 mW; idle 1.719 mW | 818 buffers, 6.12 mW; idle 1.828 mW |
 | coverage, lines / branches | own: at least 2.1's (98.71% / 97.92%) | 98.71% / 97.92% | 99.01% / 98.48% (one bench for both) | 99.01% / 98.48% |
 | mutants caught, all / control | 85% / 70%; own: at least 2.1's | 27 of 30 / 19 of 20 | 27 of 30 / 19 of 20 | 27 of 30 / 19 of 20 |
-| CI time | about 30 minutes; own: under 30 minutes | 17.3 minutes (clean clone, empty HOME, run r34) | 18.6 minutes (clean clone of f6cdd26, before the bench cases; run r36), one CI for both grades | as at 851 ps |
+| CI time | about 30 minutes; own: under 30 minutes | 17.3 minutes (clean clone, empty HOME, run r34) | 42.5 minutes (clean clone of 281158c, run r36, whose layout sign-off steps took 2.5 times as long as r34's; f6cdd26 took 18.6 minutes on the earlier machine), one CI for both grades | as at 851 ps |
 
 Sign-off figures come from the whole runs of each configuration on the 3.1
 layout (runs r35 and r36, the second with the release bars from a clean
@@ -130,7 +130,8 @@ release 2.1, other than the two changed on purpose in 3.1, against its 2.1
 version with its bad input, side by side. The layout stages fail on any router violation, the ECO stage on negative
 setup or hold slack at either corner, and the sign-off runs on any miss
 that signoff/pending does not list. A clean clone of the 3.1 tree
-with an empty HOME passed .ci/run in 1,117 s (18.6 minutes, run r36).
+with an empty HOME passed .ci/run in 2,548 s (42.5 minutes, run r36), over
+the 30 minutes that CI aims at; run r36 compares its steps with r34's.
 
 `make signoff` rebuilds the block from the RTL to GDS, makes the hand-off
 views and folder, runs the project's own checks (views against flat
